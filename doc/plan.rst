@@ -1,0 +1,314 @@
+Cinclodes-TSDF specification
+============================
+
+Cinclodes-TSDF fuses 32x32 depth windows into a volume of truncated signed
+distances kept in system memory, and renders a model depth window for the head
+tracker. The volume is a pool of up to 4,095 bricks of 8x8x8 voxels, found
+through a hash table of block coordinates that the block keeps itself. It is one
+flat hard macro on ASAP7 with the top module ``cinclodes_tsdf``. The core clock
+``clk`` runs at 1.35 GHz (740.7 ps) and the APB clock ``pclk`` at 200 MHz,
+asynchronous to it. ``LANES`` sets the number of fusion lanes, planned at 4 and
+accepted from 2 to 4. The ports and registers are in :doc:`interface`, and this
+document gives the behaviour behind them, the arithmetic and the physical plan.
+
+Operation
+---------
+
+Software writes the frame's configuration (pose, intrinsics, voxel size,
+truncation distance mu and near limit) over APB as 19 FP32 words and sets the
+commit bit. The core takes the commit at the next pass boundary, copies all 19
+words into core registers in one cycle, converts them to fixed point and derives
+the per-frame constants, loads every lane's copy of them, and then acknowledges.
+After a core reset nothing is accepted on ``s_vis`` or ``s_depth`` until the
+first commit has been applied.
+
+A pass fuses one depth window. The window comes on ``s_depth`` as 256 beats and
+is written into every lane's depth SRAM at once. The visible bricks of the pass
+then come on ``s_vis``, one entry a beat, with TLAST on the last. For each entry
+the dispatcher finds or allocates the brick's index and gives the brick to a
+lane with a free slot. For a brick that was found, it issues a read on
+``m_breq`` and the memory fabric returns the brick on that lane's ``s_brick``
+stream. A newly allocated brick is not read; the lane fills its buffer with
+empty voxels instead. The lane fuses the 512 voxels and writes the brick back,
+with its index, on its ``m_brick`` stream. Once every brick of the pass has been
+fused, the four model windows are merged by minimum and sent on ``m_model``.
+
+Frames, passes and windows
+--------------------------
+
+The core keeps one depth window, in one of four states.
+
+=========  ==============================================================
+state      meaning
+=========  ==============================================================
+EMPTY      no window; ``s_depth`` may start a new one
+LOADING    some of its 256 beats have been written
+LOADED     complete, waiting for its pass
+IN USE     its pass is running
+=========  ==============================================================
+
+Rules, in the order the core applies them:
+
+1. A window's first beat is accepted only when the window is EMPTY, the core
+   holds an applied configuration and no commit is pending. The next 255 beats
+   follow as the fabric sends them. The window ends with its 256th beat; TLAST
+   is not checked. The window origin (u0, v0) is taken from ``s_depth_tuser`` of
+   the first beat.
+2. A pass starts when the window is LOADED and the merge of the previous pass
+   has finished. The window is then IN USE and ``s_vis`` entries are accepted.
+3. The pass ends when its TLAST entry has been handled by the dispatcher and
+   every brick of the pass has been fused, including its z-tests. The window is
+   then EMPTY, so the next one may load while the merge runs. Write-backs of the
+   last bricks go on during and after the merge.
+4. A pending commit is taken only when no pass is running, the merge has
+   finished and the window is EMPTY (not loading or loaded). A window loaded
+   before the commit is therefore always fused with the configuration that was
+   in force when it arrived, and a commit applies from the next window that
+   ``s_depth`` starts after it.
+
+A pass is ended by an entry with TLAST, whether or not that entry holds a brick.
+An entry whose ``brick`` bit (``s_vis_tdata[32]``) is 0 causes no lookup, no
+allocation and no read, so a window with no visible bricks is sent as one such
+entry with TLAST.
+
+Configuration and its conversion
+--------------------------------
+
+The 19 configuration words are IEEE-754 single precision. Each is converted once
+per frame by ``cvt(x, F)``: x times 2^F, truncated toward zero, saturated to a
+signed 32-bit integer. NaN converts to 0, infinities saturate, and denormals
+give 0.
+
+============  =========  ========================  =====================
+word          symbol     conversion                meaning
+============  =========  ========================  =====================
+R00 .. R22    r[i][j]    cvt(R[i][j], 30)          rotation, row i, column j, world to camera
+T0 .. T2      t[i]       cvt(t[i], 20)             translation in metres
+FX, FY        fx, fy     cvt(., 12)                focal lengths in pixels
+CX, CY        cx, cy     cvt(., 12)                principal point in pixels
+VOXEL         s          cvt(s, 28)                voxel edge in metres
+MU            MU         clamp(cvt(mu, 12), 1, 32767)   truncation distance in metres
+ZNEAR         ZNEAR      cvt(z_near, 20)           near limit in metres
+============  =========  ========================  =====================
+
+A camera-space point is (X, Y, Z) = R p + t for a world point p. A voxel with
+global indices (gx, gy, gz) lies at p = s (gx, gy, gz). Pixel coordinates are
+u = (fx X + cx Z) / Z and v = (fy Y + cy Z) / Z, so only three linear forms of
+the voxel indices are needed: Z and the numerators NU = fx X + cx Z and
+NV = fy Y + cy Z. The transform unit derives their coefficients once per frame.
+In the formulas below ``>>`` is an arithmetic shift right (a floor), products are
+exact, and "wrap" keeps the low 32 bits as a signed number.
+
+=============  ==================================================  ==========
+constant       formula                                              fraction
+=============  ==================================================  ==========
+KZ[c]          r[2][c]                                              30 bits
+KU[c]          (fx r[0][c] + cx r[2][c]) >> 30                      12 bits
+KV[c]          (fy r[1][c] + cy r[2][c]) >> 30                      12 bits
+CZ[c]          wrap((s KZ[c]) >> 38)                                20 bits
+CU[c]          wrap((s KU[c]) >> 28)                                12 bits
+CV[c]          wrap((s KV[c]) >> 28)                                12 bits
+TZ             t[2]                                                 20 bits
+TU             wrap((fx t[0] + cx t[2]) >> 20)                      12 bits
+TV             wrap((fy t[1] + cy t[2]) >> 20)                      12 bits
+INV            floor(2^18 / MU)                                     
+BAND           min(((s >> 16) INV) >> 5, 65535)                     
+=============  ==================================================  ==========
+
+c runs over the three axes x, y, z. CZ, CU and CV are the steps of Z, NU and NV
+for one voxel along each axis. BAND is half a voxel in the units of the stored
+distance (2^14 = mu), so the near-surface band is one voxel thick.
+
+Brick origin
+------------
+
+An entry names a block by signed 9-bit coordinates (bx, by, bz). Its voxel
+(i, j, k) has global indices g = 8 b + (i, j, k), and its three forms are
+
+    Z  = wrap(TZ + CZ[0] gx + CZ[1] gy + CZ[2] gz)
+
+and likewise NU with TU and CU, and NV with TV and CV. The transform unit
+computes the three forms at the brick's origin (i = j = k = 0) for each brick it
+hands to a lane. The lane steps through the voxels in raster order, voxel
+n = i + 8 j + 64 k, adding CZ, CU and CV (and the wrap steps of the slower axes).
+All sums wrap at 32 bits, so stepping gives exactly the formula above.
+
+Voxel arithmetic
+----------------
+
+Each voxel goes through these steps. A voxel that is skipped is written back
+unchanged.
+
+1. Near limit. Skip when Z < ZNEAR or Z <= 0.
+2. Reciprocal. L is the position of Z's leading one (0 to 30). The mantissa
+   m = Z >> (L - 15) when L >= 15, else Z << (15 - L), so 2^15 <= m < 2^16.
+   The seed r0 = SEED[(m >> 9) & 63], with
+   SEED[i] = (floor(2^20 / (129 + 2 i)) + 1) >> 1, which lies between 2056 and 4064.
+   One Newton step gives p = (m r0) >> 12, e = 2^16 - p and r1 = (r0 e) >> 12.
+3. Projection. PU = (NU r1) >> (7 + L) and PV = (NV r1) >> (7 + L), the pixel
+   column and row, rounded down.
+4. Window test. du = PU - u0 and dv = PV - v0. The voxel is inside when
+   0 <= du <= 31 and 0 <= dv <= 31; otherwise it is skipped and waits for a
+   later pass. The test is exact. Hardware may saturate PU and PV at
+   -2^17 and 2^17 - 1 first, which gives the same result because no window reaches
+   those values.
+5. Depth. pix = 32 dv + du, and DEP is that pixel of the window. Skip when
+   DEP = 0 (no measurement).
+6. Signed distance. Z12 = Z >> 8 and SDF = DEP - Z12. Skip when SDF < -MU.
+7. Sample. d = (min(SDF, MU) INV) >> 4, which lies in [-2^14, 2^14].
+8. Update. The voxel word holds D (signed 16 bits, bits 15:0), W (unsigned 8
+   bits, bits 23:16) and 8 spare bits (31:24), which are kept. With
+   N = W D + d, D' is N / (W + 1) rounded to the nearest integer, ties to even,
+   and W' = min(W + 1, 255). Hardware computes q = floor(N / (W + 1)) and the
+   remainder r = N - q (W + 1), then adds one when 2 r > W + 1, or when
+   2 r = W + 1 and q is odd. Any stored D and W are accepted, so a brick of
+   arbitrary content is fused without overflow.
+9. Near surface. When |D'| < BAND, the voxel sends ZM = min(Z12, 65535) to the
+   z-test of pixel pix.
+
+Distances are stored in units of mu / 2^14, so D = 16384 is the truncation
+limit and an empty voxel is the all-zero word (D = 0, W = 0).
+
+Z-test and model window
+-----------------------
+
+Each lane keeps a model window of 32x32 16-bit depths (Z12 units, 65535 far) in
+its model SRAM. A z-test sets the pixel to min(pixel, ZM). The result of a pass
+is the per-pixel minimum over every near-surface voxel that the pass fused, in
+any lane and any order. The merge sends, for each pixel, the minimum of the four
+lane windows, and leaves every lane window far for the next pass. Bricks fused
+twice in one pass (an entry listed twice) contribute both times.
+
+Each lane's z-test reads, compares and writes one pixel every second cycle
+(read in one slot, write in the next of the same pixel's word). When a request
+falls in the same word as the one just before it, it takes that request's result
+by forwarding, because its read returns the word from before the write. A queue
+of 64 entries sits ahead of the z-test. In raster order a plane of near-surface
+voxels normal to the k axis gives 64 requests in 64 cycles, which the z-test
+serves in 128. The queue then holds at most 32 entries, plus the voxels still in
+the pipeline, which a voxel issue reserves. Planes normal to i or j give one
+request every 8 cycles. The issue stalls only when the queue could overflow, and
+the bench prints the cycles per brick of a wall normal to each axis.
+
+The merge does not write far values back. Each lane has one cleared flag per
+model word, set when the merge reads the word and at reset; a z-test that reads
+a cleared word takes it as four far pixels and clears the flag.
+
+Hash table
+----------
+
+An entry is 39 bits: the brick index in bits 11:0, bx in 20:12, by in 29:21 and
+bz in 38:30. Index 4095 marks an empty way; after a core reset the dispatcher
+writes 39'h7F_FFFF_FFFF to all 2,048 buckets of both ways (2,048 cycles) before
+``s_vis_tready`` may rise. The bucket of a block, with the coordinates as
+unsigned 9-bit fields, is
+
+    h = (bx ^ (by << 3) ^ (bz << 6) ^ (by >> 8) ^ (bz >> 5)) & 2047
+
+A lookup probes buckets h, h+1, h+2 and h+3 (modulo 2,048), reading both ways of
+a bucket in one cycle, way 0 before way 1. The first way that holds the
+coordinates gives a hit. Otherwise the block is allocated in the first empty way
+in probe order with the index ``next_free``, which then counts up. Entries are
+never removed, so a probe may stop at the first empty way with the same result.
+When the four buckets are full, or ``next_free`` has reached 4,095, the entry is
+dropped: it is counted in DROP_COUNT, raises the drop interrupt and causes no
+read or fuse. Index 4,095 is never handed out and no index is handed out twice.
+
+The dispatcher handles one entry at a time, so an entry always sees the
+allocations of the entries before it, including its own block listed twice in a
+row.
+
+Lanes and the in-flight rule
+----------------------------
+
+The dispatcher gives each brick to one lane and tracks its index from then until
+the last beat of its write-back has been accepted on ``m_brick``. A lane holds
+at most four bricks at a time (one streaming out, one fusing, one streaming in
+and one whose read is already requested), so the dispatcher keeps four indices a
+lane and gives no brick to a lane that has four. It picks lanes round robin among
+those with room; which lane gets a brick is not part of the interface.
+
+A brick whose index matches one that a lane still holds waits in the dispatcher
+until that copy's write-back ends, and is then read again. The fabric must return
+the written data for a read accepted after the last beat of that write-back. A
+lane's reads are returned on its ``s_brick`` stream in the order they were
+requested, one whole brick (128 beats) after another.
+
+Brick buffers and the SRAM schedule
+-----------------------------------
+
+Each lane has two brick buffers (SRAMs A and B). At any time one has the fuse
+role and the other the stream role, and they swap once per brick. Every SRAM is
+single ported and takes at most one access a cycle. Slots alternate: even cycles
+carry reads and odd cycles carry writes.
+
+=============  ======================  ===================================
+buffer role    even slots (reads)      odd slots (writes)
+=============  ======================  ===================================
+fuse           fuse read of word w     fuse write from the pipeline; else a
+                                       late stream-in write of this brick
+stream         stream-out read of the  spill fuse write of the old brick;
+               old brick               else stream-in write of the new brick
+=============  ======================  ===================================
+
+The fuse read of word w (voxels 2w and 2w+1) waits until word w has been
+streamed in. The fuse write of word w comes a fixed number of cycles after its
+read. The stream-out read of word w waits until its fuse write has been done,
+and the stream-in write of word w of the next brick waits until the old brick's
+word w has been read out. The buffers swap when the fuse buffer has issued all
+256 reads and the stream buffer has read out its old brick. With a fabric that
+never stalls, the last fuse writes of a brick spill into the first odd slots
+after the swap, the first stream-in writes of the next brick follow them, and
+the last stream-in writes land in the idle odd slots at the start of that
+brick's own fuse. Every slot is used and a brick is fused every 512 cycles per
+lane. The bench asserts that no SRAM gets two accesses in one cycle.
+
+Clocks, resets and modes
+------------------------
+
+============  ========  ==================================================
+item          name      notes
+============  ========  ==================================================
+core clock    clk       740.7 ps; west edge, mid-height
+APB clock     pclk      5.0 ns; south edge; asynchronous to clk
+core reset    rst_n     active low; held for at least four clk edges
+APB reset     presetn   active low; held for at least four pclk edges
+modes         func      both clocks at their periods
+              shift     scan_en = 1, test_mode = 1, both clocks at 10 ns
+============  ========  ==================================================
+
+Each reset is synchronized into its own domain by two flip-flops and then acts
+synchronously. Flip-flops that hold control state are reset; datapath registers
+are not, and their contents are qualified by reset valid bits. While a domain's
+synchronized reset is asserted, every clock gate in it is enabled, so the reset
+reaches gated units.
+
+A core reset alone (``rst_n``) clears the hash table, the free index counter, the
+lanes, the passes and the applied configuration. The window returns to EMPTY and
+the model windows to far. ``s_vis_tready`` and ``s_depth_tready`` stay low until
+the first commit after the reset has been applied; ``s_vis_tready`` also waits for
+the hash clear. Bricks allocated after the reset get indices from 0 again and
+are not read, so stale bricks in the pool never reach the volume. The core
+raises ``m_breq_flush`` during the reset and holds it until every
+``s_brick_tvalid`` has been low in one cycle. While it is high the fabric must
+cancel this block's outstanding reads and drop any write-back packet that it
+has not seen end. The brick streams stay not ready until ``m_breq_flush`` falls.
+The senders on ``s_depth`` and ``s_vis`` share the core's reset domain, so they
+start a new window and a new list after it. The APB side is not affected, and a
+commit pending on it is taken once the core is out of reset.
+
+An APB reset alone (``presetn``) resets the APB registers, including the 19
+configuration words, and withdraws a pending commit request that the core has
+not yet taken. The core keeps its applied configuration and goes on. Commit
+request and acknowledge form a four-phase handshake whose idle state is both
+sides' reset value, so a reset of either side never looks like a commit to the
+other.
+
+Configuration writes are refused (``apb_pslverr``) while a commit is pending,
+that is while the request or the acknowledge is high, so the words cannot change
+while the core copies them. Status and counters cross to ``pclk`` by the same
+kind of handshake, as a snapshot.
+
+Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
+There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends
+on a synchronizer's first stage. The clock gates' test enable is ``test_mode``.
