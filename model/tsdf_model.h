@@ -24,9 +24,10 @@ typedef struct {
   int32_t band;       /* 0 .. 65535 */
 } tsdf_frame_t;
 
-/* result of the reciprocal, projection and window test of one voxel */
+/* result of the near limit, reciprocal, projection and window test of one voxel */
 typedef struct {
-  int inside;         /* 1 when the voxel is fused against the window */
+  int inside;         /* 1 when the voxel is fused against the window, 0 when
+                         Z < ZNEAR, Z <= 0 or outside the window */
   int pix;            /* 32 dv + du, valid when inside */
   int32_t z12;        /* Z >> 8 */
 } tsdf_proj_t;
@@ -36,10 +37,12 @@ void tsdf_frame_constants(const uint32_t words[CFG_WORDS], tsdf_frame_t *frame);
 void tsdf_origin(const tsdf_frame_t *frame, int bx, int by, int bz,
                  int32_t *z, int32_t *nu, int32_t *nv);
 uint32_t tsdf_seed(unsigned index);
+/* r1 for Z > 0, and 0 with *leading = 0 for Z <= 0 */
 uint32_t tsdf_recip(int32_t z, int *leading);
 void tsdf_project(const tsdf_frame_t *frame, int32_t z, int32_t nu, int32_t nv,
                   unsigned u0, unsigned v0, tsdf_proj_t *proj);
-/* fuse one voxel word with depth dep; returns the new word, sets *near and *zm */
+/* fuse one voxel word with depth dep; returns the new word, sets *near and *zm
+   (*zm is 65535 when the voxel is not near the surface) */
 uint32_t tsdf_update(const tsdf_frame_t *frame, uint16_t dep, int32_t z12,
                      uint32_t voxel, int *near, uint16_t *zm);
 uint16_t tsdf_hash(unsigned bx, unsigned by, unsigned bz);
