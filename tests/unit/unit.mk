@@ -1,0 +1,45 @@
+# Unit tests of the lane's arithmetic pipelines
+
+BUILD ?= build
+UNIT_DIR := $(BUILD)/unit
+UNIT_VERILATOR := verilator
+UNIT_CC ?= gcc
+UNIT_CFLAGS := -O2 -Wall
+UNIT_VECTORS ?= 300000
+UNIT_SEED ?= 1
+UNIT_MODEL := model/tsdf_arith.c
+UNIT_HARNESS := tests/unit/unit_common.h model/tsdf_model.h
+UNIT_VERILATOR_FLAGS := --cc --exe --build -j 4 -GTAG_BITS=16 \
+	-CFLAGS "-O2 -I$(CURDIR)/tests/unit -I$(CURDIR)/model" \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O2 OPT_GLOBAL=-O2"
+
+.PHONY: unit unit-math
+
+unit: unit-math
+
+unit-math: $(UNIT_DIR)/divide_check $(UNIT_DIR)/project/Vtsdf_project $(UNIT_DIR)/update/Vtsdf_update
+	$(UNIT_DIR)/divide_check rtl/tsdf_update.sv
+	$(UNIT_DIR)/project/Vtsdf_project --vectors=$(UNIT_VECTORS) --seed=$(UNIT_SEED) --package=rtl/tsdf_pkg.sv
+	$(UNIT_DIR)/update/Vtsdf_update --vectors=$(UNIT_VECTORS) --seed=$(UNIT_SEED) --package=rtl/tsdf_pkg.sv
+
+$(UNIT_DIR)/divide_check: tests/unit/divide_check.c
+	@mkdir -p $(UNIT_DIR)
+	$(UNIT_CC) $(UNIT_CFLAGS) -o $@ $<
+
+$(UNIT_DIR)/model/tsdf_arith.o: $(UNIT_MODEL) model/tsdf_model.h
+	@mkdir -p $(UNIT_DIR)/model
+	$(UNIT_CC) $(UNIT_CFLAGS) -std=c99 -c -o $@ $(UNIT_MODEL)
+
+$(UNIT_DIR)/project/Vtsdf_project: rtl/tsdf_pkg.sv rtl/tsdf_project.sv tests/unit/project_test.cpp \
+		$(UNIT_HARNESS) $(UNIT_DIR)/model/tsdf_arith.o
+	@mkdir -p $(UNIT_DIR)/project
+	$(UNIT_VERILATOR) $(UNIT_VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/project --top-module tsdf_project \
+		-LDFLAGS $(CURDIR)/$(UNIT_DIR)/model/tsdf_arith.o \
+		rtl/tsdf_pkg.sv rtl/tsdf_project.sv $(CURDIR)/tests/unit/project_test.cpp
+
+$(UNIT_DIR)/update/Vtsdf_update: rtl/tsdf_pkg.sv rtl/tsdf_update.sv tests/unit/update_test.cpp \
+		$(UNIT_HARNESS) $(UNIT_DIR)/model/tsdf_arith.o
+	@mkdir -p $(UNIT_DIR)/update
+	$(UNIT_VERILATOR) $(UNIT_VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/update --top-module tsdf_update \
+		-LDFLAGS $(CURDIR)/$(UNIT_DIR)/model/tsdf_arith.o \
+		rtl/tsdf_pkg.sv rtl/tsdf_update.sv $(CURDIR)/tests/unit/update_test.cpp
