@@ -105,7 +105,8 @@ addr    name          acc   fields
 ======  ============  ====  ===========================================
 0x000   ID            RO    0x54534446
 0x004   CTRL          RW    bit 0 COMMIT: write 1 to request a commit; reads 1
-                            until the core has acknowledged it
+                            while the commit is pending, until the handshake
+                            is back to idle
 0x008   STATUS        RO    bit 0 commit pending (request or acknowledge high);
                             bit 1 configured (the core holds an applied
                             configuration); bit 2 hash clear done;

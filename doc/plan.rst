@@ -112,7 +112,7 @@ TZ             t[2]                                                 20 bits
 TU             wrap((fx t[0] + cx t[2]) >> 20)                      12 bits
 TV             wrap((fy t[1] + cy t[2]) >> 20)                      12 bits
 INV            floor(2^18 / MU)                                     
-BAND           min(((s >> 16) INV) >> 5, 65535)                     
+BAND           clamp(((s >> 16) INV) >> 5, 0, 65535)                
 =============  ==================================================  ==========
 
 c runs over the three axes x, y, z. CZ, CU and CV are the steps of Z, NU and NV
