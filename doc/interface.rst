@@ -89,8 +89,8 @@ Lanes' write-backs                          Each lane in its own order; the
 ==========================================  ==================================
 
 No stream accepts a beat while the logic behind it is in reset. The APB port
-holds ``apb_pready`` low while ``presetn`` is asserted and for the two cycles of
-its synchronizer.
+holds ``apb_pready`` low while ``presetn`` is asserted, as seen through its
+synchronizer, and for three ``pclk`` cycles after it is released.
 
 Registers
 ---------
@@ -140,6 +140,8 @@ addr    name          acc   fields
 0x088   ZNEAR         RW    FP32; near limit in metres
 ======  ============  ====  ===========================================
 
+The configuration words R00 to ZNEAR have no reset value: they keep their
+contents through an APB reset and are unknown after power-up until written.
 ``apb_irq`` is high while any enabled IRQ_STATUS bit is set. The counters and
 STATUS bits 1 to 3 come from the core as a snapshot, a few ``pclk`` cycles old,
 and reset to 0 with either domain.

@@ -115,7 +115,7 @@ The scripts rely on the following readings of :doc:`verification`.
   be fused with the old configuration has been loading for at least 40 cycles
   before the commit is requested.
 * Core and APB resets are held for 8 cycles.
-* After an APB reset the configuration words read 0.
+* After an APB reset the configuration words keep their values.
 * ``index.hex`` lists only bricks whose content is defined, and always one
   index past the highest written brick and index 4095, which must be
   untouched.

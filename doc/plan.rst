@@ -297,9 +297,11 @@ The senders on ``s_depth`` and ``s_vis`` share the core's reset domain, so they
 start a new window and a new list after it. The APB side is not affected, and a
 commit pending on it is taken once the core is out of reset.
 
-An APB reset alone (``presetn``) resets the APB registers, including the 19
-configuration words, and withdraws a pending commit request that the core has
-not yet taken. The core keeps its applied configuration and goes on. Commit
+An APB reset alone (``presetn``) resets the APB registers except the 19
+configuration words, and withdraws a pending commit request. The core keeps its
+applied configuration and goes on. A commit that the core took in the few cycles
+before the reset reached it is still applied, from the words software wrote,
+because those words have no reset. Commit
 request and acknowledge form a four-phase handshake whose idle state is both
 sides' reset value, so a reset of either side never looks like a commit to the
 other.

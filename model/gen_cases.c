@@ -520,9 +520,8 @@ static void commit_taken(test_case_t *test)
   tsdf_volume_commit(&test->volume, test->apb);
 }
 
-/* Request, wait for the acknowledge and then for the handshake to settle: CTRL
-   reads 0 a few pclk cycles before the acknowledge falls, and configuration
-   writes in between would be refused. */
+/* Request, wait for the acknowledge and a little longer before the next
+   configuration write. */
 static void commit_now(test_case_t *test)
 {
   op(test, OP_COMMIT, 0, 0, 0);
@@ -612,8 +611,8 @@ static void reset_core(test_case_t *test)
 
 static void reset_apb(test_case_t *test)
 {
+  /* the configuration words keep their values through an APB reset */
   op(test, OP_RESET_APB, RESET_CYCLES, 0, 0);
-  memset(test->apb, 0, sizeof test->apb);
 }
 
 static void pool_stale(test_case_t *test)
@@ -1510,7 +1509,7 @@ static void case_apb_reset(const char *root)
   wait_cycles(&test, 600);
   reset_apb(&test);
   apb_read(&test, REG_ID, ID_VALUE, 0xFFFFFFFFu);
-  apb_read(&test, REG_CONFIG + 4 * CFG_R00, 0, 0xFFFFFFFFu);
+  apb_read(&test, REG_CONFIG + 4 * CFG_R00, test.apb[CFG_R00], 0xFFFFFFFFu);
   fuse_pass(&test, &view_a, entries, count);
   wait_passes(&test);
   expect_counts(&test);
