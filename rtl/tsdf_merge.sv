@@ -136,10 +136,12 @@ module tsdf_merge #(
 
   // port
   tsdf_axis_slice #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .RESET_BITS (1)
   ) u_port (
     .clk     (clk),
     .rst     (rst),
+    .s_allow (1'b1),
     .s_valid (pop),
     .s_ready (slice_ready),
     .s_data  ({pop_count == 8'd255, buffer[read_ptr[PTR_BITS-1:0]]}),
