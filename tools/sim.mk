@@ -1,0 +1,73 @@
+# Testbench runs: every run in Verilator, and idle_reset in the four-state simulator poppy
+
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_TOP := cinclodes_tsdf_tb
+BENCH_RUNS := workload hash repeat stale walls geometry stalls core_reset apb_reset commit idle_reset
+BENCH_PERIOD_NS := 0.7407
+BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_RTL := rtl/tsdf_pkg.sv $(filter-out rtl/tsdf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_TB := tb/tsdf_tb_stream_check.sv tb/tsdf_tb_fabric.sv tb/cinclodes_tsdf_tb.sv
+BENCH_RAMS := $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram7_2048x39.v
+BENCH_CELLS := $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES := $(BENCH_RTL) $(BENCH_RAMS) $(BENCH_CELLS) $(BENCH_TB)
+BENCH_CASES := $(wildcard tests/cases/*/*.hex)
+BENCH_BINARY := $(BENCH_DIR)/obj/$(BENCH_TOP)
+
+# A run passes when its last line, Verilator's own closing lines aside, is BENCH PASS and nothing failed.
+# $(call bench_verdict,LOG)
+bench_verdict = ! grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' $(1) && \
+	[ "$$(grep -v '^- ' $(1) | tail -n 1)" = "BENCH PASS" ]
+
+.PHONY: bench bench-build bench-xsim
+
+bench-build: $(BENCH_BINARY)
+
+# The kit's fakeram models OR the written data into the old word, so the bench uses a copy that writes.
+$(BENCH_DIR)/models/%.v: $(BENCH_KIT)/%.v
+	@mkdir -p $(@D)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@.tmp
+	grep -q 'mem\[addr_in\] <= wd_in;' $@.tmp
+	mv $@.tmp $@
+
+$(BENCH_BINARY): $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --Mdir $(BENCH_DIR)/obj \
+		--top-module $(BENCH_TOP) -o $(BENCH_TOP) $(BENCH_FILES) > $(BENCH_DIR)/verilate.log 2>&1 \
+		|| { tail -n 20 $(BENCH_DIR)/verilate.log; exit 1; }
+
+bench: $(BENCH_BINARY) $(BENCH_CASES)
+	@status=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$(( total + took )); \
+	  if $(call bench_verdict,$$log); then \
+	    printf '%-11s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    printf '%-11s FAIL  %6d ms  %s\n' $$run $$took "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo "bench: all runs in $$total ms"; \
+	exit $$status
+
+bench-xsim: $(BENCH_RAMS) $(BENCH_CASES)
+	@mkdir -p $(BENCH_DIR)/xsim
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/xsim/files.f
+	@poppy sim -f $(BENCH_DIR)/xsim/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) \
+		+test=idle_reset +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xsim/idle_reset.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/xsim/idle_reset.log); then \
+	  echo "idle_reset in poppy: pass"; \
+	else \
+	  echo "idle_reset in poppy: FAIL (exit $$status)"; \
+	  grep -m 1 'BENCH FAIL' $(BENCH_DIR)/xsim/idle_reset.log; \
+	  grep -m 3 '^ERROR' $(BENCH_DIR)/xsim/idle_reset.log; \
+	  exit 1; \
+	fi
