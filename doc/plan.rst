@@ -261,7 +261,33 @@ never stalls, the last fuse writes of a brick spill into the first odd slots
 after the swap, the first stream-in writes of the next brick follow them, and
 the last stream-in writes land in the idle odd slots at the start of that
 brick's own fuse. Every slot is used and a brick is fused every 512 cycles per
-lane. The bench asserts that no SRAM gets two accesses in one cycle.
+lane. Assertions in the lane check that no SRAM gets two accesses in one cycle.
+
+Lane pipeline and slot table
+----------------------------
+
+A lane issues voxels in pairs that start in even cycles, and the issue of the
+even voxel reads the pair's word from the fuse buffer. The word travels with the
+two voxels, and the fused word is written back L = 27 cycles after its read, in
+an odd slot. These are 12 cycles of projection, 3 of depth read, 10 of update
+and 2 that join the odd voxel to the even one and write the word. In general L
+is PROJECT_LATENCY + UPDATE_LATENCY + 5, with one stage added when that sum is
+odd. A brick's first fuse read waits until 256 - (L - 1) / 2 = 243 of its words
+have been streamed in, so that the last 13 fit in the odd slots before its first
+fuse write. With a fabric that never stalls, buffer A follows the table below
+from the first fuse read of brick k, buffer B follows it 512 cycles later, and
+the buffers swap in cycles 511 and 1023.
+
+==========  =====  ===========  =============
+cycles      slot   access       brick, words
+==========  =====  ===========  =============
+0-510       even   fuse read    k, 0-255
+1-25        odd    stream-in    k, 243-255
+27-511      odd    fuse write   k, 0-242
+512-1022    even   stream-out   k, 0-255
+513-537     odd    fuse write   k, 243-255
+539-1023    odd    stream-in    k+2, 0-242
+==========  =====  ===========  =============
 
 Clocks, resets and modes
 ------------------------

@@ -66,8 +66,9 @@ Runs
 ----
 
 The bench has one run for each line. Every run also checks the stream and APB
-protocols, that no read is requested for index 4095, that no brick is read while
-a lane still holds it, and that no SRAM gets two accesses in a cycle.
+protocols, that no read is requested for index 4095 and that no brick is read
+while a lane still holds it, and the lane's assertions check that no SRAM gets
+two accesses in a cycle.
 
 ============  ===================================================  ============
 run           what it does                                        findings
@@ -97,3 +98,114 @@ commit        a commit while every lane is mid-brick, and one       DR-05
 idle_reset    reset with every lane idle, then traffic; the         DR-07
               four-state run of the same case
 ============  ===================================================  ============
+
+Testbench
+---------
+
+The testbench ``cinclodes_tsdf_tb`` works on the design's ports alone. A run
+reads the case named by ``+test`` and takes the ``clk`` period from
+``+period_ns``. ``pclk`` runs at 5 ns with a phase unrelated to ``clk``, and
+both resets are held for at least four edges of their clocks at the start. The
+bench changes inputs on the falling edge of their clock and samples every output
+a quarter period before the rising edge, so it sees the same beats as the design
+on RTL and on netlists.
+
+The player works through ``ops.hex`` in order. An APB master serves the APB
+operations and checks ``apb_pslverr`` on every access, and a read expects the
+error exactly when its address is not in the register table. STATUS, IRQ_STATUS
+and the counters are a snapshot, so their reads are retried for up to 400
+accesses before they fail. WINDOW and LIST only queue work for the depth driver
+and the visible-brick driver, which send their beats as the design takes them.
+RESET_CORE and RESET_APB hold the reset for B cycles of its clock, at least
+four, and the player goes on when it ends. RESET_CORE also empties both drivers'
+queues and ends any beat in progress. WAIT_PASSES counts the model windows
+compared since the start of the case. WAIT_IDLE waits until the fabric has been
+at rest for 256 cycles, with no read outstanding, no brick held and no
+write-back open. END does the same, checks that no queued work and no expected
+model window is left, compares the pool with index.hex and bricks.hex, and
+prints the figures and BENCH PASS.
+
+The fabric model holds the 4,096 bricks of 512 voxel words. It returns each
+lane's reads on that lane's ``s_brick`` stream in request order, and writes a
+brick into the pool when the last beat of its write-back is accepted. While
+``m_breq_flush`` is high it cancels every outstanding read, drops the
+write-backs that have not ended and keeps ``s_brick_tvalid`` low. In the stalls
+run every ready that the bench drives is random, the drivers and the fabric
+leave random gaps between beats, and each read waits 1 to 400 cycles. In every
+other run the fabric never stalls and a brick's first beat follows its request
+by one cycle.
+
+Model windows are compared in order with model.hex. A window that a core reset
+cuts is dropped, and every complete window is compared with the next window of
+model.hex, so a case lists exactly the passes that complete.
+
+In the first cycle after ``rst_n`` rises the bench offers an ``s_vis`` entry
+with the brick bit at 0 and no TLAST. It changes nothing, and the design may
+take it only once a pass has started. In the first ``pclk`` cycle after
+``presetn`` rises the bench starts a read of ID, which has to wait out the
+synchronizer.
+
+The bench cannot see when a brick is given to a lane, so it tracks an index as
+held from the acceptance of its read request, or from the first beat of its
+write-back for a brick that is not read, until the last beat of that write-back
+is accepted. Bricks allocated after a core reset start empty and are never read,
+so a read of an index without a complete write-back since the last core reset
+is an error as well.
+
+=================  ==============================================================
+check              rule
+=================  ==============================================================
+streams            ``m_model``, ``m_breq`` and each ``m_brick`` keep valid and
+                   data until the beat is taken
+model windows      256 beats with TLAST on beat 255 alone, equal to model.hex
+write-backs        128 beats with TLAST on beat 127 alone, ``m_brick_tuser``
+                   constant within the packet, never index 4095
+reads              never index 4095, never a held index, never an index without
+                   a write-back since the core reset, at most four held bricks
+                   a lane
+core reset         every valid and ready low from the fourth cycle of ``rst_n``
+                   low to the second cycle after it rises, ``m_breq_flush``
+                   high from the fourth cycle of ``rst_n`` low,
+                   ``s_brick_tready`` low while ``m_breq_flush`` is high,
+                   ``s_vis_tready`` low for 2,048 cycles after the reset
+APB reset          ``apb_pready`` low from the fourth cycle of ``presetn`` low to
+                   the second cycle after it rises, and no wait state later
+acceptance         a window's first beat only after a commit since the core
+                   reset and after the list of every earlier window has ended,
+                   an entry only while a loaded window waits for its list
+interrupt          ``apb_irq`` low while IRQ_ENABLE has been 0 for two cycles,
+                   and high when a read of IRQ_STATUS shows an enabled bit
+known outputs      no valid, ready or TLAST output, ``m_breq_flush``,
+                   ``apb_pready``, ``apb_pslverr`` or ``apb_irq`` unknown once
+                   the reset has acted
+counts and pool    EXPECT_COUNTS, EXPECT_READS and the pool at END
+watchdog           20,000 cycles without a beat while the player waits, or more
+                   cycles than the run's limit
+=================  ==============================================================
+
+The rule that no SRAM takes two accesses in a cycle cannot be seen at the
+ports, so it is checked by assertions in the lane, which fail any run in which
+two requesters meet on one SRAM.
+
+Figures
+~~~~~~~
+
+=================  ==============================================================
+figure             definition
+=================  ==============================================================
+lane_brick_cycles  For each lane and pass, the ends of the lane's write-backs
+                   (the last ``m_brick`` beat accepted) between the first entry
+                   the pass accepts and the first beat of its model window are
+                   taken, the first two are left out because they may belong to
+                   the previous pass or to the filling pipeline, and the
+                   intervals between the others are averaged over every lane and
+                   pass of the workload run, rounded to a cycle.
+pass_gap_cycles    Cycles from the first beat of a pass's model window, the first
+                   sign at the ports that its fusion has ended, to the first
+                   entry that the next pass accepts. The workload run prints the
+                   largest gap over the passes whose next window and list were
+                   queued before that beat.
+wall_i_cycles      lane_brick_cycles of the first pass of the walls run, whose
+                   wall is normal to i. wall_j_cycles and wall_k_cycles are the
+                   second and third passes, normal to j and k.
+=================  ==============================================================

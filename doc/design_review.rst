@@ -1,0 +1,173 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who had
+only the requirements and the plan, and who reported faults only with a failing
+case. The table keeps each finding that held for the plan, how the plan was
+changed, and the bench run or layout run that covers it. Bench runs are the
+``+test=`` runs of :doc:`verification`.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-01
+     - With an L-stage pipeline a brick's last L/2 fuse writes land after the
+       buffer swap, while the other buffer still needs 256 stream-out reads and
+       256 stream-in writes, so a brick takes about 512 + L/2 cycles.
+     - serious
+     - Spill writes take the first odd slots after the swap, the first stream-in
+       writes follow, and the last stream-in writes use the idle odd slots at the
+       start of that brick's own fuse (see the slot table in :doc:`plan`).
+     - ``workload`` prints ``lane_brick_cycles`` at the real depth; the lane's
+       assertions check one access per SRAM a cycle in every run.
+   * - DR-02
+     - A wall normal to the slowest stepping axis sends 64 near-surface voxels
+       in a row to a z-test that takes two cycles each; an 8-entry queue stalls
+       about 48 cycles a brick.
+     - serious
+     - A 64-entry queue, with room reserved for every voxel in flight, so that a
+       one-voxel band (BAND is half a voxel) never stalls the issue.
+     - ``walls`` prints cycles a brick for a wall normal to each axis.
+   * - DR-03
+     - A newly allocated brick was read, so after a core reset index 0 returned
+       a stale brick of high weight and the old surface survived.
+     - serious
+     - A new brick is not read; the lane fills its buffer with empty voxels.
+     - ``stale``: stale pool, ``rst_n`` alone in mid-traffic, new bricks
+       compared with the model from empty bricks.
+   * - DR-04
+     - Each pass ends with the merge, the model clear, the depth reload and the
+       pipeline drain, so a figure taken over many short passes cannot reach
+       512.
+     - serious
+     - ``lane_brick_cycles`` is measured inside a pass, the gap is printed as
+       ``pass_gap_cycles``, the next window loads during the merge, and cleared
+       model words are flagged instead of written.
+     - ``workload`` runs several passes and prints both figures.
+   * - DR-05
+     - Lanes reloaded their increments at a commit, so a brick could be fused
+       with two poses.
+     - serious
+     - A commit is applied only at a pass boundary, with the lanes idle and the
+       merge done.
+     - ``commit``: a commit while every lane is mid-brick.
+   * - DR-06
+     - With a toggle handshake a reset of one domain alone looked like a commit
+       to the other, and the core could apply a zeroed configuration.
+     - serious
+     - A four-phase level handshake whose idle state is each side's reset value;
+       the core keeps its configuration through an APB reset and accepts no
+       window or entry after a core reset until a new commit is applied.
+     - ``apb_reset`` (``presetn`` alone in mid-pass) and ``core_reset``
+       (``rst_n`` alone after one and after two commits).
+   * - DR-07
+     - A gate enable that resets to idle stops the clock of an idle unit, so a
+       synchronous reset never reached it.
+     - serious
+     - Every clock gate is enabled while its domain's reset is asserted, and the
+       resets are held for at least four clock edges.
+     - ``idle_reset`` in the four-state simulator; the shift-exit run comes with
+       the scan chains.
+   * - DR-08
+     - Voxels behind the camera projected into the window and were fused, and
+       the seed table has no entry for z <= 0.
+     - serious
+     - Voxels with Z below ZNEAR (or not positive) are skipped before the
+       reciprocal; the window test is exact.
+     - ``geometry``: bricks across z = 0 and just above and below z_near.
+   * - DR-09
+     - The 4,096th allocation took index 4095, the empty marker.
+     - serious
+     - An allocation is dropped once ``next_free`` reaches 4,095, and counted.
+     - ``hash``: the full index pool, then a dropped block.
+   * - DR-10
+     - Two delay buffers miss the fakeram's 50 ps hold at FF, and an early SRAM
+       clock costs half the skew budget.
+     - serious
+     - No early SRAM clock; hold delay cells in the pin-side halo, about four an
+       input at FF, counted in the cell budget.
+     - FF hold to every fakeram pin on the routed database; the skew script over
+       flops and the 18 macro clock pins (after routing).
+   * - DR-11
+     - The floorplan fits only at four lanes.
+     - serious if LANES < 4
+     - :doc:`plan` derives the floorplan for four, three and two lanes.
+     - The floorplan target check at the chosen LANES.
+   * - DR-12
+     - The hash read budget is about 425 ps, not 465, and a blockage on every
+       channel would push the compare out of the dispatcher's channel.
+     - minor
+     - Budget restated; the dispatcher channel has no blockage.
+     - Placed SS setup through both hash SRAMs' ``rd_out``; a check that the
+       compare cells lie in the channel.
+   * - DR-13
+     - ``s_depth_tuser`` had no width for the window origin.
+     - minor
+     - ``s_depth_tuser[31:0]`` carries (u0, v0) on the first beat.
+     - ``geometry``: windows at several origins.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-14
+     - With two tracked indices a lane, a brick still streaming out could drop
+       out of the in-flight check once the lane took its next bricks, so a
+       repeated brick was read before its write-back ended and one update was
+       lost.
+     - serious
+     - Four tracked indices a lane, from dispatch to the last write-back beat;
+       no lane gets a fifth brick.
+     - ``repeat``: a block listed again while its brick is in a lane.
+   * - DR-15
+     - Nothing made the fabric return a lane's reads in order, and the data
+       carries no index, so two bricks could swap places.
+     - serious
+     - Rule in :doc:`interface`: a lane's reads return in request order, one
+       whole brick after another.
+     - ``stalls``: fabric latency varies between requests; the bench checks
+       the order.
+   * - DR-16
+     - A window loaded during the merge was fused with a pose committed after
+       it had been accepted.
+     - serious
+     - A commit is taken only when no window is loaded or loading, and a window
+       does not start while a commit is pending.
+     - ``commit``: a commit issued after the next window was queued.
+   * - DR-17
+     - Configuration words could change between the commit and the core's
+       conversion, or be reset by ``presetn`` under it.
+     - serious
+     - The core copies all 19 words in one cycle when it takes the commit;
+       configuration writes are refused while a commit is pending.
+     - ``apb_reset``: writes refused while pending, ``presetn`` in mid-pass.
+   * - DR-18
+     - After a core reset, the remaining beats of an interrupted read were taken
+       as the start of the next brick.
+     - serious
+     - ``m_breq_flush`` tells the fabric to cancel reads and drop open
+       write-backs; the brick streams stay closed until it falls.
+     - ``stale``: ``rst_n`` in mid-brick with the fabric still running.
+   * - DR-19
+     - A window with no visible bricks had no entry to carry TLAST, so every later
+       list paired with the wrong window.
+     - serious
+     - The ``brick`` bit of an entry; an entry without it only ends the pass.
+     - ``repeat``: an empty list.
