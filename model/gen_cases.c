@@ -1231,6 +1231,14 @@ static void case_stale(const char *root)
   expect_counts(&test);
   expect_reads(&test);
 
+  /* The same blocks again, now hits, over a pool that changed under them: the
+     update meets every weight and arbitrary distances. */
+  pool_stale(&test);
+  pass(&test, &first, entries, count);
+  wait_passes(&test);
+  expect_counts(&test);
+  expect_reads(&test);
+
   /* the cut pass: its window and bricks are not compared */
   count = pick_blocks(&second, 24, 2, 2, 601, entries);
   send_window(&test, &second);
