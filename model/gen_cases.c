@@ -978,6 +978,32 @@ static uint64_t filler_block(filler_t *filler, const view_t *view, unsigned buck
   return 0;
 }
 
+/* a block outside the view whose home is the given bucket, searched among
+   coordinates that the pool fill never uses (by from 300, bz = -170) */
+static uint64_t home_block(const view_t *view, unsigned bucket, int *next_by)
+{
+  for (; *next_by < 512; (*next_by)++) {
+    int by = *next_by - 512, bz = -170;
+    unsigned y = (unsigned)by & 511u, z = (unsigned)bz & 511u;
+    unsigned low = ((y << 3) ^ (z << 6) ^ (y >> 8) ^ (z >> 5)) & 2047u;
+    tsdf_fuse_stats_t stats;
+    int bx;
+
+    if (((bucket ^ low) >> 9) != 0)
+      continue;
+    bx = (int)(((bucket ^ low) & 511u) ^ 256u) - 256;
+    block_stats(view, bx, by, bz, &stats);
+    if (stats.inside)
+      continue;
+    if (tsdf_hash((unsigned)bx, (unsigned)by, (unsigned)bz) != bucket)
+      fail("home block hash");
+    (*next_by)++;
+    return hash_block(bx, by, bz);
+  }
+  fail("out of home blocks");
+  return 0;
+}
+
 static void case_hash(const char *root)
 {
   const double voxel = 0.008;
@@ -1070,6 +1096,32 @@ static void case_hash(const char *root)
   wait_passes(&test);
   expect_counts(&test);
   expect_reads(&test);
+
+  /* Two chains that share buckets 1040 and 1041. Four blocks with home 1040
+     fill them, so the fifth block with home 1038 finds 1038 to 1041 full and is
+     dropped. A bucket function that moved the two homes apart would allocate
+     it instead. */
+  {
+    int next_by = 300;
+    unsigned slot;
+
+    count = 0;
+    for (a = 0; a < 4; a++)
+      entries[count++] = home_block(&view, 1040, &next_by);
+    for (a = 0; a < 5; a++)
+      entries[count++] = home_block(&view, 1038, &next_by);
+    scratch = test.volume;
+    for (a = 0; a < count; a++) {
+      int kind = tsdf_volume_probe(&scratch, entries[a], &slot);
+
+      if ((a < 8) != (kind == TSDF_ENTRY_NEW))
+        fail("shared chain");
+      tsdf_volume_lookup(&scratch, entries[a], &index);
+    }
+    pass(&test, &view, entries, count);
+    wait_passes(&test);
+    expect_counts(&test);
+  }
 
   /* fill every open way in bucket order until next_free reaches 4,095 */
   filler_init(&filler);
@@ -1383,6 +1435,25 @@ static void case_geometry(const char *root)
   view_make(&view, &camera, &scene, 304, 224);
   if (view.frame.znear != znear)
     fail("geometry: znear is not exact");
+  report_near_split(&view, entries, count);
+  configure(&test, &view);
+  commit_now(&test);
+  pass(&test, &view, entries, count);
+  wait_passes(&test);
+
+  /* a tilted wall two metres away with znear at the median Z of its band, so
+     that every listed brick has voxels on both sides of the limit */
+  memset(&scene, 0, sizeof scene);
+  scene_plane(&scene, vec(0.9578, 0.2873, 0.0), vec(2.0, 0.0, 1.0));
+  camera_look(&camera, vec(0.0, 0.0, 1.0), vec(1.0, 0.0, 1.0), DOWN);
+  camera_optics(&camera, 500.0, 320.0, 240.0, 0.008, 3.0, 0.1);
+  view_make(&view, &camera, &scene, 304, 224);
+  count = pick_blocks(&view, 40, 2, 2, 730, entries);
+  znear = median_near_z(&view, entries, count);
+  camera.znear = znear / 1048576.0;
+  view_make(&view, &camera, &scene, 304, 224);
+  if (view.frame.znear != znear)
+    fail("geometry: znear of the wall is not exact");
   report_near_split(&view, entries, count);
   configure(&test, &view);
   commit_now(&test);

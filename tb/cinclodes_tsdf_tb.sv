@@ -881,6 +881,10 @@ module cinclodes_tsdf_tb;
       end
       $display("lane_brick_cycles is the mean of %0d intervals", intervals);
       $display("FIGURE lane_brick_cycles %0d", figure);
+      // The specification's peak: one brick a lane every 512 cycles with a fabric that never stalls.
+      if (figure > 512) begin
+        fail($sformatf("lane_brick_cycles %0d is above 512", figure));
+      end
       // From the first model beat of a pass, the earliest sign that its fusion has ended, to the first entry
       // the next pass accepts, for passes whose next window and list were queued by then.
       gap = 0;
@@ -909,6 +913,10 @@ module cinclodes_tsdf_tb;
         end
         $display("wall_%s_cycles is the mean of %0d intervals", axes[p], intervals);
         $display("FIGURE wall_%s_cycles %0d", axes[p], figure);
+        // A band one voxel thick never stalls the voxel issue.
+        if (figure > 512) begin
+          fail($sformatf("wall_%s_cycles %0d is above 512", axes[p], figure));
+        end
       end
     end
   endtask
