@@ -1,0 +1,37 @@
+# Cinclodes-TSDF build: model, tests, synthesis, layout and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+BUILD := build
+DESIGN := cinclodes_tsdf
+THREADS ?= 4
+
+include model/model.mk
+include tests/unit/unit.mk
+include tests/unit/transform.mk
+include tools/sim.mk
+include tools/flow.mk
+include flow/flow.mk
+include tools/ci.mk
+
+.PHONY: all check signoff signoff-quick signoff-ci signoff-early
+
+all: place
+
+# checks that run at every landing
+check:
+	bash scripts/ci_check.sh
+
+# whole sign-off run, outside CI
+signoff: place
+	signoff run signoff/$(DESIGN).toml
+
+signoff-quick:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/quick
+
+# function checks of every landing
+signoff-ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/ci
+
+# constraints and taps on the placed design
+signoff-early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/place.def --out $(BUILD)/signoff/early

@@ -1,0 +1,89 @@
+# Layout settings of cinclodes_tsdf, by stage (lengths in um)
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef $platform_dir/lef/fakeram7_2048x39.lef]
+set site asap7sc7p5t
+set row_height 0.27
+
+# libraries of the slow corner
+# The RVT file is read for the clock gate cell alone. The SRAM views come last, as their units differ.
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  lappend slow_libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_2048x39.lib
+
+# cells that no step may add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan: outline
+# Cells and macros fill this share of the core, which is this many times wider than high.
+set core_utilization 0.63
+set core_aspect 1.4
+set core_margin 2.16
+
+# floorplan: grid
+# Lane stripes are whole steps of both the site and the M5 track, and macros sit on the M4 tracks of their pins.
+set x_step 0.432
+set y_step 0.048
+
+# floorplan: macros
+set lane_sram fakeram_256x64
+set hash_sram fakeram7_2048x39
+set lane_srams {u_buf_a u_buf_b u_depth u_model}
+set hash_srams {u_way0 u_way1}
+# Rows stop this far from every macro edge.
+set macro_keepout_x 1.08
+set macro_keepout_y 0.54
+# Room beside the SRAM pins, outside the keep-out, for the hold buffers (about four an input).
+set pin_halo 4.32
+# Gap between the backs of the last lane's SRAMs and the first hash SRAM.
+set back_channel 4.32
+# Channels between macro backs up to this wide are kept free of logic.
+set narrow_channel 10.0
+# The dispatcher sits between the two hash SRAMs at this cell density.
+set dispatch_density 0.5
+set dispatch_modules {u_dispatch.}
+
+# floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# floorplan: pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set pin_corner_avoidance 4.32
+
+# routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# power grid
+set rail_width 0.018
+set mesh_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
+set mesh_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+# Each M8 strap lies on an M6 strap of its net, since both run east to west.
+set strap_m8 {-width 1.6 -spacing 4.184 -pitch 21.6 -offset 5.257}
+set strap_m9 {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.72}
+set sram_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
+set sram_grid_halo 0.27
+# Via arrays between the upper layers at the pitches the rule deck accepts.
+set cut_pitch_m6_m8 {0.078 0.078}
+set cut_pitch_m8_m9 {0.114 0.114}
+
+# placement
+set place_density 0.70
+set place_seed 1
+set port_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Checks the floorplan and the placed DEF against the layout settings."""
+
+import argparse
+import re
+import subprocess
+import sys
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+
+
+def read_settings(path):
+    script = "source {%s}\nforeach name [info vars] {\n  if {[array exists $name] || $name in {argv argv0 argc env}} continue\n  puts \"$name\\t[set $name]\"\n}\n" % path
+    text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
+    return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, row_height):
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "routed_layers": set()}
+    design["dbu"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    scale = 1.0 / design["dbu"]
+    die = [float(v) * scale for v in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    design["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY (\d+) STEP (\S+) (\S+)", text, re.M):
+        x, y, count, rows, step_x, step_y = (float(v) for v in match.groups())
+        design["rows"].append((x * scale, y * scale, (x + count * step_x) * scale, y * scale + row_height))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "placed": None, "orient": None, "halo": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "COVER"):
+                component["placed"] = (float(words[index + 2]) * scale, float(words[index + 3]) * scale)
+                component["orient"] = words[index + 5]
+            if word == "HALO":
+                soft = words[index + 1] == "SOFT"
+                values = [float(v) * scale for v in words[index + 1 + soft:index + 5 + soft]]
+                component["halo"] = (soft, values)
+        design["components"][words[1].replace("\\", "")] = component
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-" or "SPECIAL" in words:
+            continue
+        layer = words[words.index("LAYER") + 1] if "LAYER" in words else None
+        place = None
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED"):
+                place = (float(words[index + 2]) * scale, float(words[index + 3]) * scale)
+        design["pins"][words[1]] = (layer, place)
+    match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for entry in (match.group(1).split(";") if match else []):
+        box = re.search(r"PLACEMENT.*RECT \( (\S+) (\S+) \) \( (\S+) (\S+) \)", entry)
+        if box:
+            design["blockages"].append(("SOFT" in entry, [float(v) * scale for v in box.groups()]))
+    match = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", match.group(1) if match else ""):
+        design["routed_layers"].add(layer)
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--placed", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+    settings = read_settings(args.settings)
+    number = lambda name: float(settings[name])
+    sizes = read_lef_sizes(settings["cell_lefs"].split() + settings["macro_lefs"].split())
+    failures = []
+
+    def check(condition, message):
+        if not condition:
+            failures.append(message)
+
+    # utilization at the floorplan
+    floorplan = read_def(args.floorplan, number("row_height"))
+    x0 = min(row[0] for row in floorplan["rows"])
+    y0 = min(row[1] for row in floorplan["rows"])
+    x1 = max(row[2] for row in floorplan["rows"])
+    y1 = max(row[3] for row in floorplan["rows"])
+    area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in floorplan["components"].values()
+               if not c["master"].startswith(settings["tap_cell"]))
+    utilization = area / ((x1 - x0) * (y1 - y0))
+    print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization at the floorplan {utilization:.4f}")
+    check(abs(utilization - number("core_utilization")) <= 0.005, f"utilization {utilization:.4f} is off {settings['core_utilization']}")
+    aspect = (x1 - x0) / (y1 - y0)
+    print(f"aspect ratio {aspect:.3f}")
+    # A core lower than the aspect ratio asks for is allowed only where a lane's SRAM column sets its height.
+    sram_h = read_lef_sizes(settings["macro_lefs"].split())[settings["lane_sram"]][1]
+    column_h = 4 * sram_h + 6 * number("macro_keepout_y") + 2 * number("row_height") + 0.01
+    check(abs(aspect / number("core_aspect") - 1) <= 0.05 or (aspect < number("core_aspect") and y1 - y0 <= column_h),
+          f"aspect ratio {aspect:.3f} is off {settings['core_aspect']}")
+
+    # macro columns
+    placed = read_def(args.placed, number("row_height"))
+    parts = placed["components"]
+    lane_names = settings["lane_srams"].split()
+    lanes = 0
+    while f"g_lane[{lanes}].u_lane.{lane_names[0]}.u_ram" in parts:
+        lanes += 1
+    check(lanes >= 2, f"found {lanes} lanes")
+    macro = lambda lane, name: parts.get(f"g_lane[{lane}].u_lane.{name}.u_ram")
+    sram_w, sram_h = sizes[settings["lane_sram"]]
+    hash_w, hash_h = sizes[settings["hash_sram"]]
+    pitch = macro(1, lane_names[0])["placed"][0] - macro(0, lane_names[0])["placed"][0] if lanes >= 2 else 0
+    print(f"{lanes} lanes at a pitch of {pitch:.3f} um")
+    check(abs(macro(0, lane_names[0])["placed"][0] + sram_w - (x0 + pitch)) < 0.01, "lane 0's column is not at the east side of its stripe")
+    for lane in range(lanes):
+        heights = []
+        for name in lane_names:
+            sram = macro(lane, name)
+            if sram is None or sram["placed"] is None:
+                failures.append(f"lane {lane} has no placed {name}")
+                continue
+            reference = macro(0, name)["placed"]
+            check(sram["orient"] == "N", f"lane {lane} {name} is {ORIENT.get(sram['orient'], sram['orient'])}, not R0")
+            check(abs(sram["placed"][0] - reference[0] - lane * pitch) < 0.001 and abs(sram["placed"][1] - reference[1]) < 0.001,
+                  f"lane {lane} {name} is not lane 0's moved by the pitch")
+            heights.append(sram["placed"][1])
+        check(heights == sorted(heights, reverse=True), f"lane {lane} column is not {', '.join(lane_names)} from north to south")
+    way0, way1 = (parts.get(f"u_dispatch.{name}.u_ram") for name in settings["hash_srams"].split())
+    check(way0 is not None and way0["orient"] == "FN", "hash way 0 is not MY with its pins east")
+    check(way1 is not None and way1["orient"] == "N", "hash way 1 is not R0 with its pins west")
+    if way0 and way1:
+        last_column = macro(lanes - 1, lane_names[0])["placed"][0] + sram_w
+        check(last_column <= way0["placed"][0] < way1["placed"][0], "hash SRAMs are not east of the lanes, way 0 first")
+        check(abs(way1["placed"][0] + hash_w - x1) < 0.01, "hash way 1 is not flush with the east core edge")
+        middle = way0["placed"][1] + hash_h / 2
+        check(way0["placed"][1] == way1["placed"][1] and abs(middle - (y0 + y1) / 2) < 1.0, "hash SRAMs are not side by side at mid-height")
+        print(f"hash SRAMs span {hash_h / (y1 - y0):.0%} of the core height")
+
+    # halos and keep-outs
+    keep_x, keep_y, pin_halo = number("macro_keepout_x"), number("macro_keepout_y"), number("pin_halo")
+    for name, part in parts.items():
+        if part["master"] not in (settings["lane_sram"], settings["hash_sram"]):
+            continue
+        halo = part["halo"]
+        if halo is None:
+            failures.append(f"{name} has no halo")
+            continue
+        left, bottom, right, top = halo[1]
+        pin_side = right if part["orient"] == "FN" else left
+        back_side = left if part["orient"] == "FN" else right
+        check(pin_side >= keep_x + pin_halo - 1e-6, f"{name} has {pin_side} um of halo on its pin side")
+        check(min(back_side, bottom, top) >= min(keep_x, keep_y) - 1e-6, f"{name} has a halo under the keep-out")
+        width, height = sizes[part["master"]]
+        left_x, low_y = part["placed"]
+        keep_out = (left_x - keep_x + 1e-3, low_y - keep_y + 1e-3, left_x + width + keep_x - 1e-3, low_y + height + keep_y - 1e-3)
+        for row in placed["rows"]:
+            if row[0] < keep_out[2] and row[2] > keep_out[0] and row[1] < keep_out[3] and row[3] > keep_out[1]:
+                failures.append(f"a row enters the keep-out of {name}")
+                break
+    soft = [box for is_soft, box in placed["blockages"] if is_soft]
+    covers = lambda x_a, y_a, x_b, y_b: any(b[0] <= x_a + 1e-3 and b[1] <= y_a + 1e-3 and b[2] >= x_b - 1e-3 and b[3] >= y_b - 1e-3 for b in soft)
+    if way0 and way1:
+        check(covers(last_column, y0, way0["placed"][0], y1), "no soft blockage between the last column and hash way 0")
+        channel = (way0["placed"][0] + hash_w, way1["placed"][0])
+        check(not any(b[0] < channel[1] and b[2] > channel[0] for b in soft), "a soft blockage lies in the dispatcher channel")
+    for lane in range(lanes):
+        for upper, lower in zip(lane_names, lane_names[1:]):
+            top_y = macro(lane, upper)["placed"][1]
+            bottom_y = macro(lane, lower)["placed"][1] + sram_h
+            left_x = macro(lane, upper)["placed"][0]
+            if top_y - bottom_y < number("narrow_channel"):
+                check(covers(left_x, bottom_y, left_x + sram_w, top_y), f"no soft blockage between lane {lane} {upper} and {lower}")
+
+    # pins
+    die = placed["die"]
+    edges = [("west", r"^(clk|rst_n|s_depth_.*|m_model_.*)$"), ("south", r"^(pclk|presetn|apb_.*|s_vis_.*)$"),
+             ("north", r"^(m_breq_.*|s_brick_.*|m_brick_.*)$"), ("east", r"^(scan_.*|test_mode)$")]
+    for name, (layer, place) in placed["pins"].items():
+        if place is None:
+            failures.append(f"pin {name} is not placed")
+            continue
+        x, y = place
+        edge = {x <= die[0] + 0.5: "west", x >= die[2] - 0.5: "east", y <= die[1] + 0.5: "south", y >= die[3] - 0.5: "north"}.get(True)
+        wanted = next((side for side, pattern in edges if re.match(pattern, name)), None)
+        check(wanted is not None, f"pin {name} belongs to no edge")
+        check(edge == wanted, f"pin {name} is on the {edge} edge, not the {wanted}")
+        check(layer in LAYER_ORDER[:LAYER_ORDER.index("M7") + 1], f"pin {name} is on {layer}")
+        stream = re.match(r"^[sm]_brick_t(\w+)\[(\d+)\]$", name)
+        if stream and pitch:
+            width = {"data": 128, "user": 12}.get(stream.group(1), 1)
+            lane = int(stream.group(2)) // width
+            check(x0 + lane * pitch <= x <= x0 + (lane + 1) * pitch, f"pin {name} is not above lane {lane}")
+    clock = placed["pins"].get("clk", (None, None))[1]
+    check(clock is not None and abs(clock[1] - (die[1] + die[3]) / 2) <= 0.05 * (die[3] - die[1]), "clk is not at mid-height")
+
+    # routing layers
+    top = LAYER_ORDER.index("M7")
+    for name in ("signal_layers", "clock_layers"):
+        check(LAYER_ORDER.index(settings[name].split("-")[1]) <= top, f"{name} {settings[name]} reach above M7")
+    above = [layer for layer in placed["routed_layers"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top]
+    check(not above, f"signal wires on {above}")
+
+    for message in failures:
+        print("FAIL", message)
+    print("targets: " + ("FAIL" if failures else "PASS"))
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

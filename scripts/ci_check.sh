@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Checks run at every landing; each step is a make target. A step that fails
+# or cannot run counts as failed, and the script exits non-zero.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/    /'
+  fi
+}
+
+# model and unit tests
+step model-check make -s model-check
+step cases make -s cases
+step unit make -s unit
+
+# bench, mutants and the specification's limits
+step signoff-function make -s signoff-ci
+
+# layout at full size, as far as the flow goes
+step synth make -s synth
+step place make -s place
+step equivalence make -s equivalence
+step signoff-early make -s signoff-early
+step targets make -s targets
+
+echo "$passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failed_steps[*]}"
+  exit 1
+fi
