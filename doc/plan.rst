@@ -74,8 +74,12 @@ entry with TLAST.
 Configuration and its conversion
 --------------------------------
 
-The 19 configuration words are IEEE-754 single precision. Each is converted once
-per frame by ``cvt(x, F)``: x times 2^F, truncated toward zero, saturated to a
+The 19 configuration words are IEEE-754 single precision. The datapath works in
+fixed point and converts at the interface, as *Area, and Power Performance
+Analysis of a Floating-point based Application on FPGAs* (section "Analysis of
+the Floating-point units") advises: normalization is the costly and slow part of
+a floating-point unit, so it is done once per frame and never per voxel. Each
+word is converted by ``cvt(x, F)``: x times 2^F, truncated toward zero, saturated to a
 signed 32-bit integer. NaN converts to 0, infinities saturate, and denormals
 give 0.
 
@@ -340,3 +344,234 @@ kind of handshake, as a snapshot.
 Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
 There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends
 on a synchronizer's first stage. The clock gates' test enable is ``test_mode``.
+
+Size and lane count
+-------------------
+
+The plan estimated 15,000 cells a lane and 78,000 for the block at four lanes.
+The first synthesis of the complete RTL at the slow corner (run r01 in
+``runs/``) gave about 29,700 cells a lane. Most of a lane is pipeline registers
+that carry the projection numerators, Z and the voxel word past the reciprocal
+and the update, and the 64-entry z-test queue with its cleared flags.
+
+======  ==================  ==========  ===========================
+LANES   synthesized cells   registers   cell and SRAM area (um²)
+======  ==================  ==========  ===========================
+4       136,201             34,707      37,825
+3       107,018             27,183      30,773
+2       76,689              19,659      23,566
+======  ==================  ==========  ===========================
+
+``LANES`` is therefore set to 2, the value within 2 to 4 that comes nearest
+80,000 placed cells. The block has ten SRAMs instead of 18, and its peak
+throughput is two bricks every 512 cycles. Four lanes would also exceed the
+110,000 cells up to which the sign-off command fits this machine in one level.
+Nothing was added or removed from a lane to reach the size.
+
+Floorplan
+---------
+
+The block is one flat core. Each lane owns a vertical stripe and stands its four
+SRAMs in a column at the stripe's east side, pins west towards the lane's logic,
+from north to south ``u_buf_a``, ``u_buf_b``, ``u_depth`` and ``u_model``. Every
+lane is lane 0 moved east by the lane pitch. East of the lanes a strip holds the
+two hash SRAMs upright at full height, way 0 mirrored (MY) and way 1 upright
+(R0), so that both pin edges face the channel between them, where the dispatcher
+sits. The core is sized from the synthesized area at 63% utilization (cells and
+SRAMs over the core) and 1.4 times as wide as high, unless an SRAM column needs
+more height.
+
+The table gives the floorplan from the synthesized area at the slow corner, for
+the chosen LANES = 2 and, with the same RTL and LANES set at synthesis, for three
+and four lanes. Areas are in um², lengths in um.
+
+=====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
+LANES  cells    cell area  SRAM area  core             aspect  lane pitch  column gap  hash height
+=====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
+4      136,618  20,133     18,010     290.30 x 208.98  1.39    57.888      13.68       80%
+3      107,044  15,767     15,201     262.22 x 187.92  1.40    67.824      6.67        89%
+2      77,186   11,383     12,392     219.89 x 171.72  1.28    80.784      1.25        97%
+=====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
+
+At two lanes, 77,186 cells with outlines of 11,383.0 um² and ten SRAMs of
+12,391.9 um² (eight fakeram_256x64 of 702.24 um² and two fakeram7_2048x39 of
+3,386.98 um²) make 23,774.9 um², so 63% asks for a core of 37,738 um². At 1.4:1
+that is 229.9 by 164.2 um, which is lower than a lane's SRAM column (four SRAMs
+of 42.0 um and their 0.54 um row keep-outs, 171.24 um). The column therefore
+sets the height, the width follows from the area, and the core comes out at
+219.89 by 171.72 um (1.28:1, 62.96% utilization) inside a die of 224.21 by
+176.04 um. This is the one conflict with the 1.4:1 target, and it is recorded in
+the target check, which accepts the lower aspect only when a column sets the
+height. The hash SRAMs (166.6 um) then fill 97% of the height. The east strip
+is 58.32 um wide: a 4.32 um channel behind the last lane's column, the two hash
+SRAMs of 20.33 um, and a 13.34 um dispatcher channel, which holds the two
+5.40 um pin halos and room for the dispatcher's estimated 185 um² of cells at
+50% density, rounded up to the grid. The remaining 161.57 um give a lane pitch
+of 80.784 um, a whole number of 0.432 um steps (both the site and the M5 track),
+and leave 58.7 um of logic beside each column.
+
+Four lanes need a core 209 um high, so they keep 1.4:1, with the hash SRAMs at
+80% of the height and 13.7 um between the SRAMs of a column. Three lanes, at
+about 29,700 cells a lane, need a core 187.9 um high, still above the column, so
+they keep 1.40:1 as well, with 6.7 um gaps. The aspect ratio falls below 1.4:1
+only where the core would be lower than a column, which is the case at two lanes
+(1.28:1). At two lanes the strip of upright hash SRAMs also takes 27% of the
+width. The other arrangement, both hash SRAMs laid down in a band along the
+south edge with the dispatcher above them, would suit a core kept at 1.4:1, but
+that core (164.2 um) cannot hold the lane columns either, so the upright strip
+stays at every lane count.
+
+Halos and channels
+~~~~~~~~~~~~~~~~~~
+
+Rows stop 1.08 um from the sides and 0.54 um from the top and bottom of every
+SRAM. On the pin side the halo reaches 5.40 um, and it is soft, so global
+placement keeps logic out of it and legalization may then put repair and hold
+cells there, next to the pins that need them. At four hold buffers (BUFx2,
+0.073 um²) on each of its 74 inputs, a fakeram_256x64 needs 21.6 um² against the
+181 um² beside its pins (12%), and a fakeram7_2048x39 with 52 inputs needs
+15.2 um² against 720 um² (2%).
+
+=====================  ===========  ========  =========================================
+macro                  orientation  pin side  halo (um)
+=====================  ===========  ========  =========================================
+lane SRAM              R0           west      5.40 west, 1.08 east, 0.54 north and south
+hash way 0             MY           east      5.40 east, 1.08 west, 0.54 north and south
+hash way 1             R0           west      5.40 west, 1.08 east, 0.54 north and south
+=====================  ===========  ========  =========================================
+
+Channels between macro backs that are narrower than 10 um carry a soft placement
+blockage, so that global placement leaves them free. These are the gaps between
+the SRAMs of a column and the 4.32 um channel between the last column and hash
+way 0. The dispatcher channel has none.
+
+Pins
+~~~~
+
+Pins stand on M4 on the west and east edges and on M5 on the north and south
+edges, at least two tracks (0.096 um) apart. Signals route on M2 to M7, and the
+supply grid alone uses M8 and M9.
+
+=====  ====  =============================================================  =====================
+edge   pins  ports                                                          mean pitch
+=====  ====  =============================================================  =====================
+north  565   each lane's s_brick and m_brick (274 pins) above its own       0.29 um within a lane
+             stripe, m_breq (17) above the east strip
+west   168   s_depth (99) above mid-height, m_model (67) below it, clk at    0.98 um
+             mid-height, rst_n beside it
+south  151   APB (82), pclk and presetn under the lanes, s_vis (67) under   0.81 um
+             the east strip
+east   36    scan_en, test_mode, scan_in, scan_out                          2.44 um
+=====  ====  =============================================================  =====================
+
+At four lanes the north edge would hold 1,113 pins, 274 over each 57.9 um stripe
+(0.21 um mean pitch), and at three lanes 839 (0.25 um).
+
+Power grid
+----------
+
+Every row has M1 and M2 rails. A mesh of M5 and M6 straps at a 5.4 um pitch
+carries the supply across the core, and M8 and M9 straps at a 21.6 um pitch
+feed it from above. The M9 straps are the block's supply pins, so the top level
+connects to them directly. M7 is left to signals. Over every SRAM, M5 straps
+join its M4 supply pins to the M6 mesh. The via arrays from M6 to M8 and from M8
+to M9 use wider cut pitches than the grid generator's default, because the
+default arrays break the spacing rules of the rule deck.
+
+=====  ============  ==========  =========  ============================
+layer  use           width (um)  pitch      direction
+=====  ============  ==========  =========  ============================
+M1     rails         0.018       row        east to west
+M2     rails         0.018       row        east to west
+M5     mesh          0.12        5.4 um     north to south
+M6     mesh          0.288       5.4 um     east to west
+M8     straps        1.6         21.6 um    east to west, on M6 straps
+M9     straps, pins  1.6         21.6 um    north to south
+=====  ============  ==========  =========  ============================
+
+Static IR drop must stay within 3% of the supply on each rail at the
+workload's power, counting 1.2 mW for each fakeram_256x64 and 2.0 mW for each
+fakeram7_2048x39. The first estimate for two lanes is 13.6 mW of SRAMs and
+about 20 mW of logic, about 0.9 W/mm² over the core. The top level adds its own
+drop from its bumps to these pins, so the block keeps well inside its share.
+
+Timing budgets
+--------------
+
+Hash read cycle
+~~~~~~~~~~~~~~~
+
+A lookup reads both ways of a bucket in one cycle and compares the two entries
+in the next. The read data leaves the SRAM 239.8 ps after the edge (218 ps in
+the typical-only view, with the 10% late derate), so the compare and its wires
+have the rest of the cycle. The dispatcher channel keeps the compare between the
+two pin edges, a few um from either.
+
+==========================================  =======
+item                                        ps
+==========================================  =======
+clock period                                740.7
+setup uncertainty                           -22.2
+SRAM clock to rd_out, late                  -239.8
+setup of the compare register (SS)          -30.5
+left for the compare and its wires          448.2
+used at the first placement (run r02)       323.7
+==========================================  =======
+
+At the first placement (slow corner, ideal clocks) the compare into
+``u_probe.hit`` has 124.4 ps of slack, and the address and data paths into the
+hash SRAMs 340.9 ps.
+
+SRAM hold
+~~~~~~~~~
+
+The SRAMs have a typical view only, so their 50 ps hold time holds at every
+corner, and with the 8 ps hold uncertainty an input must not change until 58 ps
+after the SRAM's clock edge. At the fast corner a flop's clock to QN is 23 to
+27 ps (SDFHx1, LVT, with the 5% early derate). At the first placement, with
+ideal clocks, 298 of the 696 SRAM inputs change earlier than that, the earliest
+at 40.9 ps (17.1 ps short), and 510 have less than 20 ps of margin, about what
+the skew between an SRAM and its flops will take.
+
+We close hold with delay on the data side. At the fast corner a BUFx2 adds about
+10 ps with one load and 15 ps as the last stage into a 5 fF SRAM pin, so four of
+them add 44 ps. A flop and four buffers reach the pin at 68 ps, 10 ps after the
+requirement, and the worst input gains about 25 ps for skew. The flow's hold
+repair inserts them, and the soft pin-side halo keeps room for them next to the
+pins. At the slow corner the same four cost about 80 ps. Of the 510 inputs with
+less than 20 ps of hold margin, the one with the least setup slack at the first
+placement has 121.2 ps (a data bit of a lane's brick buffer), so four buffers
+still leave it about 40 ps. The kit's delay cells (HB1xp67) would need two an
+input, but they are among the platform's barred weak sizes, and we keep that
+bar.
+
+We do not clock the SRAMs early. An SRAM clocked 40 ps before its flops would
+meet hold without cells, but the offset is a skew between two trees, which moves
+with the corner and with each SRAM's place, while hold binds at the fast corner
+alone. The SRAM clock pins therefore join the register tree, so that every SRAM
+sees the latency of its own flops at every corner, and the delay goes where the
+hold requirement is.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the registers, so the tree's
+insertion delay does not count against them, but a port register's own offset
+from the mean does. Every stream port is registered next to its pin by a
+two-entry slice, so an input path is a pin buffer, a short wire and the slice
+flop, and an output path a slice flop, a wire and a pin buffer.
+
+=========================  ======  ========  ================================
+ports                      budget  inside    worst slack at first placement
+=========================  ======  ========  ================================
+s_depth, m_model           330     388.5     126.2 in, 245.0 out
+s_vis                      300     418.5     160.1 in, 293.3 out
+m_breq, s_brick, m_brick   400     318.5     78.3 in, 180.5 out
+APB (pclk)                 2,000   2,850.0   2,029.9 in, 2,678.3 out
+=========================  ======  ========  ================================
+
+Times are in ps, and "inside" is the period less the setup uncertainty and the
+budget. The worst input is ``m_brick_tready``, which enables the skid registers
+of the lane's write-back slice. The scan ports leave a fifth of their clock's
+period outside in each mode, and the resets, which only feed their
+synchronizers, are bounded by one period of their own clock.
