@@ -1,0 +1,61 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup slack at the slow corner and hold the worst hold slack, in ps;
+"ideal" means with ideal clocks, before the tree. Area is the synthesized cell
+area without SRAMs, in um².
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - 3c320a8
+     - synthesis at 4, 3 and 2 lanes
+     - -14 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 19,815 / 15,767 / 11,174
+     - r01_sizing.rst
+   * - r02
+     - b6149ee
+     - placement
+     - -2.2 (ideal)
+     - -2.2
+     - +3.7 (ideal, SS)
+     - -
+     - -
+     - 11,383
+     - r02_first_placement.rst
+   * - r03
+     - bf5a0fa
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r03_function.rst
+   * - r04
+     - 4e9cfab
+     - bench, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r03_function.rst
