@@ -34,10 +34,18 @@ r04 passed::
         survivor 108 (control): 'apb_penable & apb_pready' stuck at 0 in the decode
 
 28 of 30 mutants over all modules and 17 of 20 in control logic were caught.
-Of the remaining survivors, 18 holds a lane's clock gate open, which changes
-power only, and 102, 106 and 108 write or decode a value again in a cycle in
-which it is not used, under a legal APB access or an empty merge slot. Survivor
-10 lets the core raise its next status snapshot before the APB side has
-dropped its acknowledge. No run reads the counters quickly enough after a change
-to see the lost snapshot, and this one is still listed as a weakness of the
-bench.
+Survivor 106 updates a lane's write-back beat in every cycle, which corrupts a
+beat that waits for ``m_brick_tready``. The stalls run only dropped ready in
+single cycles, so the output registers never filled. Its fabric now also stalls
+a write-back stream for 16 to 64 cycles at random, and a copy of the RTL with
+this mutant fails the stalls run with three seeds. The mutants check has not
+been rerun since.
+
+Of the others, by reading the code: 18 holds a lane's clock gate open, which
+changes power only; 102 writes the merge buffer's free slot in cycles without
+data, which a valid pair overwrites before it is read; 108 decodes an APB
+access again in its completing cycle, which gives the same response while the
+master keeps the address and data stable, as APB requires. Survivor 10 lets the
+core raise its next status snapshot before the APB side has dropped its
+acknowledge. No run reads the counters quickly enough after a change to see a
+lost snapshot, and this is listed as a weakness of the bench.

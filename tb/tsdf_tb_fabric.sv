@@ -52,6 +52,7 @@ module tsdf_tb_fabric #(
   int           queue_count [LANES];
 
   // brick being returned on each lane
+  int           write_hold [LANES];
   logic         sending [LANES];
   logic [11:0]  send_index [LANES];
   int           send_beat [LANES];
@@ -374,8 +375,20 @@ module tsdf_tb_fabric #(
     s_brick_tdata <= data;
     s_brick_tlast <= last;
     m_breq_ready <= stalls ? ($urandom_range(1, 0) == 1) : 1'b1;
+    // Now and then a write-back stream stalls for tens of cycles, long enough
+    // to fill the design's output registers.
     for (int l = 0; l < LANES; l++) begin
-      m_brick_tready[l] <= stalls ? ($urandom_range(4, 0) > 1) : 1'b1;
+      if (!stalls) begin
+        m_brick_tready[l] <= 1'b1;
+      end else if (write_hold[l] > 0) begin
+        write_hold[l]--;
+        m_brick_tready[l] <= 1'b0;
+      end else if ($urandom_range(63, 0) == 0) begin
+        write_hold[l] = $urandom_range(64, 16);
+        m_brick_tready[l] <= 1'b0;
+      end else begin
+        m_brick_tready[l] <= ($urandom_range(4, 0) > 1);
+      end
     end
   end
 
