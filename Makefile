@@ -11,6 +11,8 @@ include tests/unit/transform.mk
 include tools/sim.mk
 include tools/flow.mk
 include flow/flow.mk
+include tests/scan/scan.mk
+include tools/equiv.mk
 include tools/ci.mk
 
 .PHONY: all check signoff signoff-quick signoff-ci signoff-early

@@ -467,6 +467,71 @@ east   36    scan_en, test_mode, scan_in, scan_out                          2.44
 At four lanes the north edge would hold 1,113 pins, 274 over each 57.9 um stripe
 (0.21 um mean pitch), and at three lanes 839 (0.25 um).
 
+Register slices
+---------------
+
+The registers at each lane's SRAM pins are placed by a script ahead of global
+placement and fixed there, and the placer builds the rest of the lane around
+them. The script finds the registers in the netlist. From every pin of the
+``rd_out``, ``wd_in``, ``addr_in``, ``we_in`` and ``ce_in`` buses it traces to
+the nearest registers within two gates, because the buses pass select gates
+(brick buffer A or B, fuse or fill data, the pixel of a depth word). Buffers and
+inverters are not counted, and registers outside the lane are left to the
+placer.
+
+A register takes the mean row of the pins it reaches. A register of one pin
+therefore sits in the row of that pin. The 64 pins of a bus span 18.2 um and 64
+rows span 17.3 um, so every bit has a row of its own and a bus forms one column
+in bit order. The same bit of both brick buffers sits midway between them, and a
+control flop sits at the middle of the pins it steers. Two more registers take
+the mean row of the mapped registers they meet: the first stage of the voxel
+carry behind the brick word, and the z-test's cleared flag behind the model read
+columns. The cleared flag selects all 128 of those registers, and when the placer
+was free to move it, some placements put it across the SRAM column and missed
+setup.
+
+Column 0 ends at the west edge of the pin-side halo, 5.4 um from the pins, so
+the soft part of the halo stays free for the select gates and the hold buffers
+of the SRAM inputs. Each further column stands 0.432 um west of the one before,
+which leaves room to resize a flop in place. A bus takes the first column in
+which all its rows are free, the widest buses first. In lane 0 the columns start
+at x = 59.454, 57.618, 55.836 and 54.000 um. Lane l uses lane 0's map moved east
+by l times the lane pitch, and every register in it is on a legal site, clear of
+taps, macros and halos. With two lanes the map holds 494 registers a lane.
+
+=================================================  ================  =====  ======  ==================
+registers                                          pins              count  column  rows (um)
+=================================================  ================  =====  ======  ==================
+``word``                                           A, B rd_out         64     0     110.16 to 128.52
+``half_line[0]``                                   behind ``word``     32     1     114.75 to 123.93
+``write_data[0]``                                  A, B wd_in          64     0     129.33 to 147.69
+``write_buf``, ``write_valid``                     A, B we_in           2     1     139.59 to 140.13
+``write_word[0]``, ``u_schedule.fill_word[7]``     A, B addr_in         9     0     128.79 to 150.66
+``u_schedule`` fill_buf, read_go, drain_go,        A, B we_in, ce_in    4     0     150.66 to 152.01
+fuse_buf
+``update_in_dep``                                  depth rd_out        16     0      52.11 to 56.70
+``depth_write_data``                               depth wd_in         64     0      64.26 to 82.89
+``depth_pix``, ``depth_inside``, ``depth_valid``   depth addr, ce      10     0      83.43 to 87.21
+``depth_write_addr``                               depth addr_in        8     1      83.43 to 85.59
+``depth_write_valid``                              depth addr, we, ce   1     2      84.78 to 85.05
+``u_ztest.compare_word``                           model rd_out        64     0       2.16 to 20.52
+``u_ztest.mrg_data``                               model rd_out        64     1       2.16 to 20.52
+``u_ztest.word_cleared``                           behind read          1     2      12.15 to 12.42
+                                                   columns
+``u_ztest.write_word``                             model wd_in         64     0      21.06 to 39.69
+``u_ztest.merge_addr``, ``u_ztest.read_valid``     model addr, ce       9     0      40.23 to 43.74
+``u_ztest.read_pix``                               model addr_in        8     1      40.23 to 42.39
+``u_ztest.write_addr``                             model addr_in        8     2      40.23 to 42.39
+``u_ztest.write_valid``, ``u_ztest.merge_valid``   model addr, we, ce   2     3      41.58 to 42.12
+=================================================  ================  =====  ======  ==================
+
+The map is written beside the placed database as text, one register a line
+(instance, x and y of the lower left corner in um, orientation). The slice check
+(``make slices-check``) reads it with a placed or routed DEF. It fails when a
+mapped register is missing or lies more than one row (0.27 um) or two sites
+(0.108 um) from its place, or when a lane's map is not lane 0's moved by one
+offset.
+
 Power grid
 ----------
 

@@ -66,8 +66,18 @@ $(FLOW_OUT)/scan.done: $(FLOW_OUT)/scan.key
 	@grep '^scan swap:' $(FLOW_OUT)/scan.log
 	@cp $< $@
 
+# register slices
+.PHONY: slices
+slices: $(FLOW_OUT)/slices.done
+$(eval $(call stage_key,slices,scan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/slices.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb,$(FLOW_OUT)/slices.odb))
+$(FLOW_OUT)/slices.done: $(FLOW_OUT)/slices.key
+	@echo "register slices of $(DESIGN)"
+	@$(call pnr_command,flow/slices.tcl,$(FLOW_OUT)/slices.log) || $(call stage_failed,$(FLOW_OUT)/slices.log)
+	@grep '^slices:' $(FLOW_OUT)/slices.log
+	@cp $< $@
+
 # placement
-$(eval $(call stage_key,place,scan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/scan.odb,$(FLOW_OUT)/place.def))
+$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
 $(FLOW_OUT)/place.done: $(FLOW_OUT)/place.key
 	@echo "placement of $(DESIGN)"
 	@$(call pnr_command,flow/place.tcl,$(FLOW_OUT)/place.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/place.log)
@@ -84,7 +94,81 @@ $(FLOW_OUT)/timing.done: $(FLOW_OUT)/timing.key
 	done
 	@cp $< $@
 
+# register slices against their map, in the placed layout unless SLICES_DEF names another
+.PHONY: slices-check
+SLICES_DEF ?= $(FLOW_OUT)/place.def
+slices-check: $(FLOW_OUT)/place.done
+	python3 scripts/check_slices.py --map $(FLOW_OUT)/slices.map --def $(SLICES_DEF)
+
 # floorplan targets and Vt mix of the placed design
-targets: $(FLOW_OUT)/place.done
+targets: $(FLOW_OUT)/place.done slices-check
 	python3 scripts/check_targets.py --floorplan $(FLOW_OUT)/floorplan.def --placed $(FLOW_OUT)/place.def --settings $(FLOW_SETTINGS)
 	python3 scripts/count_slvt.py $(FLOW_OUT)/synth.v $(FLOW_OUT)/place.def
+
+# placed netlist
+.PHONY: netlist
+netlist: $(FLOW_OUT)/netlist.done
+$(eval $(call stage_key,netlist,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/netlist.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/place.v))
+$(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
+	@echo "netlist of $(DESIGN)"
+	@$(call pnr_command,flow/netlist.tcl,$(FLOW_OUT)/netlist.log) || $(call stage_failed,$(FLOW_OUT)/netlist.log)
+	@cp $< $@
+
+# clock tree, routing, GDS and hand-off views
+.PHONY: cts route gds views picture clock-check
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+cts: $(FLOW_OUT)/cts.done
+route: $(FLOW_OUT)/route.done
+gds: $(FLOW_OUT)/gds.done
+views: $(FLOW_OUT)/views.done
+
+# clock tree and repair at both corners
+$(eval $(call stage_key,cts,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/cts.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/cts.odb))
+$(FLOW_OUT)/cts.done: $(FLOW_OUT)/cts.key
+	@echo "clock tree of $(DESIGN)"
+	@$(call pnr_command,flow/cts.tcl,$(FLOW_OUT)/cts.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/cts.log)
+	@grep -E '^cts:' $(FLOW_OUT)/cts.log
+	@cp $< $@
+
+# global and detailed routing, fill and checks
+$(eval $(call stage_key,route,cts,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/route.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/final.def))
+$(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
+	@echo "routing of $(DESIGN)"
+	@$(call pnr_command,flow/route.tcl,$(FLOW_OUT)/route.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/route.log)
+	@grep -E '^route:' $(FLOW_OUT)/route.log
+	@cp $< $@
+
+# GDS with the kit's cells
+$(eval $(call stage_key,gds,route,$(KLAYOUT_VERSION),flow/gds.py $(FLOW_OUT)/final.def,$(FLOW_OUT)/final.gds))
+$(FLOW_OUT)/gds.done: $(FLOW_OUT)/gds.key
+	@echo "GDS of $(DESIGN)"
+	@rm -f $(FLOW_OUT)/final.gds
+	@$(call klayout_command,flow/gds.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) top=$(DESIGN) out=$(FLOW_OUT)/final.gds,$(FLOW_OUT)/gds.log) || $(call stage_failed,$(FLOW_OUT)/gds.log)
+	@test -s $(FLOW_OUT)/final.gds || $(call stage_failed,$(FLOW_OUT)/gds.log)
+	@grep '^gds:' $(FLOW_OUT)/gds.log
+	@cp $< $@
+
+# abstract, timing views of each corner, netlist, parasitics and constraints
+$(eval $(call stage_key,views,route,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/views.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/final.odb,$(FLOW_OUT)/views/$(DESIGN).sdc))
+$(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
+	@echo "views of $(DESIGN)"
+	@rm -rf $(FLOW_OUT)/views
+	@for view in slow fast block; do \
+	  $(call pnr_command,flow/views.tcl,$(FLOW_OUT)/views_$$view.log,VIEW=$$view SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/views_$$view.log); \
+	done
+	@ls $(FLOW_OUT)/views
+	@cp $< $@
+
+# layout picture for the documents
+picture: $(FLOW_OUT)/route.done
+	@$(call klayout_command,flow/picture.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) out=doc/layout.png width=800,$(FLOW_OUT)/picture.log) || $(call stage_failed,$(FLOW_OUT)/picture.log)
+	@grep '^picture:' $(FLOW_OUT)/picture.log
+
+# clock insertion delay and skew on the routed layout; MAX_INSERTION and MAX_SKEW (ps) replace the limits
+clock-check: $(FLOW_OUT)/route.done
+	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/clock_report.txt $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
+	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
+	@cat $(FLOW_OUT)/clock_report.txt
+	@grep '^clock check:' $(FLOW_OUT)/clock_report.log

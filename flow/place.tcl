@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set out $::env(FLOW_OUT)
 
-read_db $out/scan.odb
+read_db $out/slices.odb
 foreach lib $slow_libs { read_liberty $lib }
 read_sdc $::env(SDC_FUNC)
 # The test inputs stay free in the flow, so that their nets get buffer trees like any other. Each sign-off
@@ -18,6 +18,7 @@ buffer_ports -buffer_cell $port_buffer
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # repair and legalization
 estimate_parasitics -placement

@@ -32,12 +32,16 @@ step unit make -s unit
 # bench, mutants and the specification's limits
 step signoff-function make -s signoff-ci
 
-# layout at full size, as far as the flow goes
+# layout at full size through detailed routing
 step synth make -s synth
 step place make -s place
-step equivalence make -s equivalence
 step signoff-early make -s signoff-early
 step targets make -s targets
+step route make -s route views
+step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log
+step clock-check make -s clock-check
+step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
+step equivalence make -s equivalence
 
 echo "$passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

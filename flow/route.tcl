@@ -1,0 +1,108 @@
+# Global and detailed routing, with fill and the final checks
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+set out $::env(FLOW_OUT)
+
+read_db $out/cts.odb
+read_corners
+read_constraints $::env(SDC_FUNC) 1
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+# Signals stop at M7, so M8 and M9 carry the grid alone.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
+set_opt_config -keep_port_buffers 1
+
+proc report_slack {title} {
+  puts "$title"
+  foreach {corner side} {slow max slow min fast max fast min} {
+    puts [format "  %s %s: worst %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack $corner $side]]
+  }
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+}
+
+# global route
+# A route that ends with overflow stops here, with the congestion report written.
+global_route -congestion_report_file $out/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slack "after global route"
+report_check_types -max_slew -max_capacitance -violators -digits 1
+flow_summary route "global route without overflow"
+
+# repair on the global routes
+# Setup misses and hold under its margin are repaired here, and the routes are then updated. Extraction reads
+# hold a few ps worse than the global routes, so the margin is kept here too.
+set setup_worst [expr {min([worst_slack slow max], [worst_slack fast max])}]
+set hold_worst [expr {min([worst_slack slow min], [worst_slack fast min])}]
+if {$setup_worst < 0 || $hold_worst < $hold_margin} {
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_slack "after repair on global routes"
+  flow_summary route "repaired on the global routes"
+}
+
+# antennas on the global routes
+# The ASAP7 technology LEF has no antenna rules, so both checks find nothing. The steps stay for a kit that has them.
+set antennas [check_antennas]
+if {$antennas} {
+  repair_antennas
+  detailed_placement
+  check_antennas
+}
+
+# fill
+# Filler and decap cells go in before detailed routing, since decap cells placed later can break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $out/route_drc.rpt -verbose 1
+
+# antennas on the wires
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "antenna violations after detailed routing: $antennas"
+if {$antennas} {
+  repair_antennas
+  detailed_route -output_drc $out/route_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $out/antenna.rpt]
+  puts "antenna violations after repair: $antennas"
+}
+
+# final checks
+# The router's check writes one entry for each violation.
+check_placement -verbose
+detailed_route -check_only -output_drc $out/route_drc.rpt
+set channel [open $out/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "router violations: $violations"
+set faults [check_wiring]
+puts "wiring faults: $faults"
+
+# results
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $out/final.odb
+write_def $out/final.def
+
+# timing on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_design_area
+report_slack "routed, extracted"
+flow_summary route [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
+foreach corner {slow fast} {
+  puts "clock tree at the $corner corner"
+  report_clock_latency -scenes $corner -digits 1
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+if {$violations || $antennas || $faults} {
+  error "the route ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
+}

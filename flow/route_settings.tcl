@@ -1,0 +1,80 @@
+# Settings of the stages from the clock tree on, and their two corners
+
+# clock tree
+# The trunk, its taps and the leaf trees are SLVT buffers, which keep the insertion delay short.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set trunk_layers M6-M7
+# The tree builder prices leaf wires by these layers (horizontal and vertical), not by the platform's default.
+set leaf_rc_layers {M4 M5}
+# skew bound given to the tree builder (ps)
+set tree_skew 40.0
+
+# timing repair (ps)
+set setup_margin 10.0
+set hold_margin 10.0
+
+# fill
+# The filler placer matches each gap's threshold implant, so every flavor in the rows needs its own cells.
+set fill_cells {}
+foreach vt {L SL R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# cells without logic, which the netlist leaves out
+set physical_cells [concat $fill_cells [lmap vt {L SL R} { string cat TAPCELL_ASAP7_75t_ $vt }]]
+
+# corners
+# The fast corner reads the FF twin of every slow file. The SRAMs have one view, which serves both corners.
+set fast_libs {}
+foreach lib $slow_libs {
+  if {[string match *fakeram* [file tail $lib]]} {
+    lappend fast_libs $lib
+  } else {
+    lappend fast_libs [string map {_SS_ _FF_} $lib]
+  }
+}
+
+proc read_corners {} {
+  global slow_libs fast_libs
+  define_corners slow fast
+  foreach lib $slow_libs { read_liberty -corner slow $lib }
+  foreach lib $fast_libs { read_liberty -corner fast $lib }
+}
+
+# one corner alone, for the timing views
+proc read_corner {corner} {
+  global slow_libs fast_libs
+  set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+  foreach lib $libs { read_liberty $lib }
+}
+
+# constraints before and after the tree
+# The port budgets count from the mean clock arrival once the tree is built, so the SDC is read again then.
+proc read_constraints {sdc tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $sdc
+  # The test inputs stay free in the flow, as in placement.
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+# worst slack in ps at one corner, side max for setup and min for hold
+proc worst_slack {corner side} {
+  sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# cells with logic, without fill, decap and taps
+proc logic_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} { incr count }
+  }
+  return $count
+}
+
+# one line for the flow's summary
+proc flow_summary {stage title} {
+  puts [format "%s: %s, setup %.1f ps (slow), hold %.1f ps (fast), %d cells" $stage $title \
+    [worst_slack slow max] [worst_slack fast min] [logic_cells]]
+}
