@@ -61,7 +61,11 @@ read_sdc -read_dir /opt/signoff $sdc
 # The gates are instantiated, and one whose enable is constant would otherwise be removed.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
-synthesize
+# inner stages
+# The stages guide the equivalence check and leave the netlist as it is. Old ones go first, so that a check
+# never reads the stages of another run.
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 report_results
 report_cell_usage -flat > $out_dir/synth_stat.txt
