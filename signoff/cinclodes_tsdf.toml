@@ -49,6 +49,19 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
+# scan ports: a fifth of the period outside, in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.1481]
+output_ns = [0.0, 0.1481]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
 # power from the sustained workload
 [power]
 workload = "test=workload"
