@@ -15,7 +15,7 @@ include tests/scan/scan.mk
 include tools/equiv.mk
 include tools/ci.mk
 
-.PHONY: all check signoff signoff-quick signoff-ci signoff-early
+.PHONY: all check signoff signoff-scripts signoff-quick signoff-ci signoff-early
 
 all: place
 
@@ -23,9 +23,17 @@ all: place
 check:
 	bash scripts/ci_check.sh
 
-# whole sign-off run, outside CI
-signoff: place
-	signoff run signoff/$(DESIGN).toml
+# whole sign-off run and the project's own scripts, outside CI
+signoff: gds views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) -s signoff-scripts || status=1; \
+	exit $$status
+
+# the checks that the sign-off command does not make
+signoff-scripts: scan-sim bench-xsim clock-check targets
+	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
+	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/quick
