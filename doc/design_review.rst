@@ -75,8 +75,9 @@ First review
      - serious
      - Every clock gate is enabled while its domain's reset is asserted, and the
        resets are held for at least four clock edges.
-     - ``idle_reset`` in the four-state simulator; the shift-exit run comes with
-       the scan chains.
+     - ``idle_reset`` in the four-state simulator (``make bench-xsim``); the
+       shift-exit run of ``make scan-sim`` shifts random data through every
+       chain, leaves shift mode, resets and checks every control output.
    * - DR-08
      - Voxels behind the camera projected into the window and were fused, and
        the seed table has no entry for z <= 0.
@@ -95,8 +96,9 @@ First review
      - serious
      - No early SRAM clock; hold delay cells in the pin-side halo, about four an
        input at FF, counted in the cell budget.
-     - FF hold to every fakeram pin on the routed database; the skew script over
-       flops and the 18 macro clock pins (after routing).
+     - Sign-off's hold check at FF on the routed and extracted layout, which
+       covers every fakeram pin; ``make clock-check`` over every flop and the
+       ten SRAM clock pins at both corners.
    * - DR-11
      - The floorplan fits only at four lanes.
      - serious if LANES < 4
@@ -107,8 +109,9 @@ First review
        channel would push the compare out of the dispatcher's channel.
      - minor
      - Budget restated; the dispatcher channel has no blockage.
-     - Placed SS setup through both hash SRAMs' ``rd_out``; a check that the
-       compare cells lie in the channel.
+     - Sign-off's SS setup through both hash SRAMs' ``rd_out`` on the routed
+       layout; ``make hash-channel`` checks that the compare cells and the
+       probe registers lie in the channel.
    * - DR-13
      - ``s_depth_tuser`` had no width for the window origin.
      - minor

@@ -172,3 +172,8 @@ clock-check: $(FLOW_OUT)/route.done
 	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
 	@cat $(FLOW_OUT)/clock_report.txt
 	@grep '^clock check:' $(FLOW_OUT)/clock_report.log
+
+# hash compare inside the dispatcher channel, in the routed layout
+.PHONY: hash-channel
+hash-channel: $(FLOW_OUT)/route.done
+	python3 scripts/check_hash_channel.py --def $(FLOW_OUT)/final.def

@@ -41,6 +41,7 @@ step route make -s route views
 step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log
 step clock-check make -s clock-check
 step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
+step hash-channel make -s hash-channel
 step equivalence make -s equivalence
 
 echo "$passed passed, $failed failed"
