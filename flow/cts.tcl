@@ -168,11 +168,12 @@ foreach region [lsort -integer [dict keys $tap_sinks]] {
   puts [format "clock tree: tap %s at x %.2f um, %d sinks" $name [lindex $tap_x $region] [llength $pins]]
 }
 
-# Each trunk net takes the name of the buffer that drives it, by way of a free name, since insert_buffer names
-# nets by where it cuts them.
+# Each trunk net is named after the buffer that drives it, by way of a free name, since insert_buffer names
+# nets by where it cuts them. A net must not take the buffer's own name, which SPEF would map to both.
 foreach pass {1 2} {
   foreach inst [concat $root $spine $taps] {
-    [[$inst findITerm Y] getNet] rename [expr {$pass == 1 ? "[$inst getName]_pending" : [$inst getName]}]
+    set name [string map {clk_ clknet_} [$inst getName]]
+    [[$inst findITerm Y] getNet] rename [expr {$pass == 1 ? "${name}_pending" : $name}]
   }
 }
 
