@@ -532,6 +532,54 @@ mapped register is missing or lies more than one row (0.27 um) or two sites
 (0.108 um) from its place, or when a lane's map is not lane 0's moved by one
 offset.
 
+Clock tree
+----------
+
+The clock enters at mid-height on the west edge. A trunk of SLVT buffers
+(BUFx16f) runs east along the middle of the die. The root buffer beside the
+``clk`` pin drives an M6 wire to the spine buffer, which stands midway between
+the outermost taps and drives one tap in each lane stripe and one in the
+dispatcher channel, so that the branches to the two outer taps are of equal
+length. The trunk nets are routed on M6 and M7. The flow finds the places from
+the floorplan: a lane's tap stands in the middle of the logic beside its SRAM
+column, and the dispatcher's tap midway between the two hash SRAMs. Each clock
+gate is first moved to the middle of its registers, and every register and
+clock gate then hangs on the tap of the stripe it stands in.
+
+The tree builder then builds the leaf trees from the clock pin, keeping the
+placed trunk, with SLVT buffers, leaf wires priced as M4 and M5 and a skew
+bound of 40 ps. Built on the tap nets one at a time, it balanced each net alone
+and left the registers of ``clk`` 220 ps apart (run r05), so it is given the
+whole clock and balances the ungated registers against those behind the gates,
+whose branches are deeper. The dispatcher's tap holds no clock gate, and the
+builder delays that branch with five buffers on the trunk. Each SRAM clock pin
+gets a leaf buffer of its own at the leaf level of the register tree beside it,
+four or five buffers below its lane's gate. No SRAM is clocked early, and the
+SRAMs' arrivals lie within those of the registers at both corners. ``pclk`` has
+a tree of its own from its pin on the south edge.
+
+Hold into the SRAMs is closed by the flow's hold repair at the fast corner with
+a margin of 10 ps. Every SRAM input comes from its register through at least one
+gate, which gives it part of the delay, so in the routed layout only 141 of the
+696 inputs have buffers in front of them (one to three, 301 in all), against
+the four an input that the hold budget above allowed for. Of these buffers 292
+stand in the pin-side halos.
+
+The project's clock check (``make clock-check``) measures every register and
+SRAM clock pin on the routed layout with extracted parasitics. A pin's latency
+is the arrival of the rising edge, midway between its early and late values, so
+the derates cancel. The check fails above 380 ps of insertion delay or 60 ps of
+skew. The figures of run r06:
+
+======  =====  ======  ==============  =========  ==============
+corner  clock  sinks   latency (ps)    skew (ps)  SRAMs (ps)
+======  =====  ======  ==============  =========  ==============
+SS      clk    18,953  246.2 to 272.4  26.2       246.2 to 266.6
+SS      pclk   715     96.6 to 104.7   8.1
+FF      clk    18,953  160.4 to 181.0  20.7       161.6 to 178.7
+FF      pclk   715     61.8 to 68.1    6.3
+======  =====  ======  ==============  =========  ==============
+
 Power grid
 ----------
 
