@@ -209,3 +209,23 @@ wall_i_cycles      lane_brick_cycles of the first pass of the walls run, whose
                    wall is normal to i. wall_j_cycles and wall_k_cycles are the
                    second and third passes, normal to j and k.
 =================  ==============================================================
+
+Netlist checks
+--------------
+
+``make scan-sim`` simulates the placed netlist in Icarus Verilog with the kit's
+cell models and small models of the scan flop and the clock gate
+(``tests/scan/``). A trace of the netlist first holds every chain to
+``scan_chains.txt``: order, inversion parity, clock and scan enable. With
+``test_mode`` and ``scan_en`` high and both clocks at 10 ns, every chain then
+shifts alternating bits, a walking one, a walking zero and random data, and each
+bit must leave ``scan_out`` after exactly the chain's length with the expected
+inversion. The shift-exit case (DR-07) shifts random data, leaves shift mode,
+holds both resets for four edges and checks that every control output is known
+and at its reset value. A chain cut or shortened by one flop in a copy of the
+netlist, and a lane's clock gate enable tied low, each made it fail.
+
+``make equivalence`` proves the synthesized and the routed netlists equal to
+the RTL, with ``scan_en`` and ``test_mode`` held at 0. It leaves the crossings
+between the clocks, the test logic and the inside of the SRAMs unproven; the
+bench and the scan simulation cover those.

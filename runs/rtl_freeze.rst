@@ -1,0 +1,29 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 1299f31. From here on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded here.
+
+At freeze, every bench run passes, with ``lane_brick_cycles`` at 512 and a
+pass gap of 259 cycles, coverage of lines and branches is above 90% and in CI,
+and the mutants check catches 28 of 30 mutants over all modules and 17 of 20 in
+control logic (r04). The synthesized netlist and the routed netlist are proved
+equal to the RTL with scan held off.
+
+==========================================  ==========================================
+figure                                      value
+==========================================  ==========================================
+synthesized cells (slow corner, LANES = 2)  77,186 standard cells and 10 SRAMs
+synthesized cell area                       11,202.6 um² (Liberty), 11,383.0 um²
+                                            (cell outlines)
+SRAM area                                   12,391.9 um² (8 x fakeram_256x64 and
+                                            2 x fakeram7_2048x39)
+outline at 63% and 1.4:1                    229.9 x 164.2 um, lower than a lane's
+                                            SRAM column (171.24 um)
+outline used                                core 219.89 x 171.72 um (1.28:1, 62.96%),
+                                            die 224.21 x 176.04 um
+==========================================  ==========================================
+
+The outline keeps the 63% starting utilization and lets the aspect ratio fall
+to 1.28:1, because the column of four SRAMs sets the height at two lanes (see
+the specification, section "Floorplan").
