@@ -59,3 +59,43 @@ area without SRAMs, in um².
      - -
      - -
      - r03_function.rst
+   * - r05
+     - e690f83
+     - detailed routing (first placement)
+     - +18.4
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - -
+     - r05_first_route.rst
+   * - r06
+     - 1299f31
+     - detailed routing, GDS, views
+     - +13.5
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 11,383
+     - r06_route.rst
+   * - r07
+     - 1299f31
+     - whole sign-off run
+     - +15.2
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 9,616 (deck)
+     - 13,782 placed
+     - r07_signoff.rst
+   * - r08
+     - 27c7d97
+     - sign-off structure and crossings, passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r07_signoff.rst
