@@ -177,3 +177,9 @@ clock-check: $(FLOW_OUT)/route.done
 .PHONY: hash-channel
 hash-channel: $(FLOW_OUT)/route.done
 	python3 scripts/check_hash_channel.py --def $(FLOW_OUT)/final.def
+
+# supply pins and grid of the routed layout
+.PHONY: supply-check
+supply-check: $(FLOW_OUT)/route.done
+	@$(call pnr_command,scripts/check_supply.tcl,$(FLOW_OUT)/supply_check.log) || { tail -n 12 $(FLOW_OUT)/supply_check.log; exit 1; }
+	@grep '^supply check:' $(FLOW_OUT)/supply_check.log

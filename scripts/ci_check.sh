@@ -42,6 +42,7 @@ step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/route
 step clock-check make -s clock-check
 step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
 step hash-channel make -s hash-channel
+step supply-check make -s supply-check
 step equivalence make -s equivalence
 
 echo "$passed passed, $failed failed"
