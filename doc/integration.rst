@@ -3,9 +3,11 @@ Integration notes
 
 ``cinclodes_tsdf`` is handed over as a flat hard macro: GDS, abstract LEF,
 Liberty models for the SS and FF corners, the routed netlist, SPEF, the
-constraints by mode and the register slice map. ``make views`` writes them into
-``build/cinclodes_tsdf/views/`` from the routed database. This page lists what
-the parent level must provide and what it can rely on.
+constraints by mode and the register slice map. ``make gds views`` writes the
+GDS (``final.gds``) into ``build/cinclodes_tsdf/`` and the other views into its
+``views/`` folder, from the routed database. The slice map (``slices.map``) and
+the scan chain list (``scan_chains.txt``) stand beside the GDS. This page lists
+what the parent level must provide and what it can rely on.
 
 Clocks and resets
 -----------------
@@ -56,5 +58,5 @@ Test
 There are 16 scan chains in ``clk`` and one in ``pclk`` (``scan_in[16]`` to
 ``scan_out[16]``). Chains shift with ``scan_en`` and ``test_mode`` high and both
 clocks at 10 ns. Each SDFH flop inverts, so the data at a chain's output is the
-shifted data inverted once for every flop in the chain; ``scan_chains.txt`` in
-the views lists each chain's length. ``test_mode`` opens every clock gate.
+shifted data inverted once for every flop in the chain; ``scan_chains.txt``
+lists each chain's flops in order, with its length and parity. ``test_mode`` opens every clock gate.
