@@ -31,7 +31,7 @@ signoff: gds views
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check
+signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 

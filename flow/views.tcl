@@ -1,19 +1,58 @@
-# Hand-off views of the routed block, one session for each VIEW (slow, fast or block)
+# Hand-off views of the routed block, one session for each VIEW (func, shift, slow or fast)
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 set out $::env(FLOW_OUT)
+set handoff $::env(HANDOFF)
 set view $::env(VIEW)
-set views $out/views
 set name $::env(DESIGN)
-file mkdir $views
+set spef $handoff/$name.spef
+file mkdir $handoff
 
 read_db $out/final.odb
+set block [ord::get_db_block]
 
-# Each corner is written in a session of its own: with both loaded, the fast view would take the slow corner's
-# clock to output and hide hold misses at the top.
-if {$view in {slow fast}} {
+# one substitution in a written view, which must match
+proc edit_view {path pattern replacement} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regsub -all -line $pattern $text $replacement text]} { error "$path has nothing that matches $pattern" }
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+# ASAP7 has one set of extraction rules, so a single SPEF serves both corners. The func session writes it and
+# the others read it back, so that every view times the same wires.
+if {$view eq "func"} {
+  read_corners
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  write_sdc $handoff/${name}_func.sdc
+  # The driver is written with the slow library's name, which a session of the fast corner alone lacks.
+  edit_view $handoff/${name}_func.sdc {^(set_driving_cell) -library \S+} {\1}
+  write_abstract_lef $handoff/$name.lef
+  write_verilog -remove_cells $physical_cells $handoff/$name.v
+  puts [format "views: func, setup %.1f ps (slow), hold %.1f ps (fast)" [worst_slack slow max] [worst_slack fast min]]
+
+} elseif {$view eq "shift"} {
+  read_corners
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_SHIFT)
+  write_sdc $handoff/${name}_shift.sdc
+  edit_view $handoff/${name}_shift.sdc {^(set_driving_cell) -library \S+} {\1}
+  puts [format "views: shift, setup %.1f ps (slow), hold %.1f ps (fast)" [worst_slack slow max] [worst_slack fast min]]
+
+} elseif {$view in {slow fast}} {
+  # Each corner is written in a session of its own: with both loaded, the fast view would take the slow
+  # corner's clock to output and hide hold misses at the top.
   read_corner $view
+  read_spef $spef
 
   # The SDC is read without its set_driving_cell lines, since the timing model would count the clock port's
   # driver into every arc.
@@ -29,21 +68,18 @@ if {$view in {slow fast}} {
   }
   set ::clock_tree_built 1
   read_sdc [file join $copies [file tail $::env(SDC_FUNC)]]
+  set library $handoff/${name}_[dict get {slow ss fast ff} $view].lib
+  write_timing_model -library_name ${name}_$view -cell_name $name $library
 
-  # ASAP7 has one set of extraction rules, so both corners' files hold the same wires.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views/${name}_$view.spef
-  read_spef $views/${name}_$view.spef
-  write_timing_model -library_name ${name}_$view -cell_name $name $views/${name}_$view.lib
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-} elseif {$view eq "block"} {
-  read_corner slow
-  set ::clock_tree_built 1
-  read_sdc $::env(SDC_FUNC)
-  write_abstract_lef $views/$name.lef
-  write_verilog -remove_cells $physical_cells $views/final.v
-  write_sdc $views/$name.sdc
+  # The model's area is the sum of its cells. A parent floorplans the macro by its footprint, so the die's
+  # area replaces it.
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_area [format %.3f [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
+  edit_view $library {^(\s*area : )[0-9.eE+-]+;} "\\1$die_area;"
+  puts [format "views: %s, setup %.1f ps, hold %.1f ps, area %s um2" $view \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $die_area]
+
 } else {
-  error "VIEW is $view, not slow, fast or block"
+  error "VIEW is $view, not func, shift, slow or fast"
 }

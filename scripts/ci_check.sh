@@ -38,6 +38,7 @@ step place make -s place
 step signoff-early make -s signoff-early
 step targets make -s targets
 step route make -s route views
+step view-check make -s view-check
 step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log
 step clock-check make -s clock-check
 step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
