@@ -8,7 +8,7 @@ EQUIV_WALL_S := 900
 # The layout netlist comes from the stage named here, so a later stage takes over by changing these lines.
 EQUIV_LAYOUT := final
 EQUIV_LAYOUT_STAGE := views
-EQUIV_LAYOUT_NETLIST := $(FLOW_OUT)/views/final.v
+EQUIV_LAYOUT_NETLIST := $(FLOW_OUT)/handoff/$(DESIGN).v
 
 # libraries as synthesis reads them
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
