@@ -440,17 +440,34 @@ hash way 0             MY           east      5.40 east, 1.08 west, 0.54 north a
 hash way 1             R0           west      5.40 west, 1.08 east, 0.54 north and south
 =====================  ===========  ========  =========================================
 
-Channels between macro backs that are narrower than 10 um carry a soft placement
-blockage, so that global placement leaves them free. These are the gaps between
-the SRAMs of a column and the 4.32 um channel between the last column and hash
-way 0. The dispatcher channel has none.
+The gaps between the SRAMs of a column, narrower than 10 um, carry a soft
+placement blockage. The 4.32 um channel between the last column and hash way 0
+has no rows at all. It had a soft blockage at first, which the global placer
+ignores, and it then put lane 1's z-test logic there, east of the SRAM pins that
+the logic reads (run r06). The dispatcher channel is open.
+
+Lane regions
+~~~~~~~~~~~~
+
+Left alone, the global placer spread each lane over both stripes and split the
+transform across a hash SRAM, and placement before repair missed setup by up to
+205 ps (runs r06 and r09). Each lane therefore gets a placement region in its
+own stripe, ending at its SRAM column. Only registers and SRAMs keep their
+lane's name after synthesis, so a gate joins lane N when every register or SRAM
+that it is reached from, or reaches, without passing another register, is lane
+N's or shared. The placer treats a region as a fence, so a lane's region is only
+as wide as its cells need at 65% density (about 42 um of the 58.7 um beside the
+column), and the west part of each stripe is left to the shared units: the
+depth input at the west edge, and the transform, frame control, merge and APB
+between the lanes.
 
 Pins
 ~~~~
 
 Pins stand on M4 on the west and east edges and on M5 on the north and south
-edges, at least two tracks (0.096 um) apart. Signals route on M2 to M7, and the
-supply grid alone uses M8 and M9.
+edges, at least two tracks (0.096 um) apart. Signals route on M2 to M7, which
+they share with the supply straps of M5 to M7, and the supply grid alone uses M8
+and M9.
 
 =====  ====  =============================================================  =====================
 edge   pins  ports                                                          mean pitch
@@ -584,12 +601,20 @@ Power grid
 ----------
 
 Every row has M1 and M2 rails. A mesh of M5 and M6 straps at a 5.4 um pitch
-carries the supply across the core, and M8 and M9 straps at a 21.6 um pitch
-feed it from above. The M9 straps are the block's supply pins, so the top level
-connects to them directly. M7 is left to signals. Over every SRAM, M5 straps
-join its M4 supply pins to the M6 mesh. The via arrays from M6 to M8 and from M8
-to M9 use wider cut pitches than the grid generator's default, because the
-default arrays break the spacing rules of the rule deck.
+carries the supply across the core. Above it, M7, M8 and M9 straps at a 21.6 um
+pitch feed the mesh, each layer crossing the one below at right angles and
+joined to it by a plain via array. The M9 straps are the block's supply pins, so
+the top level connects to them directly. Over every SRAM, M5 straps join its M4
+supply pins to the M6 mesh.
+
+The first grid had no M7 straps and joined the M8 straps to M6 straps of the
+same net lying under them, through stacked vias. Those stacks put V6 cuts 34 nm
+apart against the deck's 45 nm, and drew M7 landing shapes wider than M7's
+640 nm limit (run r07). Now no layer is joined to a layer two above it. The
+M6-to-M7 and M7-to-M8 arrays use a 78 nm cut pitch and the M8-to-M9 arrays
+114 nm, because the grid generator's default arrays break the deck's cut
+spacing. The M7 straps take 0.544 um of each net in every 21.6 um, about 5% of
+M7's signal tracks.
 
 =====  ============  ==========  =========  ============================
 layer  use           width (um)  pitch      direction
@@ -598,7 +623,8 @@ M1     rails         0.018       row        east to west
 M2     rails         0.018       row        east to west
 M5     mesh          0.12        5.4 um     north to south
 M6     mesh          0.288       5.4 um     east to west
-M8     straps        1.6         21.6 um    east to west, on M6 straps
+M7     straps        0.544       21.6 um    north to south
+M8     straps        1.6         21.6 um    east to west
 M9     straps, pins  1.6         21.6 um    north to south
 =====  ============  ==========  =========  ============================
 

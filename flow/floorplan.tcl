@@ -120,11 +120,31 @@ for {set lane 0} {$lane < $lanes && $column_gap < $narrow_channel} {incr lane} {
     create_blockage -soft -region [list $left $bottom [expr {$left + $sram_w}] $top]
   }
 }
-create_blockage -soft -region [list [expr {$x0 + $lanes * $lane_pitch}] $y0 $hash0_x $y1]
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_keepout_x -halo_width_y $macro_keepout_y
+
+# back channel
+# Its rows go, with their end caps. The global placer ignores soft blockages and had put the last lane's
+# logic there, east of the SRAM pins that it reads.
+set channel_left [expr {round(($x0 + $lanes * $lane_pitch) * $dbu)}]
+set channel_right [expr {round($hash0_x * $dbu)}]
+set channel_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < $channel_left || [$box xMax] > $channel_right} { continue }
+  foreach inst [$block getInsts] {
+    set inst_box [$inst getBBox]
+    if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
+        [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr channel_rows
+}
+if {$channel_rows == 0} { error "no row found in the back channel" }
 
 # pins
 # Brick streams stand above their own lane and requests above the dispatcher. Depth and model come in on
@@ -162,5 +182,6 @@ puts [format "floorplan: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x 
   $lanes $cell_area $macro_area $core_w $core_h [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]]
 puts [format "floorplan: lane pitch %.3f um, dispatcher channel %.3f um for %.1f um2, column gap %.3f um" \
   $lane_pitch $dispatch_channel $dispatch_area $column_gap]
+puts "floorplan: $channel_rows rows removed from the back channel"
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

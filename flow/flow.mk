@@ -77,7 +77,7 @@ $(FLOW_OUT)/slices.done: $(FLOW_OUT)/slices.key
 	@cp $< $@
 
 # placement
-$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
+$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
 $(FLOW_OUT)/place.done: $(FLOW_OUT)/place.key
 	@echo "placement of $(DESIGN)"
 	@$(call pnr_command,flow/place.tcl,$(FLOW_OUT)/place.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/place.log)

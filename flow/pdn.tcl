@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 mesh, M8 and M9 straps, M5 straps over the SRAMs
+# Power grid: M1 and M2 rails, M5 and M6 mesh, M7, M8 and M9 straps, M5 straps over the SRAMs
 
 source [file join [file dirname [info script]] settings.tcl]
 set out $::env(FLOW_OUT)
@@ -18,13 +18,15 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 {*}$mesh_m5
 add_pdn_stripe -grid core -layer M6 {*}$mesh_m6
+add_pdn_stripe -grid core -layer M7 {*}$strap_m7
 add_pdn_stripe -grid core -layer M8 {*}$strap_m8
 add_pdn_stripe -grid core -layer M9 {*}$strap_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays above M6 stand closer than the rule deck allows.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $cut_pitch_m6_m8
+# Each layer joins the next one only, so no via stack is drawn where two straps of one direction overlap.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAM grid

@@ -15,6 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # port buffers
 buffer_ports -buffer_cell $port_buffer
+source [file join [file dirname [info script]] lane_regions.tcl]
 
 # global placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed

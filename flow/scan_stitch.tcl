@@ -35,26 +35,32 @@ proc scan_distance {a b} {
 }
 
 # Flops reached from a net through buffers, inverters and clock gates, as a dict from name to instance.
+# The last clock gate on the way to each flop goes into scan_gate, empty for an ungated flop.
+set scan_gate {}
 proc scan_trace {net} {
   set reached {}
   set seen [dict create [$net getName] 1]
-  set nets [list $net]
+  set nets [list [list $net ""]]
   while {[llength $nets]} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net gate
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
+      set next_gate $gate
       switch [scan_master_kind [$master getName]] {
         flop {
           if {$pin ne "CLK"} { error "clock net [$net getName] reaches [$inst getName]/$pin" }
           dict set reached [$inst getName] $inst
+          dict set ::scan_gate [$inst getName] $gate
           continue
         }
         gate {
           if {$pin ne "CLK"} { error "clock net [$net getName] reaches [$inst getName]/$pin" }
           set next [[$inst findITerm GCLK] getNet]
+          set next_gate [$inst getName]
         }
         buffer -
         inverter { set next [[$inst getFirstOutput] getNet] }
@@ -65,7 +71,7 @@ proc scan_trace {net} {
       }
       if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
         dict set seen [$next getName] 1
-        lappend nets $next
+        lappend nets [list $next $next_gate]
       }
     }
   }
@@ -224,16 +230,28 @@ foreach {clock count} $scan_clocks {
     set scan_in [scan_pin $block "scan_in\[$chain\]"]
     set scan_out [scan_pin $block "scan_out\[$chain\]"]
 
-    # Ordered from the flop nearest to scan_in, or backwards from the one nearest to scan_out,
-    # whichever gives the shorter chain with its port wires.
-    set best {}
-    foreach candidate [list [scan_nearest $group $scan_in] [lreverse [scan_nearest $group $scan_out]]] {
-      set cost [expr {[scan_distance $scan_in [dict get $places [lindex $candidate 0]]] \
-                    + [scan_length $candidate $places] \
-                    + [scan_distance [dict get $places [lindex $candidate end]] $scan_out]}]
-      if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $candidate] }
+    # The flops of one clock gate follow each other, so that a shift path crosses between gated
+    # branches only where the chain moves on to the next gate. Crossing links had twice the skew and
+    # carried most of the hold buffers. Within a gate the order runs from the flop nearest to the
+    # chain's present end, and the gate with the nearest flop comes next.
+    set by_gate {}
+    foreach item $group { dict lappend by_gate [dict get $scan_gate [lindex $item 0]] $item }
+    set order {}
+    set from $scan_in
+    while {[dict size $by_gate]} {
+      set best {}
+      dict for {gate items} $by_gate {
+        foreach item $items {
+          set distance [scan_distance $from [lrange $item 1 2]]
+          if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $gate] }
+        }
+      }
+      set gate [lindex $best 1]
+      set part [scan_nearest [dict get $by_gate $gate] $from]
+      dict unset by_gate $gate
+      lappend order {*}$part
+      set from [dict get $places [lindex $part end]]
     }
-    set order [lindex $best 1]
 
     # A synchronizer's first stage never drives scan_out, so the last other flop moves to the end.
     if {[regexp $sync_first_stage [lindex $order end]]} {
@@ -293,7 +311,12 @@ dict for {chain entry} $chains {
 
   set length [llength $order]
   set wire [expr {[scan_length $order $places] / double([$block getDbUnitsPerMicron])}]
-  puts [format "scan chain %2d: %-4s %5d flops, parity %d, %.0f um between flops" $chain $clock $length [expr {$length % 2}] $wire]
+  set crossings 0
+  foreach previous [lrange $order 0 end-1] name [lrange $order 1 end] {
+    if {[dict get $scan_gate $previous] ne [dict get $scan_gate $name]} { incr crossings }
+  }
+  puts [format "scan chain %2d: %-4s %5d flops, parity %d, %.0f um between flops, %d links between clock gates" \
+    $chain $clock $length [expr {$length % 2}] $wire $crossings]
 }
 if {$stitched != [dict size $flops]} { error "stitched $stitched of [dict size $flops] flops" }
 

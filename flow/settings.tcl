@@ -74,16 +74,20 @@ set clock_layers M4-M7
 set rail_width 0.018
 set mesh_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set mesh_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-# Each M8 strap lies on an M6 strap of its net, since both run east to west.
+set strap_m7 {-width 0.544 -spacing 0.576 -pitch 21.6 -offset 8.0}
 set strap_m8 {-width 1.6 -spacing 4.184 -pitch 21.6 -offset 5.257}
 set strap_m9 {-width 1.6 -spacing 1.2 -pitch 21.6 -offset 2.72}
 set sram_m5 {-width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5}
 set sram_grid_halo 0.27
-# Via arrays between the upper layers at the pitches the rule deck accepts.
-set cut_pitch_m6_m8 {0.078 0.078}
+# Via arrays between the upper layers at the pitches the rule deck accepts. The default arrays put V6 and
+# V7 cuts 34 nm apart against 45 nm.
+set cut_pitch_m6_m7 {0.078 0.078}
+set cut_pitch_m7_m8 {0.078 0.078}
 set cut_pitch_m8_m9 {0.114 0.114}
 
 # placement
 set place_density 0.70
+# Cell density that sizes each lane's placement region
+set region_density 0.65
 set place_seed 1
 set port_buffer BUFx2_ASAP7_75t_L
