@@ -400,9 +400,8 @@ that is 229.9 by 164.2 um, which is lower than a lane's SRAM column (four SRAMs
 of 42.0 um and their 0.54 um row keep-outs, 171.24 um). The column therefore
 sets the height, the width follows from the area, and the core comes out at
 219.89 by 171.72 um (1.28:1, 62.96% utilization) inside a die of 224.21 by
-176.04 um. This is the one conflict with the 1.4:1 target, and it is recorded in
-the target check, which accepts the lower aspect only when a column sets the
-height. The hash SRAMs (166.6 um) then fill 97% of the height. The east strip
+176.04 um. This is the one conflict with the 1.4:1 target. The target check reports
+it as unmet, and it stands in the open items as ``aspect_ratio``. The hash SRAMs (166.6 um) then fill 97% of the height. The east strip
 is 58.32 um wide: a 4.32 um channel behind the last lane's column, the two hash
 SRAMs of 20.33 um, and a 13.34 um dispatcher channel, which holds the two
 5.40 um pin halos and room for the dispatcher's estimated 185 um² of cells at

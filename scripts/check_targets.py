@@ -8,12 +8,26 @@ import sys
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+ASPECT_TOLERANCE = 0.05
 
 
 def read_settings(path):
     script = "source {%s}\nforeach name [info vars] {\n  if {[array exists $name] || $name in {argv argv0 argc env}} continue\n  puts \"$name\\t[set $name]\"\n}\n" % path
     text = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     return dict(line.split("\t", 1) for line in text.splitlines() if "\t" in line)
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        with open(path) as handle:
+            for line in handle:
+                line = line.strip()
+                if line and not line.startswith("#"):
+                    keys.add(line.split()[0])
+    except FileNotFoundError:
+        pass
+    return keys
 
 
 def read_lef_sizes(paths):
@@ -83,6 +97,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     number = lambda name: float(settings[name])
@@ -104,13 +119,22 @@ def main():
     utilization = area / ((x1 - x0) * (y1 - y0))
     print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization at the floorplan {utilization:.4f}")
     check(abs(utilization - number("core_utilization")) <= 0.005, f"utilization {utilization:.4f} is off {settings['core_utilization']}")
+
+    # aspect ratio
+    # A miss stands only while signoff/pending lists it under the key aspect_ratio, and the row must go once
+    # the target is met.
     aspect = (x1 - x0) / (y1 - y0)
-    print(f"aspect ratio {aspect:.3f}")
-    # A core lower than the aspect ratio asks for is allowed only where a lane's SRAM column sets its height.
-    sram_h = read_lef_sizes(settings["macro_lefs"].split())[settings["lane_sram"]][1]
-    column_h = 4 * sram_h + 6 * number("macro_keepout_y") + 2 * number("row_height") + 0.01
-    check(abs(aspect / number("core_aspect") - 1) <= 0.05 or (aspect < number("core_aspect") and y1 - y0 <= column_h),
-          f"aspect ratio {aspect:.3f} is off {settings['core_aspect']}")
+    met = abs(aspect / number("core_aspect") - 1) <= ASPECT_TOLERANCE
+    listed = "aspect_ratio" in pending_keys(args.pending)
+    figure = f"aspect ratio {aspect:.3f} against {settings['core_aspect']} (within {ASPECT_TOLERANCE:.0%})"
+    if met:
+        print(f"{figure}: met")
+        check(not listed, f"{figure} is met, but {args.pending} still lists aspect_ratio")
+    elif listed:
+        print(f"{figure}: UNMET, listed miss (aspect_ratio in {args.pending})")
+    else:
+        print(f"{figure}: UNMET")
+        check(False, f"{figure} is unmet and {args.pending} does not list aspect_ratio")
 
     # macro columns
     placed = read_def(args.placed, number("row_height"))
@@ -174,7 +198,9 @@ def main():
     soft = [box for is_soft, box in placed["blockages"] if is_soft]
     covers = lambda x_a, y_a, x_b, y_b: any(b[0] <= x_a + 1e-3 and b[1] <= y_a + 1e-3 and b[2] >= x_b - 1e-3 and b[3] >= y_b - 1e-3 for b in soft)
     if way0 and way1:
-        check(covers(last_column, y0, way0["placed"][0], y1), "no soft blockage between the last column and hash way 0")
+        channel_box = (last_column + 1e-3, way0["placed"][1], way0["placed"][0] - 1e-3, way0["placed"][1] + hash_h)
+        check(not any(row[0] < channel_box[2] and row[2] > channel_box[0] and row[1] < channel_box[3] and row[3] > channel_box[1]
+                      for row in placed["rows"]), "a row lies in the channel between the last column and hash way 0")
         channel = (way0["placed"][0] + hash_w, way1["placed"][0])
         check(not any(b[0] < channel[1] and b[2] > channel[0] for b in soft), "a soft blockage lies in the dispatcher channel")
     for lane in range(lanes):
@@ -216,7 +242,8 @@ def main():
 
     for message in failures:
         print("FAIL", message)
-    print("targets: " + ("FAIL" if failures else "PASS"))
+    listed_misses = int(listed and not met)
+    print("targets: " + ("FAIL" if failures else "PASS") + (f", {listed_misses} listed miss" if listed_misses else ""))
     return 1 if failures else 0
 
 
