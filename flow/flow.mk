@@ -205,9 +205,10 @@ view-check: $(FLOW_OUT)/views.done
 	done; \
 	exit $$status
 
-# layout picture for the documents
+# layout picture for the documents, or where PICTURE says
+PICTURE ?= doc/layout.png
 picture: $(FLOW_OUT)/route.done
-	@$(call klayout_command,flow/picture.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) out=doc/layout.png width=800,$(FLOW_OUT)/picture.log) || $(call stage_failed,$(FLOW_OUT)/picture.log)
+	@$(call klayout_command,flow/picture.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) slices=$(FLOW_OUT)/slices.map out=$(PICTURE) width=1000,$(FLOW_OUT)/picture.log) || $(call stage_failed,$(FLOW_OUT)/picture.log)
 	@grep '^picture:' $(FLOW_OUT)/picture.log
 
 # clock insertion delay and skew on the routed layout; MAX_INSERTION and MAX_SKEW (ps) replace the limits
@@ -216,6 +217,23 @@ clock-check: $(FLOW_OUT)/route.done
 	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
 	@cat $(FLOW_OUT)/clock_report.txt
 	@grep '^clock check:' $(FLOW_OUT)/clock_report.log
+
+# hold buffers of the routed layout by endpoint class, from the functional constraints unless HOLD_SDC names others
+.PHONY: hold-buffers
+HOLD_SDC ?= constraints/func.sdc
+hold-buffers: $(FLOW_OUT)/route.done
+	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers_cts.log,LIST_CTS=$(FLOW_OUT)/hold_buffers_cts.txt) \
+	  || { tail -n 12 $(FLOW_OUT)/hold_buffers_cts.log; exit 1; }
+	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers.log,CTS_NAMES=$(FLOW_OUT)/hold_buffers_cts.txt SDC=$(HOLD_SDC) REPORT=$(FLOW_OUT)/hold_buffers.txt) \
+	  || { tail -n 12 $(FLOW_OUT)/hold_buffers.log; exit 1; }
+	@cat $(FLOW_OUT)/hold_buffers.txt
+
+# a layout script of tests/faults on the routed database, for the fault entries of the sign-off
+.PHONY: fault-layout
+fault-layout:
+	@test -f "$(FAULT_SCRIPT)" || { echo "fault: FAULT_SCRIPT '$(FAULT_SCRIPT)' is not a file"; exit 1; }
+	@$(call pnr_command,$(FAULT_SCRIPT),$(FLOW_OUT)/fault.log) || { tail -n 12 $(FLOW_OUT)/fault.log; exit 1; }
+	@grep '^fault:' $(FLOW_OUT)/fault.log
 
 # hash compare inside the dispatcher channel, in the routed layout
 .PHONY: hash-channel

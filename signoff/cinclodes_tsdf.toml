@@ -116,3 +116,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode only opens the clock gates"
+
+# faults of the project's own layout checks, each planted in the copy's build
+[[fault]]
+name = "sram_off_column"
+build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/place.def 'g_lane[1].u_lane.u_buf_a.u_ram' 0 2.16"
+command = "python3 scripts/check_targets.py --floorplan build/cinclodes_tsdf/floorplan.def --placed build/cinclodes_tsdf/place.def --settings flow/settings.tcl"
+says = "lane 1 u_buf_a is not lane 0's moved by the pitch"
+
+[[fault]]
+name = "slice_register_moved"
+build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def 'g_lane[0].u_lane.u_ztest.compare_word[0]$_DFFE_PP_' 0 0.81"
+command = "python3 scripts/check_slices.py --map build/cinclodes_tsdf/slices.map --def build/cinclodes_tsdf/final.def"
+says = "slices: FAIL, out of reach 1"
+
+# The make targets name route.done as old, so that no flow stage is remade in the copy.
+[[fault]]
+name = "slow_lane_clock_tap"
+build = "make -s fault-layout FAULT_SCRIPT=tests/faults/weak_clock_tap.tcl"
+command = "make -s -o build/cinclodes_tsdf/route.done clock-check"
+says = "ps of skew, over 60.0"
+
+[[fault]]
+name = "probe_out_of_channel"
+build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def 'u_dispatch.u_probe.hit$_DFFE_PP_' -40 0"
+command = "python3 scripts/check_hash_channel.py --def build/cinclodes_tsdf/final.def"
+says = "1 outside"
+
+[[fault]]
+name = "open_supply_pin"
+build = "make -s fault-layout FAULT_SCRIPT=tests/faults/open_supply_pin.tcl"
+command = "make -s -o build/cinclodes_tsdf/route.done supply-check"
+says = "supply check: 1 unconnected supply pins"
+
+[[fault]]
+name = "router_violations"
+build = "python3 tests/faults/route_violations.py build/cinclodes_tsdf/route.log"
+command = "python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log"
+says = "not listed in signoff/pending: 12 router violations"
+
+[[fault]]
+name = "slvt_everywhere"
+build = "python3 tests/faults/slvt_everywhere.py build/cinclodes_tsdf/final.def"
+command = "python3 scripts/count_slvt.py build/cinclodes_tsdf/final.def"
+says = "SLVT share 100.0% FAIL"
