@@ -66,14 +66,16 @@ Runs
 ----
 
 The bench has one run for each line. Every run also checks the stream and APB
-protocols, that no read is requested for index 4095 and that no brick is read
-while a lane still holds it, and the lane's assertions check that no SRAM gets
-two accesses in a cycle.
+protocols, both clock-crossing handshakes as far as the ports show them, that no
+read is requested for index 4095 and that no brick is read while a lane still
+holds it, and the lane's assertions check that no SRAM gets two accesses in a
+cycle. ``make bench`` runs them in Verilator, and ``make bench-xsim`` runs every
+one of them again in the four-state simulator.
 
-============  ===================================================  ============
-run           what it does                                        findings
-============  ===================================================  ============
-workload      sustained passes with a fabric that never stalls;    DR-01, DR-04
+============  ====================================================  ============
+run           what it does                                          findings
+============  ====================================================  ============
+workload      sustained passes with a fabric that never stalls;     DR-01, DR-04
               prints ``FIGURE lane_brick_cycles`` and
               ``FIGURE pass_gap_cycles``
 hash          collisions in one bucket chain, a full chain,         DR-09
@@ -86,8 +88,9 @@ walls         a wall normal to each brick axis; prints cycles a     DR-02
               brick; z-test repeats in one word
 geometry      windows that cut bricks, several window origins,      DR-08, DR-13
               bricks across z = 0 and near z_near
-stalls        random stalls on every stream, fabric latency that
-              varies between requests
+stalls        random stalls on every stream, stalls of 16 to 64
+              cycles on ``m_model`` and each ``m_brick``, fabric
+              latency that varies between requests
 core_reset    ``rst_n`` alone after one and after two commits,      DR-06
               an access in the first cycle after the reset
 apb_reset     ``presetn`` alone in mid-pass, an access in the       DR-06
@@ -95,9 +98,8 @@ apb_reset     ``presetn`` alone in mid-pass, an access in the       DR-06
               commit is pending
 commit        a commit while every lane is mid-brick, and one       DR-05
               while a window is already loaded
-idle_reset    reset with every lane idle, then traffic; the         DR-07
-              four-state run of the same case
-============  ===================================================  ============
+idle_reset    reset with every lane idle, then traffic              DR-07
+============  ====================================================  ============
 
 Testbench
 ---------
@@ -113,13 +115,15 @@ on RTL and on netlists.
 The player works through ``ops.hex`` in order. An APB master serves the APB
 operations and checks ``apb_pslverr`` on every access, and a read expects the
 error exactly when its address is not in the register table. STATUS, IRQ_STATUS
-and the counters are a snapshot, so their reads are retried for up to 400
-accesses before they fail. WINDOW and LIST only queue work for the depth driver
-and the visible-brick driver, which send their beats as the design takes them.
-RESET_CORE and RESET_APB hold the reset for B cycles of its clock, at least
-four, and the player goes on when it ends. RESET_CORE also empties both drivers'
-queues and ends any beat in progress. WAIT_PASSES counts the model windows
-compared since the start of the case. WAIT_IDLE waits until the fabric has been
+and the counters are a snapshot, so a read that a case asks for is retried for
+up to 400 accesses before it fails. EXPECT_COUNTS allows no retry once the
+snapshot has had time to settle (see "Handshakes at the ports" below). WINDOW
+and LIST only queue work for the depth driver and the visible-brick driver,
+which send their beats as the design takes them. RESET_CORE and RESET_APB hold
+the reset for B cycles of its clock, at least four, and the player goes on when
+it ends. RESET_CORE also empties both drivers' queues and ends any beat in
+progress. WAIT_PASSES counts the model windows compared since the start of the
+case. WAIT_IDLE waits until the fabric has been
 at rest for 256 cycles, with no read outstanding, no brick held and no
 write-back open. END does the same, checks that no queued work and no expected
 model window is left, compares the pool with index.hex and bricks.hex, and
@@ -131,7 +135,9 @@ brick into the pool when the last beat of its write-back is accepted. While
 ``m_breq_flush`` is high it cancels every outstanding read, drops the
 write-backs that have not ended and keeps ``s_brick_tvalid`` low. In the stalls
 run every ready that the bench drives is random, the drivers and the fabric
-leave random gaps between beats, and each read waits 1 to 400 cycles. In every
+leave random gaps between beats, and each read waits 1 to 400 cycles. Now and
+then ``m_model_tready`` and each ``m_brick_tready`` also stay low for 16 to 64
+cycles, which fills the merge buffer and the lanes' output registers. In every
 other run the fabric never stalls and a brick's first beat follows its request
 by one cycle.
 
@@ -179,6 +185,9 @@ known outputs      no valid, ready or TLAST output, ``m_breq_flush``,
                    ``apb_pready``, ``apb_pslverr`` or ``apb_irq`` unknown once
                    the reset has acted
 counts and pool    EXPECT_COUNTS, EXPECT_READS and the pool at END
+commit handshake   CTRL.COMMIT, IRQ_STATUS and STATUS around each commit (below)
+status snapshot    the age of PASS_COUNT, STATUS and the pass and drop
+                   interrupts (below)
 watchdog           20,000 cycles without a beat while the player waits, or more
                    cycles than the run's limit
 =================  ==============================================================
@@ -186,6 +195,69 @@ watchdog           20,000 cycles without a beat while the player waits, or more
 The rule that no SRAM takes two accesses in a cycle cannot be seen at the
 ports, so it is checked by assertions in the lane, which fail any run in which
 two requesters meet on one SRAM.
+
+Handshakes at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit request and the status snapshot cross between ``pclk`` and ``clk``
+by four-phase handshakes (:doc:`plan`, "Clocks, resets and modes"). Their
+request, acknowledge and synchronizers are inside the design, and the bench may
+not reach in, so it checks the order and the age that the registers show.
+
+Each crossing is two synchronizer flops and the register that acts on their
+output, so a level change is acted on at most three periods of the receiving
+clock later. The core samples a new snapshot only when request and acknowledge
+are both low. A change just after a sample therefore waits one whole round of
+four crossings (6 ``pclk`` and 6 ``clk`` periods), and the new sample needs one
+more request crossing (3 ``pclk`` periods) to reach the APB side. The counters
+move up to 3 ``clk`` cycles after the port event that causes them (the accepted
+last beat of a model window, or ``rst_n`` falling). The oldest snapshot that a
+read may show is thus
+
+    9 x 5 ns + 9 x 0.7407 ns = 51.7 ns
+
+before the read is decoded. For example, when the last beat of a model window
+is accepted at 10,000 ns, a read of PASS_COUNT decoded at 10,052 ns must already
+count that pass. With an instrumented copy of the RTL, the longest time from a
+counter change in the core to its capture on the APB side was 42 ns over all
+eleven runs.
+
+=====================  ========================================================
+check                  rule
+=====================  ========================================================
+commit request         the access right after a CTRL.COMMIT write, decoded one
+                       ``pclk`` cycle later, reads CTRL.COMMIT as 1
+commit applied         when CTRL.COMMIT first reads 0 again, IRQ_STATUS bit 0
+                       is already set, unless it was cleared since the write
+commit idle            51.7 ns after that read, STATUS reads configured and
+                       no commit pending
+pass count age         every read of PASS_COUNT shows a count that the core
+                       held within 51.7 ns before the read was decoded; the
+                       bench counts the complete model windows since the last
+                       core reset
+pass done              51.7 ns after each WAIT_PASSES has seen its last window,
+                       PASS_COUNT is read, and when no window or list is left
+                       queued, STATUS reads no pass running, hash clear done and
+                       configured, and IRQ_STATUS bit 1 is set unless cleared
+                       since the pass ended
+settled counts         when no window or list is left queued and 51.7 ns have
+                       passed since the last pass ended, the first read of the
+                       three counters at EXPECT_COUNTS must match, with no retry
+drop interrupt         when DROP_COUNT has risen since the last settled count,
+                       with no clear of IRQ_STATUS bit 2 in between, that bit
+                       is set
+=====================  ========================================================
+
+After an APB reset the snapshot reads 0 and an event may be lost, so the bench
+accepts 0 and expects no interrupt until 51.7 ns and three ``pclk`` cycles after
+``presetn`` rises. A commit that an APB reset withdrew is not checked.
+
+An assertion of the four-phase order on ``status_req`` and ``status_ack`` would
+have to be written in the RTL, because the bench may not reach inside the
+design. Such an assertion cannot catch a mutant there, because the mutants check
+applies each mutant to the RTL as Yosys reads it, without assertions. The port
+checks above are therefore the only form of this rule that the mutants check
+can see.
 
 Figures
 ~~~~~~~
@@ -210,20 +282,73 @@ wall_i_cycles      lane_brick_cycles of the first pass of the walls run, whose
                    second and third passes, normal to j and k.
 =================  ==============================================================
 
+Mutants
+-------
+
+The mutants check applies one mutant at a time to the RTL and counts it as
+caught when some run fails or hangs. Four survivors of earlier draws were
+studied with mutated copies of the RTL, built and run outside the repository.
+For each, every output was compared with the clean RTL in every ``clk`` cycle of
+the eleven runs, data outputs only where their valid is high and ``apb_prdata``
+only while a read's access phase is on the bus.
+
+``status_ack`` held at 0 in the set term of the core's status request makes the
+request rise again one cycle after it fell. The APB side mostly misses the short
+low, keeps its acknowledge high and leaves the snapshot stale, in the
+instrumented copy for up to 724 ns.
+The commit idle check fails in every run (STATUS reads 0000 67.5 ns after
+CTRL.COMMIT reads 0), and with that check removed the pass count age fails in
+seven of the eleven runs.
+
+``pair_valid`` held at 1 as the write condition of the merge buffer writes a
+slot in cycles without a result. That slot is free unless the buffer is full,
+and when it is full it is the oldest waiting word, so the mutant needs a model
+stream that stalls for more than 16 cycles. The long ``m_model`` stalls of the
+stalls run now make it fail with seeds 1 to 5.
+
+With this bench the mutants check caught 29 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic. Two survivors remain, and no port
+test that the specification supports can tell them from the design:
+
+- ``test_mode`` inverted at the test enable of lane 1's clock gate holds that
+  gate open. Outputs do differ. The lane's slot phase toggles in every cycle in
+  which the lane is clocked, so with the gate open lane 1 starts its first
+  write-back one cycle earlier (in the workload run, at 2,302 ns instead of
+  2,303 ns) and its later beats shift against lane 0's. Ten runs differ, the
+  stalls run does not. The specification gives a lane's slot schedule relative
+  to its own slots and a rate of one brick in 512 cycles, not a latency at the
+  ports, and the design's own latency depends on how many cycles the gate was
+  closed, so no fixed latency can be checked. Otherwise the mutant costs
+  power. The activity of lane 1's gated clock in the power check, or a probe on
+  that clock in a netlist simulation, would see it.
+- The access term dropped from the APB decode (``apb_penable & apb_pready``
+  held at 0) decodes a transfer again at its completing edge. An APB master
+  keeps the address, direction and write data stable through the access phase,
+  so the second decode gives the same response, and it reaches the response
+  registers only at the edge at which the master has already sampled them. The
+  write enables that it sets act only together with the access, which has ended
+  by the next cycle. The only difference at the ports is ``apb_prdata`` in the
+  half cycle after a read completes (a CTRL read whose pending bit falls during
+  the access shows 0 there instead of 1), which APB leaves undefined. Four runs
+  show such a difference.
+
 Netlist checks
 --------------
 
-``make scan-sim`` simulates the placed netlist in Icarus Verilog with the kit's
-cell models and small models of the scan flop and the clock gate
-(``tests/scan/``). A trace of the netlist first holds every chain to
+``make scan-sim`` simulates the placed netlist in the four-state simulator,
+with the kit's cell models and their specify blocks off, and every flop starts
+unknown. A trace of the netlist first holds every chain to
 ``scan_chains.txt``: order, inversion parity, clock and scan enable. With
 ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, every chain then
 shifts alternating bits, a walking one, a walking zero and random data, and each
 bit must leave ``scan_out`` after exactly the chain's length with the expected
 inversion. The shift-exit case (DR-07) shifts random data, leaves shift mode,
 holds both resets for four edges and checks that every control output is known
-and at its reset value. A chain cut or shortened by one flop in a copy of the
-netlist, and a lane's clock gate enable tied low, each made it fail.
+and at its reset value. A copy of the netlist with chain 5 cut after 100 flops
+fails both the trace and the simulation, one with lane 1's clock gate enable tied
+low fails the shift exit, and a chain list with two neighbouring flops of chain
+3 swapped fails the trace. The simulation reads only the chains' lengths and
+parities, so the trace alone checks the order.
 
 ``make equivalence`` proves the synthesized and the routed netlists equal to
 the RTL, with ``scan_en`` and ``test_mode`` held at 0. It leaves the crossings

@@ -18,6 +18,7 @@ module cinclodes_tsdf_tb;
   localparam logic [127:0] OP_MISSING = '1;
   localparam logic [63:0] WORD_MISSING = 64'hDEAD_DEAD_DEAD_DEAD;
   localparam logic [31:0] ID_VALUE = 32'h5453_4446;
+  localparam real PCLK_NS = 5.0;
 
   // opcodes
   localparam logic [7:0] OP_END = 8'h00;
@@ -39,6 +40,7 @@ module cinclodes_tsdf_tb;
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] REG_DROP_COUNT = 12'h014;
@@ -128,6 +130,30 @@ module cinclodes_tsdf_tb;
   logic   commit_unconfirmed = 1'b0;
   logic   may_be_configured = 1'b0;
 
+  // handshakes as the ports show them
+  real     clk_period_ns = 0.7407;
+  real     snapshot_ns;
+  int      apb_resets = 0;
+  realtime apb_release_time = 0.0;
+  realtime irq_clear_time [3] = '{0.0, 0.0, 0.0};
+  int      irq_clears [3] = '{0, 0, 0};
+  realtime decoded_at = 0.0;
+  logic    commit_open = 1'b0;
+  int      commit_core_resets = 0;
+  int      commit_apb_resets = 0;
+  int      commit_access = 0;
+  int      apb_accesses = 0;
+  realtime commit_written_at = 0.0;
+  int      passes_since_reset = 0;
+  realtime count_change_time = 0.0;
+  realtime pass_history_time [$];
+  int      pass_history_value [$];
+  int      snapshot_checks = 0;
+  int      last_drops = 0;
+  int      drops_resets = 0;
+  int      drops_apb_resets = 0;
+  int      drops_clears = 0;
+
   // driver queues and requests from the player
   int          window_numbers [$];
   logic [31:0] window_origins [$];
@@ -135,6 +161,9 @@ module cinclodes_tsdf_tb;
   int          list_lengths [$];
   int          core_reset_request = 0;
   int          core_reset_left = 16;
+
+  // model stream stalls
+  int          model_hold = 0;
 
   // depth driver
   logic        depth_active = 1'b0;
@@ -311,6 +340,7 @@ module cinclodes_tsdf_tb;
     int  low_ps;
     period_ns = 0.7407;
     void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ns = period_ns;
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     low_ps = period_ps - high_ps;
@@ -372,7 +402,18 @@ module cinclodes_tsdf_tb;
       drive_depth();
       drive_vis();
     end
-    m_model_tready <= stalls ? ($urandom_range(3, 0) != 0) : 1'b1;
+    // Now and then the model stream stalls for tens of cycles, long enough to fill the merge buffer.
+    if (!stalls) begin
+      m_model_tready <= 1'b1;
+    end else if (model_hold > 0) begin
+      model_hold--;
+      m_model_tready <= 1'b0;
+    end else if ($urandom_range(127, 0) == 0) begin
+      model_hold = $urandom_range(64, 16);
+      m_model_tready <= 1'b0;
+    end else begin
+      m_model_tready <= ($urandom_range(3, 0) != 0);
+    end
   end
 
   task automatic drive_depth();
@@ -503,6 +544,12 @@ module cinclodes_tsdf_tb;
                      waiting_for));
     end
 
+    if (!rst_n && core_low == 1) begin
+      passes_since_reset = 0;
+      count_change_time = $realtime;
+      pass_history_time.push_back($realtime);
+      pass_history_value.push_back(0);
+    end
     if (!rst_n) begin
       windows_started = 0;
       windows_loaded = 0;
@@ -633,6 +680,10 @@ module cinclodes_tsdf_tb;
       end
       model_beat = 0;
       windows_compared++;
+      passes_since_reset++;
+      count_change_time = $realtime;
+      pass_history_time.push_back($realtime);
+      pass_history_value.push_back(passes_since_reset);
     end
   endfunction
 
@@ -680,6 +731,9 @@ module cinclodes_tsdf_tb;
     apb_pwrite <= write;
     apb_paddr <= address;
     apb_pwdata <= wdata;
+    apb_accesses++;
+    @(posedge pclk);
+    decoded_at = $realtime;
     @(negedge pclk);
     apb_penable <= 1'b1;
     waits = 0;
@@ -696,7 +750,9 @@ module cinclodes_tsdf_tb;
       if (waits > 16) begin
         fail($sformatf("pclk cycle %0d: APB access to %h never completed", pclk_cycle, address));
       end
+      // The design decodes again in every wait state.
       @(negedge pclk);
+      decoded_at = $realtime - PCLK_NS / 2.0;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
@@ -720,6 +776,14 @@ module cinclodes_tsdf_tb;
     if (address == 32'(REG_IRQ_ENABLE) && error === 1'b0) begin
       irq_enable = data[2:0];
     end
+    if (address == 32'(REG_IRQ_STATUS) && error === 1'b0) begin
+      for (int i = 0; i < 3; i++) begin
+        if (data[i]) begin
+          irq_clear_time[i] = $realtime;
+          irq_clears[i]++;
+        end
+      end
+    end
   endtask
 
   // Status and counters are a snapshot a few pclk cycles old, so their reads are retried for a while.
@@ -735,6 +799,9 @@ module cinclodes_tsdf_tb;
       end
       if (address == 32'(REG_IRQ_STATUS) && (rdata[2:0] & irq_enable) != 0) begin
         expect_irq(rdata[2:0]);
+      end
+      if (address == 32'(REG_PASS_COUNT)) begin
+        check_pass_count(rdata);
       end
       if ((rdata & mask) === (expected & mask)) begin
         return;
@@ -764,17 +831,120 @@ module cinclodes_tsdf_tb;
     logic [31:0] drop_count;
     logic [31:0] alloc_count;
     logic [31:0] pass_count;
-    for (int t = 0; t < SNAPSHOT_TRIES; t++) begin
+    logic [31:0] irq_status;
+    logic        fresh;
+    int          tries;
+    // Once every queued pass has ended and the snapshot bound has passed, the first read must be right.
+    fresh = settled() && $realtime >= count_change_time + snapshot_ns && apb_settled();
+    tries = fresh ? 1 : SNAPSHOT_TRIES;
+    for (int t = 0; t < tries; t++) begin
       apb_read(REG_DROP_COUNT, drop_count);
       apb_read(REG_ALLOC_COUNT, alloc_count);
       apb_read(REG_PASS_COUNT, pass_count);
+      check_pass_count(pass_count);
       if (drop_count[15:0] === drops[15:0] && alloc_count[11:0] === allocs[11:0] &&
           pass_count[15:0] === passes[15:0]) begin
-        return;
+        break;
+      end
+      if (t == tries - 1) begin
+        fail($sformatf("counts are drop %0d, alloc %0d, pass %0d; expected %0d, %0d, %0d%s", drop_count[15:0],
+                       alloc_count[11:0], pass_count[15:0], drops, allocs, passes,
+                       fresh ? $sformatf(" at the first read, %.1f ns after the last pass ended",
+                                         $realtime - count_change_time) : ""));
       end
     end
-    fail($sformatf("counts are drop %0d, alloc %0d, pass %0d; expected %0d, %0d, %0d", drop_count[15:0],
-                   alloc_count[11:0], pass_count[15:0], drops, allocs, passes));
+
+    // New drops since the last count with no clear or reset between must have set IRQ_STATUS bit 2.
+    if (drops_resets != core_resets) begin
+      last_drops = 0;
+      drops_resets = core_resets;
+    end
+    if (fresh && int'(drops[15:0]) > last_drops && drops_apb_resets == apb_resets &&
+        drops_clears == irq_clears[2]) begin
+      apb_read(REG_IRQ_STATUS, irq_status);
+      if (irq_status[2] !== 1'b1) begin
+        fail($sformatf("IRQ_STATUS is %b after DROP_COUNT rose from %0d to %0d", irq_status[2:0], last_drops,
+                       drops[15:0]));
+      end
+    end
+    if (fresh) begin
+      last_drops = int'(drops[15:0]);
+      drops_apb_resets = apb_resets;
+      drops_clears = irq_clears[2];
+    end
+    snapshot_checks++;
+  endtask
+
+  // Status snapshot age. A value that the core held at some time within snapshot_ns before the access was
+  // decoded is right. An APB reset empties the snapshot until a capture follows its release.
+  function automatic void check_pass_count(input logic [31:0] value);
+    realtime oldest;
+    int      held;
+    logic    found;
+    oldest = decoded_at - snapshot_ns;
+    found = 1'b0;
+    held = 0;
+    foreach (pass_history_time[i]) begin
+      if (pass_history_time[i] <= oldest) begin
+        held = pass_history_value[i];
+      end else if (pass_history_time[i] <= decoded_at && pass_history_value[i] == int'(value[15:0])) begin
+        found = 1'b1;
+      end
+    end
+    if (int'(value[15:0]) == held) begin
+      found = 1'b1;
+    end
+    if (value[15:0] == 16'd0 && (!presetn || decoded_at < apb_release_time + snapshot_ns + 3.0 * PCLK_NS)) begin
+      found = 1'b1;
+    end
+    if (!found) begin
+      fail($sformatf("PASS_COUNT reads %0d at %.1f ns, and %0d passes had ended %.1f ns before", value[15:0],
+                     decoded_at, held, snapshot_ns));
+    end
+  endfunction
+
+  // Every queued window and list has made its pass, so the core's counters and STATUS stand still.
+  function automatic logic settled();
+    return window_numbers.size() == 0 && list_starts.size() == 0 && !depth_active && !vis_active && !list_open &&
+           windows_loaded == lists_done && lists_done == passes_since_reset && passes_since_reset > 0;
+  endfunction
+
+  function automatic logic apb_settled();
+    return presetn && $realtime >= apb_release_time + snapshot_ns + 3.0 * PCLK_NS;
+  endfunction
+
+  // After a pass has ended, the snapshot must show it within snapshot_ns: PASS_COUNT, STATUS and the pass
+  // done interrupt.
+  task automatic check_pass_snapshot();
+    logic [31:0] rdata;
+    realtime     ended;
+    ended = count_change_time;
+    while ($realtime < ended + snapshot_ns) begin
+      @(negedge pclk);
+    end
+    apb_read(REG_PASS_COUNT, rdata);
+    check_pass_count(rdata);
+    if (!settled() || !apb_settled()) begin
+      return;
+    end
+    if (rdata[15:0] !== 16'(passes_since_reset)) begin
+      fail($sformatf("PASS_COUNT reads %0d %.1f ns after pass %0d ended", rdata[15:0], $realtime - ended,
+                     passes_since_reset));
+    end
+    apb_read(REG_STATUS, rdata);
+    if (rdata[3:1] !== 3'b011) begin
+      fail($sformatf("STATUS reads %b %.1f ns after the last pass ended, expected 011x", rdata[3:0],
+                     $realtime - ended));
+    end
+    apb_read(REG_IRQ_STATUS, rdata);
+    if (ended > irq_clear_time[1] && ended >= apb_release_time + snapshot_ns + 3.0 * PCLK_NS &&
+        rdata[1] !== 1'b1) begin
+      fail($sformatf("IRQ_STATUS is %b %.1f ns after a pass ended", rdata[2:0], $realtime - ended));
+    end
+    if ((rdata[2:0] & irq_enable) != 0) begin
+      expect_irq(rdata[2:0]);
+    end
+    snapshot_checks++;
   endtask
 
   // The player names what it waits for, and the sample point fails the run when nothing moves meanwhile.
@@ -783,17 +953,48 @@ module cinclodes_tsdf_tb;
     waiting_for = what;
   endtask
 
+  // Commit handshake at the ports: CTRL.COMMIT reads 1 from the write until the handshake is idle again,
+  // the commit applied interrupt is set before that, and the snapshot shows the configuration within
+  // snapshot_ns after it.
   task automatic wait_commit();
     logic [31:0] ctrl;
+    logic [31:0] rdata;
+    realtime     idle_at;
     watch("the commit");
     forever begin
+      logic next_to_write;
+      next_to_write = commit_open && apb_accesses == commit_access && $realtime < commit_written_at + PCLK_NS;
       apb_read(REG_CTRL, ctrl);
+      // The access right after the write is decoded one pclk cycle later, before any acknowledge can return.
+      if (next_to_write && ctrl[0] !== 1'b1) begin
+        fail("CTRL.COMMIT read 0 at the access right after the commit was written");
+      end
       if (ctrl[0] === 1'b0) begin
         break;
       end
     end
     waiting_for = "";
     commit_unconfirmed = 1'b0;
+    if (!commit_open || commit_apb_resets != apb_resets) begin
+      commit_open = 1'b0;
+      return;
+    end
+    commit_open = 1'b0;
+    idle_at = decoded_at;
+    apb_read(REG_IRQ_STATUS, rdata);
+    if (irq_clear_time[0] < commit_written_at && rdata[0] !== 1'b1) begin
+      fail($sformatf("CTRL.COMMIT is back to 0 and IRQ_STATUS is %b, without the commit applied bit",
+                     rdata[2:0]));
+    end
+    while ($realtime < idle_at + snapshot_ns) begin
+      @(negedge pclk);
+    end
+    apb_read(REG_STATUS, rdata);
+    if (rdata[0] !== 1'b0 || (commit_core_resets == core_resets && rdata[1] !== 1'b1)) begin
+      fail($sformatf("STATUS reads %b %.1f ns after CTRL.COMMIT read 0, expected xx10", rdata[3:0],
+                     $realtime - idle_at));
+    end
+    snapshot_checks++;
   endtask
 
   task automatic wait_passes(input int passes);
@@ -823,6 +1024,7 @@ module cinclodes_tsdf_tb;
       @(negedge pclk);
     end
     presetn <= 1'b0;
+    apb_resets++;
     repeat ((cycles < 4) ? 4 : cycles) @(negedge pclk);
     release_apb();
   endtask
@@ -831,6 +1033,7 @@ module cinclodes_tsdf_tb;
   task automatic release_apb();
     presetn <= 1'b1;
     apb_mark = $realtime;
+    apb_release_time = $realtime;
     apb_expect(32'(REG_ID), ID_VALUE, '1);
   endtask
 
@@ -932,6 +1135,7 @@ module cinclodes_tsdf_tb;
     end
     u_fabric.check_pool(case_dir, bricks);
     $display("%0d model windows and %0d bricks compared in %0d cycles", windows_compared, bricks, cycle);
+    $display("%0d snapshot checks within %.1f ns", snapshot_checks, snapshot_ns);
     print_figures();
     $display("BENCH PASS");
     $finish;
@@ -972,6 +1176,11 @@ module cinclodes_tsdf_tb;
           apb_write(32'(REG_CTRL), 32'd1, 1'b0);
           commit_unconfirmed = 1'b1;
           may_be_configured = 1'b1;
+          commit_open = 1'b1;
+          commit_written_at = $realtime;
+          commit_core_resets = core_resets;
+          commit_apb_resets = apb_resets;
+          commit_access = apb_accesses;
         end
         OP_WAIT_COMMIT: begin
           wait_commit();
@@ -997,6 +1206,7 @@ module cinclodes_tsdf_tb;
         end
         OP_WAIT_PASSES: begin
           wait_passes(int'(b));
+          check_pass_snapshot();
         end
         OP_WAIT_IDLE: begin
           wait_rest();
@@ -1077,6 +1287,10 @@ module cinclodes_tsdf_tb;
     while (core_reset_left > 0) begin
       @(negedge clk);
     end
+    // Worst age of a snapshot: a change just after the core sampled waits one whole four-phase round, four
+    // crossings of two synchronizer flops and a register each, and then one more crossing of the request.
+    // Nine core cycles also cover the two from a port event to the counter.
+    snapshot_ns = 9.0 * PCLK_NS + 9.0 * clk_period_ns;
     repeat (6) @(negedge pclk);
     release_apb();
     play();

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
-"""Scan chains of the placed netlist: trace them, then shift them in Icarus."""
+"""Scan chains of the placed netlist: trace them, then shift them in simulation."""
 
 import argparse
 import collections
 import pathlib
 import re
+import shlex
 import subprocess
 import sys
 
 CLOCKS = ["clk"] * 16 + ["pclk"]
 SYNC_FIRST_STAGE = re.compile(r"^u_\w+_(sync|reset)\.stage1")
 KIT_MODELS = [
+    "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_OA_RVT_TT_201020.v",
     "asap7sc7p5t_SIMPLE_RVT_TT_201020.v",
@@ -183,14 +185,6 @@ def simulation_netlist(source, target):
     target.write_text(text)
 
 
-def ram_model(source, target):
-    # Icarus cannot parse the edge-sensitive path in the fakerams' specify block, which only holds zero delays.
-    text = re.sub(r"^\s*specify\b.*?^\s*endspecify\b", "", source.read_text(), flags=re.S | re.M)
-    if "endspecify" in text or "always @(posedge clk)" not in text:
-        raise SystemExit(f"unexpected model {source}")
-    target.write_text(text)
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
@@ -199,7 +193,9 @@ def main():
     parser.add_argument("--kit", type=pathlib.Path, required=True, help="folder of the kit's cell models")
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for compile and for the run")
+    parser.add_argument("--simulator", required=True,
+                        help="command that compiles and runs the files of a -f list, plusargs appended")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     args = parser.parse_args()
 
     for path in [args.netlist, args.chains] + [args.rams / f"{ram}.v" for ram in RAMS] + [args.kit / model for model in KIT_MODELS]:
@@ -221,27 +217,22 @@ def main():
     # simulation
     netlist = args.work / "netlist.v"
     simulation_netlist(args.netlist, netlist)
-    rams = []
-    for ram in RAMS:
-        rams.append(args.work / f"{ram}.v")
-        ram_model(args.rams / f"{ram}.v", rams[-1])
     lanes = int(re.search(r"^\s*input\s*\[(\d+):0\]\s*s_brick_tvalid;", netlist.read_text(), re.M).group(1)) + 1
-    binary = args.work / "scan_tb.vvp"
-    compile_command = ["iverilog", "-g2012", f"-Pscan_tb.LANES={lanes}", "-s", "scan_tb", "-o", str(binary),
-                       str(TESTS / "scan_tb.sv"), str(TESTS / "scan_cells.v")]
-    compile_command += [str(args.kit / model) for model in KIT_MODELS] + [str(ram) for ram in rams] + [str(netlist)]
+    files = [f"+define+SCAN_LANES={lanes}", TESTS / "scan_tb.sv"]
+    files += [args.kit / model for model in KIT_MODELS] + [args.rams / f"{ram}.v" for ram in RAMS] + [netlist]
+    file_list = args.work / "files.f"
+    file_list.write_text("".join(f"{name}\n" for name in files))
+    command = shlex.split(args.simulator) + ["-f", str(file_list), f"+chains={args.chains}", f"+seed={args.seed}"]
     log = args.work / "scan_sim.log"
+    (args.work / "scan_sim.cmd").write_text(shlex.join(command) + "\n")
     try:
-        with open(args.work / "compile.log", "w") as output:
-            compiled = subprocess.run(compile_command, stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
-        if compiled.returncode != 0:
-            print(f"scan simulation: FAIL, compile exit {compiled.returncode}, see {args.work / 'compile.log'}")
-            return 1
         with open(log, "w") as output:
-            ran = subprocess.run(["vvp", "-n", str(binary), f"+chains={args.chains}", f"+seed={args.seed}"],
-                                 stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
+            ran = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         print(f"scan simulation: FAIL, time-out after {args.timeout} s")
+        return 1
+    except OSError as error:
+        print(f"scan simulation: FAIL, {error}")
         return 1
 
     # The fakerams warn at every access with an unknown address, which every shift starts with.
@@ -252,7 +243,9 @@ def main():
         if line.startswith(("SCAN", "control")) or "checked" in line:
             print(line)
     print(f"{ram_warnings} fakeram warnings of an unknown address or write enable")
-    errors = [line for line in lines if re.match(r"(ERROR|Error|VVP|vvp)", line)]
+    errors = [line for line in lines if re.match(r"(ERROR|%Error|Error)|.*: error:", line)]
+    for line in errors[:5]:
+        print(f"scan simulation: {line}")
     verdict = [line for line in lines if line.startswith("SCAN")]
     passed = ran.returncode == 0 and not errors and verdict == ["SCAN PASS"]
     print(f"scan simulation: {'pass' if passed else f'FAIL (exit {ran.returncode})'}, log {log}")

@@ -1,9 +1,13 @@
 // Scan shift and shift exit of the placed cinclodes_tsdf netlist
 `timescale 1ns/1ps
 
+`ifndef SCAN_LANES
+`define SCAN_LANES 2
+`endif
+
 module scan_tb;
 
-  parameter int LANES = 2;
+  parameter int LANES = `SCAN_LANES;
 
   localparam int CHAINS = 17;
   localparam real PERIOD = 10.0;
