@@ -1,4 +1,4 @@
-# Testbench runs: every run in Verilator, and idle_reset in the four-state simulator poppy
+# Testbench runs: every run in Verilator, and again in the four-state simulator poppy
 
 BUILD ?= build
 THREADS ?= 4
@@ -57,17 +57,32 @@ bench: $(BENCH_BINARY) $(BENCH_CASES)
 	echo "bench: all runs in $$total ms"; \
 	exit $$status
 
+# Every run again in the four-state simulator. Each run compiles afresh, which takes about two seconds.
+XSIM_DIR := $(BENCH_DIR)/xsim
+XSIM_COMMAND = poppy sim -f $(XSIM_DIR)/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS)
+
 bench-xsim: $(BENCH_RAMS) $(BENCH_CASES)
-	@mkdir -p $(BENCH_DIR)/xsim
-	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/xsim/files.f
-	@poppy sim -f $(BENCH_DIR)/xsim/files.f --top $(BENCH_TOP) --timescale 1ns/1ps --threads $(THREADS) \
-		+test=idle_reset +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xsim/idle_reset.log 2>&1; \
-	status=$$?; \
-	if [ $$status -eq 0 ] && $(call bench_verdict,$(BENCH_DIR)/xsim/idle_reset.log); then \
-	  echo "idle_reset in poppy: pass"; \
-	else \
-	  echo "idle_reset in poppy: FAIL (exit $$status)"; \
-	  grep -m 1 'BENCH FAIL' $(BENCH_DIR)/xsim/idle_reset.log; \
-	  grep -m 3 '^ERROR' $(BENCH_DIR)/xsim/idle_reset.log; \
-	  exit 1; \
-	fi
+	@mkdir -p $(XSIM_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $(XSIM_DIR)/files.f
+	@status=0; total=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(XSIM_DIR)/$$run.log; \
+	  start=$$(date +%s%N); \
+	  $(XSIM_COMMAND) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  total=$$(( total + took )); \
+	  if [ $$code -eq 0 ] && $(call bench_verdict,$$log); then \
+	    printf '%-11s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	  else \
+	    printf '%-11s FAIL  %6d ms  exit %d  %s\n' $$run $$took $$code \
+	      "$$(grep -m 1 -e 'BENCH FAIL' -e '^ERROR' -e '%Error' $$log)"; \
+	    status=1; \
+	  fi; \
+	done; \
+	echo "bench-xsim: all runs in $$total ms"; \
+	exit $$status
+
+# Scan shift of the placed netlist (tests/scan/scan.mk): the kit's cell models with their specify blocks
+# off, every flop starting from X
+SCAN_SIMULATOR = poppy sim -nospecify --top scan_tb --timescale 1ns/1ps --threads $(THREADS)
