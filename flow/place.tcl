@@ -21,6 +21,12 @@ source [file join [file dirname [info script]] lane_regions.tcl]
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# The regions go once the lanes are placed. The legalizer keeps cells outside a group out of a region, so
+# later clock and repair buffers would be pushed outside it, away from their loads (a leaf of lane 0's
+# tree stood 20 um east of its registers and missed the 60 ps clock slew in r11).
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
