@@ -5,8 +5,8 @@ Integration notes
 (``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
 registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures come from the routed layout of run r06. Each one stands in exactly one
-table below, so that a later layout changes only the tables.
+figures come from the routed layout of run r11. Each one stands in one table
+below, so that a later layout changes only the tables.
 
 Hand-off views
 --------------
@@ -51,53 +51,75 @@ Placement and pins
 
 The LEF's size is the die. Signal pins are on M4 on the west and east edges and
 on M5 on the north and south edges. Signals inside the block route on M2 to M7,
-and its supply grid uses M8 and M9 as well. The abstract blocks each layer only
-where the block has shapes on it, so parts of M5 to M7 over the block look free
-to a router. The parent must keep its own wires off M1 to M7 over the whole
-block with a routing blockage of its own, because the block's timing was closed
-without wires above it. Between the block's M8 and M9 straps the parent may
-route.
+which they share with the supply straps of M5, M6 and M7, and the supply grid
+alone uses M8 and M9. The abstract blocks each layer only where the block has
+shapes on it, so parts of M5 to M7 over the block look free to a router. The
+parent must keep its own wires off M1 to M7 over the whole block with a routing
+blockage of its own, because the block's timing was closed without wires above
+it. Between the block's M8 and M9 straps the parent may route.
 
 =====  =====  ====  =================================  ==================================
-edge   layer  pins  ports                              span along the edge (um, run r06)
+edge   layer  pins  ports                              span along the edge (um, run r11)
 =====  =====  ====  =================================  ==================================
 north  M5     274   lane 0 ``s_brick``, ``m_brick``    4.33 to 82.86
 north  M5     274   lane 1 ``s_brick``, ``m_brick``    82.96 to 163.69
 north  M5     17    ``m_breq``                         163.79 to 194.32
 west   M4     99    ``s_depth``                        91.12 to 170.22
-west   M4     67    ``m_model``                        7.40 to 29.10
+west   M4     67    ``m_model``                        7.12 to 28.62
 west   M4     2     ``clk``, ``rst_n``                 88.00 and 86.03
-south  M5     82    APB                                98.03 to 137.20
-south  M5     2     ``pclk``, ``presetn``              117.23 and 137.29
+south  M5     82    APB                                98.03 to 140.94
+south  M5     2     ``pclk``, ``presetn``              117.52 and 137.10
 south  M5     67    ``s_vis``                          163.79 to 219.85
-east   M4     36    ``scan_en``, ``test_mode``,        4.33 to 89.77
+east   M4     36    ``scan_en``, ``test_mode``,        4.33 to 89.58
                     ``scan_in``, ``scan_out``
 =====  =====  ====  =================================  ==================================
 
-Spans are pin centres from the west or south edge of the die.
+Spans are pin centres from the west or south edge of the die, read from the
+hand-off LEF.
 
-======================  ===========================
-figure (run r06)        value
-======================  ===========================
+The obstruction shares below are the area of each layer's obstruction shapes in
+the LEF, merged, over the die area. The LEF also lists obstructions on the
+cells' threshold implant layers, which are left out here.
+
+======================  ================================
+figure (run r11)        value
+======================  ================================
 die                     224.208 x 176.040 um
 die area                39,469.6 um²
 Liberty area            the die area
-obstruction, M1 to M4   83 to 92% of the die
-obstruction, M5 to M7   15 to 62% of the die
-obstruction, M8 and M9  the block's straps
-======================  ===========================
+obstruction, M1 and M2  91.1% and 91.4% of the die
+obstruction, M3 and M4  80.5% and 82.7% of the die
+obstruction, M5         51.7% of the die
+obstruction, M6         70.3% of the die
+obstruction, M7         34.5% of the die
+obstruction, M8         13.5% of the die, the 16 straps
+obstruction, M9         19.8% of the die, the 21 straps
+======================  ================================
 
 Supplies
 --------
 
-The block has one supply pair, VDD and VSS, and its pins are straps on M9
-running north to south over nearly the whole height, VDD and VSS alternating.
-The LEF gives each strap as a shape of its pin. The parent's grid must connect
-to every strap of both nets, from above through V9 or by M9 of its own on the
-same tracks, because the block's grid below M9 is fed only through these
-straps. Signals of the parent may cross the block on M9 between the straps.
-Static IR drop inside the block is held within 3% of the supply from its M9
-pins. The parent's drop to those pins adds to it.
+The block has one supply pair, VDD and VSS, and its pins are the M9 straps of
+its grid, 1.6 um wide and running north to south over nearly the whole height.
+Each VDD strap lies 2.8 um east of a VSS strap, the pairs repeat every 21.6 um,
+and one more VSS strap stands at the east edge. The LEF gives each strap as a
+shape of its pin.
+
+=====  ======  ======================================  ==========================
+net    straps  west edges of the straps (um)           extent in y (um)
+=====  ======  ======================================  ==========================
+VSS    11      4.08, then every 21.6 up to 220.08      2.151 to 173.889
+VDD    10      6.88, then every 21.6 up to 201.28      2.151 to 173.889
+=====  ======  ======================================  ==========================
+
+The parent's grid must connect to every strap of both nets, from above through
+V9 or by M9 of its own on the same tracks, because the block's grid below M9 is
+fed only through these straps. The LEF blocks M9 over each VSS and VDD pair,
+the gap between them included, so signals of the parent can cross the block on
+M9 only between the pairs. The block's own static IR drop, counted from its M9
+pins, must stay within 3% of the supply on each rail, and the parent's drop to
+those pins adds to it. The drop of the r11 grid is measured by the sign-off
+and is not given on this page.
 
 Clocks and resets
 -----------------
@@ -111,18 +133,18 @@ depth engine and the tracker, on ``s_depth`` and ``m_model``, are balanced to
 the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
-The figures below are from the project's clock check on the routed layout,
-with extracted wires and the SDC's driver on the clock pin. Latency is the
-arrival at every register and SRAM clock pin, midway between its early and late
-values.
+The figures below are from the project's clock check (``make clock-check``) on
+the routed layout of run r11, with extracted wires and the SDC's driver on the
+clock pin. Latency is the arrival at every register and SRAM clock pin, midway
+between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    246.2 to 272.4   258.1         26.2
-SS      pclk   96.6 to 104.7    103.0         8.1
-FF      clk    160.4 to 181.0   169.1         20.7
-FF      pclk   61.8 to 68.1     65.8          6.3
+SS      clk    229.7 to 286.8   253.7         57.1
+SS      pclk   121.3 to 135.3   129.0         14.1
+FF      clk    150.9 to 192.6   164.5         41.7
+FF      pclk   79.2 to 93.4     85.5          14.2
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
@@ -164,20 +186,21 @@ by a BUFx4 in the constraints and outputs carry 5 fF. The scan ports leave a
 fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
-====================  ======  ===========  ===============  =============
-interface             clock   budget (ps)  setup (SS, r06)  hold (FF, r06)
-====================  ======  ===========  ===============  =============
-``s_depth``           clk     330          71.3             19.5
-``m_model``           clk     330          112.6            31.2
-``s_vis``             clk     300          12.9             21.8
-``m_breq``            clk     400          19.5             30.5
-``s_brick``           clk     400          25.0             16.2
-``m_brick``           clk     400          30.5             20.4
-APB                   pclk    2,000        2,004.1          19.5
-====================  ======  ===========  ===============  =============
+====================  ======  ===========  ===============  ==============
+interface             clock   budget (ps)  setup (SS, r11)  hold (FF, r11)
+====================  ======  ===========  ===============  ==============
+``s_depth``           clk     330          50.4             13.9
+``m_model``           clk     330          60.0             18.8
+``s_vis``             clk     300          82.7             11.5
+``m_breq``            clk     400          26.1             19.3
+``s_brick``           clk     400          27.5             11.3
+``m_brick``           clk     400          42.2             14.9
+APB                   pclk    2,000        1,677.9          17.1
+====================  ======  ===========  ===============  ==============
 
 The slack columns are the worst over each interface's ports in the flat block
-(routed netlist and SPEF).
+(routed netlist and SPEF), as the view check reports them. They come from the
+flow's timer, not from the sign-off.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -192,14 +215,14 @@ shares with the register from which the budgets count. At the output ports the
 parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
-=============================================  ==========  ==========
-figure (run r06, view check)                   SS          FF
-=============================================  ==========  ==========
-largest credit at an output port (ps)          25.9        15.1
-worst hold at ``m_brick``, flat block (ps)     47.3        20.4
-worst hold at ``m_brick``, models (ps)         34.4        10.6
-largest difference after the credit (ps)       2.4         2.1
-=============================================  ==========  ==========
+======================================================  ==========  ==========
+figure (run r11, view check)                            SS          FF
+======================================================  ==========  ==========
+largest credit at an output port (ps)                   26.9        15.9
+worst hold at the outputs of ``m_brick``, flat (ps)     52.1        22.5
+worst hold at the outputs of ``m_brick``, models (ps)   33.7        15.2
+largest difference after the credit (ps)                2.4         1.9
+======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
 carry twice the cells' derate (0.90 early and 1.10 late) and their 50 ps hold
@@ -243,16 +266,11 @@ The registers at each lane's SRAM pins stand in fixed, bit-ordered columns that
 the timing of the SRAM interfaces depends on (*Cinclodes-TSDF specification*,
 section "Register slices"). ``slices.map`` gives each one's instance name,
 lower left corner in um from the block's origin, and orientation, and
-``check_slices.py`` compares them with a DEF::
+``check_slices.py`` compares them with a DEF. For a DEF of the block itself::
 
     python3 check_slices.py --map slices.map --def BLOCK.def
 
-The check reads the block's own instance names and coordinates, so the DEF must
-be the block itself, such as the block's part of a parent database after an ECO,
-written with the block at the origin. It cannot read a parent DEF in which the
-block is flattened under an instance name or placed at an offset. The slices can
-move only where the block's own layout is changed. On the layout of run r06 it
-printed::
+On the routed layout of run r11 it printed::
 
     slices: 988 registers in 2 lanes of build/cinclodes_tsdf/final.def, 494 a lane, 988 fixed, 0 moved
     slices: lane offsets from lane 0: lane 1 (80.784, 0.000) um
@@ -262,7 +280,70 @@ printed::
 It fails (``slices: FAIL`` and exit 1) when a mapped register is missing, lies
 more than one row (0.27 um) or two sites (0.108 um) from its place, or when lane
 1 is not lane 0 moved by one offset. The lines above the verdict name the worst
-registers.
+registers. The check compares places only, so a register flipped where it
+stands is not found. The slices can move only where the block's own layout is
+changed.
+
+On the parent's database
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the parent's DEF, after the block has been flattened for an ECO or for
+sign-off, the block's cells carry the instance's name in front of their own and
+stand where the instance was placed. The options below tell the check how to
+find them, and with none of them it reads the DEF as the block's own.
+
+=========================  ==================================================
+option                     meaning
+=========================  ==================================================
+``--prefix P``             text in front of every instance name of the block,
+                           divider included (``u_tsdf/`` or ``u_tsdf.``)
+``--origin X Y``           lower left corner of the placed block in um, as in
+                           the parent's PLACED statement for the macro
+``--orient O``             ``R0``, ``MX``, ``MY`` or ``R180`` (the DEF names
+                           ``N``, ``FS``, ``FN`` and ``S`` are taken too)
+``--size W H``             the block's size from its LEF, for ``MX``, ``MY``
+                           and ``R180``
+``--lef FILE``             LEF with the register cells, for ``MX``, ``MY`` and
+                           ``R180``
+=========================  ==================================================
+
+Only components whose names begin with the prefix are read, so the parent's
+own cells do not count. A mirrored cell keeps its box but has its lower left
+corner on the other side, so for a mirrored block the check needs the size of
+each register's cell. The slice registers are SDFH cells of the kit's low-Vt
+library (``asap7sc7p5t_28_L_1x_220121a.lef``), and a register resized in an ECO
+needs its new cell's LEF as well. For a block placed MY::
+
+    python3 check_slices.py --map slices.map --def PARENT.def --prefix u_tsdf/ \
+        --origin X Y --orient MY --size W H --lef asap7sc7p5t_28_L_1x_220121a.lef
+
+The same check runs from the flow with ``make slices-check SLICES_DEF=PARENT.def
+SLICES_OPTIONS="..."``. Its first line names the prefix and the placement and
+says how many of the DEF's components belong to the block. The lines after it
+read as for the block, with displacements measured in the parent's axes.
+
+We tried it on a parent-style DEF written at run time from the r11
+``final.def``, with every component renamed under ``u_tsdf/``, mirrored MY,
+moved to (410.4, 270.0) um and placed beside two cells of the parent. It
+printed::
+
+    slices: block u_tsdf/ placed MY at (410.400, 270.000) um, 175887 of 175889 components of build/parent_demo/parent_my.def
+    slices: 988 registers in 2 lanes of build/parent_demo/parent_my.def, 494 a lane, 988 fixed, 0 moved
+    slices: lane offsets from lane 0: lane 1 (80.784, 0.000) um
+    slices: largest displacement 0.000 um across and 0.000 um up or down, allowed 0.108 and 0.270
+    slices: PASS
+
+On a copy with one register moved up by three rows it failed::
+
+    slices: largest displacement 0.000 um across and 0.810 um up or down, allowed 0.108 and 0.270
+      g_lane[1].u_lane.u_ztest.compare_word[5]$_DFFE_PP_ is 0.000 um across and 0.810 um up or down from its map place
+    slices: FAIL, out of reach 1, missing 0, problems of the lane maps 0
+
+The parent-style DEF checked as R0 failed with all 988 registers out of reach,
+and without the prefix with all 988 missing, which is what a wrong placement or
+prefix looks like. Copies made the same way under ``u_tsdf.`` and placed R0, MX
+and R180 passed. These DEFs were written by our own script, not by a parent's
+flow, so a real parent database has not been checked yet.
 
 Test
 ----

@@ -94,11 +94,13 @@ $(FLOW_OUT)/timing.done: $(FLOW_OUT)/timing.key
 	done
 	@cp $< $@
 
-# register slices against their map, in the placed layout unless SLICES_DEF names another
+# register slices against their map, in the placed layout unless SLICES_DEF names another; SLICES_OPTIONS gives
+# the prefix and placement of the block in a parent's DEF
 .PHONY: slices-check
 SLICES_DEF ?= $(FLOW_OUT)/place.def
+SLICES_OPTIONS ?=
 slices-check: $(FLOW_OUT)/place.done
-	python3 scripts/check_slices.py --map $(FLOW_OUT)/slices.map --def $(SLICES_DEF)
+	python3 scripts/check_slices.py --map $(FLOW_OUT)/slices.map --def $(SLICES_DEF) $(SLICES_OPTIONS)
 
 # floorplan targets and Vt mix of the placed design
 targets: $(FLOW_OUT)/place.done slices-check

@@ -10,6 +10,11 @@ LANE = re.compile(r"^g_lane\[(\d+)\]\.(.+)$")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 ROW = re.compile(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+\d+\s+BY\s+\d+\s+STEP\s+(\d+)\s+(\d+)")
+MACRO = re.compile(r"^MACRO\s+(\S+)")
+SIZE = re.compile(r"^SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
+# mirror in x and in y of each block orientation, under both naming schemes
+ORIENTS = {"R0": (False, False), "N": (False, False), "MY": (True, False), "FN": (True, False),
+           "MX": (False, True), "FS": (False, True), "R180": (True, True), "S": (True, True)}
 LIMIT = 1e-6
 SHOWN = 10
 
@@ -71,10 +76,38 @@ def read_def(path):
                 continue
             place = PLACEMENT.search(match.group(3))
             name = match.group(1).replace("\\", "")
-            components[name] = (int(place.group(2)), int(place.group(3)), place.group(4), place.group(1)) if place else None
+            components[name] = (int(place.group(2)), int(place.group(3)), place.group(4), place.group(1),
+                                match.group(2)) if place else None
     if units is None or not rows or not components:
         fail(f"{path} has no units, rows or components")
     return units, rows, components
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as text:
+            for line in text:
+                stripped = line.strip()
+                match = MACRO.match(stripped)
+                if match:
+                    macro = match.group(1)
+                    continue
+                match = SIZE.match(stripped)
+                if match and macro:
+                    sizes[macro] = (float(match.group(1)), float(match.group(2)))
+    return sizes
+
+
+def block_components(components, prefix, layout):
+    if not prefix:
+        return components
+    prefix = prefix.replace("\\", "")
+    inside = {name[len(prefix):]: place for name, place in components.items() if name.startswith(prefix)}
+    if not inside:
+        fail(f"no component of {layout} has the prefix {prefix}")
+    return inside
 
 
 def by_lane(entries):
@@ -121,12 +154,25 @@ def main():
     parser.add_argument("--def", dest="layout", required=True, help="placed or routed DEF")
     parser.add_argument("--rows", type=int, default=1, help="allowed displacement in rows")
     parser.add_argument("--sites", type=int, default=2, help="allowed displacement in sites")
+    parser.add_argument("--prefix", default="", help="hierarchical prefix of the block's instances, such as u_tsdf/")
+    parser.add_argument("--origin", type=float, nargs=2, default=(0.0, 0.0), metavar=("X", "Y"),
+                        help="lower left corner of the placed block in um")
+    parser.add_argument("--orient", default="R0", choices=ORIENTS, help="orientation of the placed block")
+    parser.add_argument("--size", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="block size in um, needed for a mirrored block")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="cell LEF with the register sizes, needed for a mirrored block")
     args = parser.parse_args()
     if args.rows < 1 or args.sites < 1:
         fail("the allowed displacement must be at least one row and one site")
+    mirror_x, mirror_y = ORIENTS[args.orient]
+    if (mirror_x or mirror_y) and (not args.size or not args.lef):
+        fail(f"a block placed {args.orient} needs --size and --lef")
 
     entries = read_map(args.map)
-    units, rows, components = read_def(args.layout)
+    units, rows, all_components = read_def(args.layout)
+    components = block_components(all_components, args.prefix, args.layout)
+    sizes = read_sizes(args.lef)
     steps = [row[2] for row in rows if row[2] > 0]
     if not steps or len({row[1] for row in rows}) < 2:
         fail(f"{args.layout} has too few rows to give the site and row sizes")
@@ -155,6 +201,18 @@ def main():
         if component is None:
             missing.append(name)
             continue
+
+        # map place in the layout's frame
+        # A mirrored cell has its lower left corner at the far side of its old box, hence the cell size.
+        if mirror_x or mirror_y:
+            if component[4] not in sizes:
+                fail(f"no LEF gives the size of {component[4]}")
+            width, height = sizes[component[4]]
+            x = args.size[0] - x - width if mirror_x else x
+            y = args.size[1] - y - height if mirror_y else y
+        x += args.origin[0]
+        y += args.origin[1]
+
         dx = abs(component[0] / units - x)
         dy = abs(component[1] / units - y)
         worst_x = max(worst_x, dx)
@@ -176,6 +234,9 @@ def main():
 
     # report
     shifts = ", ".join(f"lane {lane} ({dx:.3f}, {dy:.3f}) um" for lane, (dx, dy) in sorted(offsets.items()))
+    if args.prefix or args.orient not in ("R0", "N") or any(args.origin):
+        print(f"slices: block {args.prefix or '(no prefix)'} placed {args.orient} at ({args.origin[0]:.3f}, "
+              f"{args.origin[1]:.3f}) um, {len(components)} of {len(all_components)} components of {args.layout}")
     print(f"slices: {len(entries)} registers in {len(lanes)} lanes of {args.layout}, "
           f"{len(entries) // max(len(lanes), 1)} a lane, {fixed} fixed, {moved} moved")
     print(f"slices: lane offsets from lane 0: {shifts or 'none'}")
