@@ -5,8 +5,9 @@ Integration notes
 (``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
 registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures come from the routed layout of run r11. Each one stands in one table
-below, so that a later layout changes only the tables.
+figures come from the routed layout of run r13 unless they name another run.
+Each one stands in one table below, so that a later layout changes only the
+tables.
 
 Hand-off views
 --------------
@@ -59,7 +60,7 @@ blockage of its own, because the block's timing was closed without wires above
 it. Between the block's M8 and M9 straps the parent may route.
 
 =====  =====  ====  =================================  ==================================
-edge   layer  pins  ports                              span along the edge (um, run r11)
+edge   layer  pins  ports                              span along the edge (um, run r13)
 =====  =====  ====  =================================  ==================================
 north  M5     274   lane 0 ``s_brick``, ``m_brick``    4.33 to 82.86
 north  M5     274   lane 1 ``s_brick``, ``m_brick``    82.96 to 163.69
@@ -82,16 +83,16 @@ the LEF, merged, over the die area. The LEF also lists obstructions on the
 cells' threshold implant layers, which are left out here.
 
 ======================  ================================
-figure (run r11)        value
+figure (run r13)        value
 ======================  ================================
 die                     224.208 x 176.040 um
 die area                39,469.6 um²
 Liberty area            the die area
-obstruction, M1 and M2  91.1% and 91.4% of the die
-obstruction, M3 and M4  80.5% and 82.7% of the die
-obstruction, M5         51.7% of the die
-obstruction, M6         70.3% of the die
-obstruction, M7         34.5% of the die
+obstruction, M1 and M2  91.1% and 91.6% of the die
+obstruction, M3 and M4  80.4% and 81.0% of the die
+obstruction, M5         49.1% of the die
+obstruction, M6         64.9% of the die
+obstruction, M7         31.0% of the die
 obstruction, M8         13.5% of the die, the 16 straps
 obstruction, M9         19.8% of the die, the 21 straps
 ======================  ================================
@@ -134,17 +135,17 @@ the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
 The figures below are from the project's clock check (``make clock-check``) on
-the routed layout of run r11, with extracted wires and the SDC's driver on the
+the routed layout of run r13, with extracted wires and the SDC's driver on the
 clock pin. Latency is the arrival at every register and SRAM clock pin, midway
 between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    229.7 to 286.8   253.7         57.1
-SS      pclk   121.3 to 135.3   129.0         14.1
-FF      clk    150.9 to 192.6   164.5         41.7
-FF      pclk   79.2 to 93.4     85.5          14.2
+SS      clk    236.4 to 265.1   249.6         28.6
+SS      pclk   123.5 to 134.3   130.4         10.8
+FF      clk    151.5 to 170.6   162.3         19.1
+FF      pclk   81.5 to 91.8     86.0          10.3
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
@@ -187,15 +188,15 @@ fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
 ====================  ======  ===========  ===============  ==============
-interface             clock   budget (ps)  setup (SS, r11)  hold (FF, r11)
+interface             clock   budget (ps)  setup (SS, r13)  hold (FF, r13)
 ====================  ======  ===========  ===============  ==============
-``s_depth``           clk     330          50.4             13.9
-``m_model``           clk     330          60.0             18.8
-``s_vis``             clk     300          82.7             11.5
-``m_breq``            clk     400          26.1             19.3
-``s_brick``           clk     400          27.5             11.3
-``m_brick``           clk     400          42.2             14.9
-APB                   pclk    2,000        1,677.9          17.1
+``s_depth``           clk     330          29.2             15.2
+``m_model``           clk     330          74.6             19.5
+``s_vis``             clk     300          73.5             14.1
+``m_breq``            clk     400          44.6             18.9
+``s_brick``           clk     400          29.9             10.6
+``m_brick``           clk     400          41.4             21.3
+APB                   pclk    2,000        1,744.7          16.9
 ====================  ======  ===========  ===============  ==============
 
 The slack columns are the worst over each interface's ports in the flat block
@@ -216,12 +217,12 @@ parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
 ======================================================  ==========  ==========
-figure (run r11, view check)                            SS          FF
+figure (run r13, view check)                            SS          FF
 ======================================================  ==========  ==========
-largest credit at an output port (ps)                   26.9        15.9
-worst hold at the outputs of ``m_brick``, flat (ps)     52.1        22.5
-worst hold at the outputs of ``m_brick``, models (ps)   33.7        15.2
-largest difference after the credit (ps)                2.4         1.9
+largest credit at an output port (ps)                   13.5        9.0
+worst hold at the outputs of ``m_brick``, flat (ps)     48.0        21.3
+worst hold at the outputs of ``m_brick``, models (ps)   36.7        12.3
+largest difference after the credit (ps)                0.7         0.5
 ======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
@@ -270,7 +271,7 @@ lower left corner in um from the block's origin, and orientation, and
 
     python3 check_slices.py --map slices.map --def BLOCK.def
 
-On the routed layout of run r11 it printed::
+On the routed layout of run r13 it printed::
 
     slices: 988 registers in 2 lanes of build/cinclodes_tsdf/final.def, 494 a lane, 988 fixed, 0 moved
     slices: lane offsets from lane 0: lane 1 (80.784, 0.000) um

@@ -99,3 +99,33 @@ area without SRAMs, in um².
      - -
      - -
      - r07_signoff.rst
+   * - r09
+     - 76f51de without the lane regions and scan order
+     - placement (grid with M7 straps, back channel without rows)
+     - -204.9 (ideal)
+     - -485.3
+     - -
+     - -
+     - -
+     - 11,383
+     - r09_layout.rst
+   * - r10
+     - 76f51de without the scan order
+     - placement (lane regions)
+     - +1.5 (ideal)
+     - 0
+     - -
+     - -
+     - -
+     - 11,383
+     - r09_layout.rst
+   * - r11
+     - 76f51de
+     - detailed routing, GDS; DRC deck (default draw)
+     - +14.9
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (deck)
+     - 11,383
+     - r09_layout.rst
