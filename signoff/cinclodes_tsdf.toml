@@ -118,10 +118,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode only opens the clock gates"
 
 # faults of the project's own layout checks, each planted in the copy's build
+# A copy of a build over 3 GB holds a large file only where a fault needs it or the run reads it.
 [[fault]]
 name = "sram_off_column"
 build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/place.def 'g_lane[1].u_lane.u_buf_a.u_ram' 0 2.16"
 command = "python3 scripts/check_targets.py --floorplan build/cinclodes_tsdf/floorplan.def --placed build/cinclodes_tsdf/place.def --settings flow/settings.tcl"
+needs = ["build/cinclodes_tsdf/floorplan.def", "build/cinclodes_tsdf/place.def"]
 says = "lane 1 u_buf_a is not lane 0's moved by the pitch"
 
 [[fault]]
@@ -135,6 +137,7 @@ says = "slices: FAIL, out of reach 1"
 name = "slow_lane_clock_tap"
 build = "make -s fault-layout FAULT_SCRIPT=tests/faults/weak_clock_tap.tcl"
 command = "make -s -o build/cinclodes_tsdf/route.done clock-check"
+needs = ["build/cinclodes_tsdf/final.odb"]
 says = "ps of skew, over 60.0"
 
 [[fault]]
@@ -147,6 +150,7 @@ says = "1 outside"
 name = "open_supply_pin"
 build = "make -s fault-layout FAULT_SCRIPT=tests/faults/open_supply_pin.tcl"
 command = "make -s -o build/cinclodes_tsdf/route.done supply-check"
+needs = ["build/cinclodes_tsdf/final.odb"]
 says = "supply check: 1 unconnected supply pins"
 
 [[fault]]
