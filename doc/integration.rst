@@ -119,8 +119,9 @@ fed only through these straps. The LEF blocks M9 over each VSS and VDD pair,
 the gap between them included, so signals of the parent can cross the block on
 M9 only between the pairs. The block's own static IR drop, counted from its M9
 pins, must stay within 3% of the supply on each rail, and the parent's drop to
-those pins adds to it. The drop of the r11 grid is measured by the sign-off
-and is not given on this page.
+those pins adds to it. Sign-off measured 1.13% on VDD and 1.26% (8.8 mV) on VSS
+at 94.7 mW (run r14), fed at the M9 pin shapes alone. That is an estimate,
+because the SRAMs' power is only what their typical views state.
 
 Clocks and resets
 -----------------

@@ -121,11 +121,43 @@ area without SRAMs, in um².
      - r09_layout.rst
    * - r11
      - 76f51de
-     - detailed routing, GDS; DRC deck (default draw)
+     - detailed routing, GDS
      - +14.9
      - 0
      - +9.1 (FF)
      - 0
-     - 0 (deck)
+     - 0
      - 11,383
      - r09_layout.rst
+   * - r12
+     - ba74841
+     - sign-off of r11: DRC deck (default draw), layout and timing checks;
+       clock slew failed
+     - +22.0 (sign-off)
+     - 0
+     - +6.5 (FF)
+     - -
+     - 0 (deck)
+     - 13,677 placed
+     - r09_layout.rst
+   * - r13
+     - b8a7f46
+     - detailed routing, GDS, views (lane regions dropped after placement)
+     - +21.0
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,383
+     - r09_layout.rst
+   * - r14
+     - bb604c6
+     - whole sign-off run with ``--record`` on r13; faults check misconfigured
+     - +26.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - -
+     - 0 (deck)
+     - 13,626 placed
+     - r14_signoff.rst
+
