@@ -83,17 +83,17 @@ word is converted by ``cvt(x, F)``: x times 2^F, truncated toward zero, saturate
 signed 32-bit integer. NaN converts to 0, infinities saturate, and denormals
 give 0.
 
-============  =========  ========================  =====================
-word          symbol     conversion                meaning
-============  =========  ========================  =====================
-R00 .. R22    r[i][j]    cvt(R[i][j], 30)          rotation, row i, column j, world to camera
-T0 .. T2      t[i]       cvt(t[i], 20)             translation in metres
-FX, FY        fx, fy     cvt(., 12)                focal lengths in pixels
-CX, CY        cx, cy     cvt(., 12)                principal point in pixels
-VOXEL         s          cvt(s, 28)                voxel edge in metres
-MU            MU         clamp(cvt(mu, 12), 1, 32767)   truncation distance in metres
-ZNEAR         ZNEAR      cvt(z_near, 20)           near limit in metres
-============  =========  ========================  =====================
+==========  =======  ============================  ==========================================
+word        symbol   conversion                    meaning
+==========  =======  ============================  ==========================================
+R00 .. R22  r[i][j]  cvt(R[i][j], 30)              rotation, row i, column j, world to camera
+T0 .. T2    t[i]     cvt(t[i], 20)                 translation in metres
+FX, FY      fx, fy   cvt(., 12)                    focal lengths in pixels
+CX, CY      cx, cy   cvt(., 12)                    principal point in pixels
+VOXEL       s        cvt(s, 28)                    voxel edge in metres
+MU          MU       clamp(cvt(mu, 12), 1, 32767)  truncation distance in metres
+ZNEAR       ZNEAR    cvt(z_near, 20)               near limit in metres
+==========  =======  ============================  ==========================================
 
 A camera-space point is (X, Y, Z) = R p + t for a world point p. A voxel with
 global indices (gx, gy, gz) lies at p = s (gx, gy, gz). Pixel coordinates are
@@ -167,7 +167,7 @@ unchanged.
    remainder r = N - q (W + 1), then adds one when 2 r > W + 1, or when
    2 r = W + 1 and q is odd. Any stored D and W are accepted, so a brick of
    arbitrary content is fused without overflow.
-9. Near surface. When |D'| < BAND, the voxel sends ZM = min(Z12, 65535) to the
+9. Near surface. When \|D'\| < BAND, the voxel sends ZM = min(Z12, 65535) to the
    z-test of pixel pix.
 
 Distances are stored in units of mu / 2^14, so D = 16384 is the truncation
@@ -515,31 +515,31 @@ at x = 59.454, 57.618, 55.836 and 54.000 um. Lane l uses lane 0's map moved east
 by l times the lane pitch, and every register in it is on a legal site, clear of
 taps, macros and halos. With two lanes the map holds 494 registers a lane.
 
-=================================================  ================  =====  ======  ==================
-registers                                          pins              count  column  rows (um)
-=================================================  ================  =====  ======  ==================
-``word``                                           A, B rd_out         64     0     110.16 to 128.52
-``half_line[0]``                                   behind ``word``     32     1     114.75 to 123.93
-``write_data[0]``                                  A, B wd_in          64     0     129.33 to 147.69
-``write_buf``, ``write_valid``                     A, B we_in           2     1     139.59 to 140.13
-``write_word[0]``, ``u_schedule.fill_word[7]``     A, B addr_in         9     0     128.79 to 150.66
-``u_schedule`` fill_buf, read_go, drain_go,        A, B we_in, ce_in    4     0     150.66 to 152.01
+=================================================  ===================  =====  ======  ==================
+registers                                          pins                 count  column  rows (um)
+=================================================  ===================  =====  ======  ==================
+``word``                                           A, B rd_out            64     0     110.16 to 128.52
+``half_line[0]``                                   behind ``word``        32     1     114.75 to 123.93
+``write_data[0]``                                  A, B wd_in             64     0     129.33 to 147.69
+``write_buf``, ``write_valid``                     A, B we_in              2     1     139.59 to 140.13
+``write_word[0]``, ``u_schedule.fill_word[7]``     A, B addr_in            9     0     128.79 to 150.66
+``u_schedule`` fill_buf, read_go, drain_go,        A, B we_in, ce_in       4     0     150.66 to 152.01
 fuse_buf
-``update_in_dep``                                  depth rd_out        16     0      52.11 to 56.70
-``depth_write_data``                               depth wd_in         64     0      64.26 to 82.89
-``depth_pix``, ``depth_inside``, ``depth_valid``   depth addr, ce      10     0      83.43 to 87.21
-``depth_write_addr``                               depth addr_in        8     1      83.43 to 85.59
-``depth_write_valid``                              depth addr, we, ce   1     2      84.78 to 85.05
-``u_ztest.compare_word``                           model rd_out        64     0       2.16 to 20.52
-``u_ztest.mrg_data``                               model rd_out        64     1       2.16 to 20.52
-``u_ztest.word_cleared``                           behind read          1     2      12.15 to 12.42
+``update_in_dep``                                  depth rd_out           16     0      52.11 to 56.70
+``depth_write_data``                               depth wd_in            64     0      64.26 to 82.89
+``depth_pix``, ``depth_inside``, ``depth_valid``   depth addr, ce         10     0      83.43 to 87.21
+``depth_write_addr``                               depth addr_in           8     1      83.43 to 85.59
+``depth_write_valid``                              depth addr, we, ce      1     2      84.78 to 85.05
+``u_ztest.compare_word``                           model rd_out           64     0       2.16 to 20.52
+``u_ztest.mrg_data``                               model rd_out           64     1       2.16 to 20.52
+``u_ztest.word_cleared``                           behind read             1     2      12.15 to 12.42
                                                    columns
-``u_ztest.write_word``                             model wd_in         64     0      21.06 to 39.69
-``u_ztest.merge_addr``, ``u_ztest.read_valid``     model addr, ce       9     0      40.23 to 43.74
-``u_ztest.read_pix``                               model addr_in        8     1      40.23 to 42.39
-``u_ztest.write_addr``                             model addr_in        8     2      40.23 to 42.39
-``u_ztest.write_valid``, ``u_ztest.merge_valid``   model addr, we, ce   2     3      41.58 to 42.12
-=================================================  ================  =====  ======  ==================
+``u_ztest.write_word``                             model wd_in            64     0      21.06 to 39.69
+``u_ztest.merge_addr``, ``u_ztest.read_valid``     model addr, ce          9     0      40.23 to 43.74
+``u_ztest.read_pix``                               model addr_in           8     1      40.23 to 42.39
+``u_ztest.write_addr``                             model addr_in           8     2      40.23 to 42.39
+``u_ztest.write_valid``, ``u_ztest.merge_valid``   model addr, we, ce      2     3      41.58 to 42.12
+=================================================  ===================  =====  ======  ==================
 
 The map is written beside the placed database as text, one register a line
 (instance, x and y of the lower left corner in um, orientation). The slice check

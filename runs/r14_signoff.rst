@@ -77,6 +77,40 @@ total              48,684
 =================  =======
 
 The command checks 83 of the die's 414 windows of 10 um, drawn by its seed;
-this run took the default draw. Two more draws on the same layout (``--seed 2``
-and ``--seed 3``) are in r16. The command does not print which windows it drew,
-so they are recorded here by seed only.
+this run took the default draw. The command does not print which windows it
+drew, so they are recorded here by seed only.
+
+r16: two more draws
+-------------------
+
+``signoff run --only drc --seed 2`` and ``--seed 3`` (``-j 3`` each) ran on the
+same layout while r15 ran, 45 and 44 minutes. Both passed with no marker in a
+judged rule::
+
+    PASS  drc          3 of 3 items passed, 2695 s
+        note: 48190 markers lie in 14 rules that stock blocks break too, and are not judged
+    PASS  drc          3 of 3 items passed, 2633 s
+        note: 46799 markers lie in 13 rules that stock blocks break too, and are not judged
+
+=================  =======  =======  =======
+rule               default  seed 2   seed 3
+=================  =======  =======  =======
+V4.M5.AUX.2        10,568   10,728   11,072
+V5.M6.AUX.2        7,917    7,648    7,286
+M1.S.2             7,272    7,376    7,212
+LIG.S.4-5          7,236    7,348    7,143
+V7.M8.AUX.2        5,200    4,446    3,907
+V2.M3.AUX.2        4,780    4,919    4,879
+V6.M7.AUX.2        3,490    3,620    3,298
+M4.S.5             1,762    1,663    1,574
+M5.S.5             319      275      272
+LIG.LISD.S.7       52       86       80
+M4.S.3             37       29       37
+GATE.S.1           22       11       0
+M4.S.4             15       17       19
+V0.S.1             14       24       20
+total              48,684   48,190   46,799
+=================  =======  =======  =======
+
+Three draws of 83 windows cover at most 249 of the 414 windows, so parts of the
+die were never checked by the deck.

@@ -160,4 +160,35 @@ area without SRAMs, in um².
      - 0 (deck)
      - 13,626 placed
      - r14_signoff.rst
-
+   * - r16
+     - 0e683bc
+     - DRC deck on r13, draws of seeds 2 and 3
+     - -
+     - -
+     - -
+     - -
+     - 0 (deck)
+     - -
+     - r14_signoff.rst
+   * - r15
+     - 0e683bc
+     - ``make signoff`` from a clean clone: flow, whole sign-off run and the
+       project's scripts; SIGNOFF PASS
+     - +26.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (deck)
+     - 13,626 placed
+     - r15_signoff.rst
+   * - r17
+     - 0e683bc
+     - ``signoff run --release`` in the clean clone of r15; SIGNOFF PASS,
+       tagged v1.0
+     - +26.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 (deck)
+     - 13,626 placed
+     - r17_release.rst
