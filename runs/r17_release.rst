@@ -15,9 +15,10 @@ in 42 minutes and gave SIGNOFF PASS::
 
 The figures equal those of r14 and r15. The open items held only the
 project's own ``aspect_ratio`` row, which the release bars accepted. Commit
-0e683bc is tagged ``v1.0``. The commit after it adds this record, r15's and
-r16's, and the README's release section, and changes no source, script or
-constraint.
+0e683bc is tagged ``v1.0``. The commits after it add this record, r15's
+and r16's, the README's release section, the sign-off IR drop in the
+integration notes and two mended tables of the specification, and change no
+source, script or constraint.
 
 Notes of the run that say what it did not check, in its own words::
 
