@@ -1,5 +1,5 @@
 module cinclodes_tsdf #(
-  parameter int LANES = 2
+  parameter int LANES = tsdf_pkg::LANES
 ) (
   // clocks and resets
   input  logic                    clk,

@@ -1,5 +1,8 @@
 package tsdf_pkg;
 
+  // fusion lanes of the block and of the testbench
+  localparam int LANES = 4;
+
   // brick pool and hash table
   localparam int INDEX_BITS = 12;
   localparam logic [INDEX_BITS-1:0] INDEX_EMPTY = 12'hFFF;

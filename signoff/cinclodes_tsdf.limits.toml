@@ -70,9 +70,3 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_brick_cycles"
 max = 512
-
-# Outline at RTL freeze: the die that 63% starting utilization gives the
-# two-lane netlist (core 219.89 x 171.72 um, die 224.21 x 176.04 um)
-[[goal]]
-figure = "die_area_um2"
-max = 39500

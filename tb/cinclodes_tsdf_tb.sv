@@ -1,10 +1,11 @@
 // Self-checking testbench of cinclodes_tsdf, playing one case of tests/cases
-module cinclodes_tsdf_tb;
+module cinclodes_tsdf_tb #(
+  parameter int LANES = tsdf_pkg::LANES
+);
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 2;
   localparam int OPS_SIZE = 16384;
   localparam int DEPTH_SIZE = 65536;
   localparam int VIS_SIZE = 65536;
