@@ -666,12 +666,12 @@ LANES   synthesized cells   registers   cell and SRAM area (um²)
 2       38,292              10,645      18,508
 ======  ==================  ==========  ===========================
 
-A lane now costs about 14,600 cells in the block, so the sizing rule gives four
-lanes: 67,418 synthesized cells, and about 84,000 placed at the 24% that the
-clock tree, repair and hold buffers added at two lanes (run r21), come nearest
-80,000. ``LANES`` stays 2 in release 1.1, because the testbench is built for two
-lanes. At two lanes the block has ten SRAMs instead of 18, and its peak
-throughput is two bricks every 512 cycles.
+A lane costs about 14,600 cells in the block, so the sizing rule gives four
+lanes: 67,418 synthesized cells, which came nearest 80,000 placed. Release 2.0
+is built at ``LANES`` = 4, set once in the package ``tsdf_pkg`` for the block and
+the testbench. The first layout at four lanes (run r28) placed 83,833 cells
+after routing, with 18 SRAMs. Release 1.1 (``LANES`` = 2, ten SRAMs) remains
+buildable from its own commit.
 
 Floorplan
 ---------
@@ -687,9 +687,8 @@ SRAMs over the core) and 1.4 times as wide as high, unless an SRAM column needs
 more height.
 
 The table gives the floorplan from the synthesized area at the slow corner, for
-the chosen LANES = 2 and, with the same RTL and LANES set at synthesis, for three
-and four lanes (release 1.1 RTL, runs r21 and r22). Areas are in um², lengths in
-um.
+the chosen LANES = 4 (run r28) and, with the same RTL and LANES set at synthesis,
+for three and two lanes (runs r21 and r22). Areas are in um², lengths in um.
 
 =====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
 LANES  cells    cell area  SRAM area  core             aspect  lane pitch  column gap  hash height
@@ -699,32 +698,34 @@ LANES  cells    cell area  SRAM area  core             aspect  lane pitch  colum
 2      38,292   6,297      12,392     173.23 x 171.72  1.01    57.456      1.25        97%
 =====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
 
-At two lanes, 38,292 cells with outlines of 6,296.7 um² and ten SRAMs of
-12,391.9 um² (eight fakeram_256x64 of 702.24 um² and two fakeram7_2048x39 of
-3,386.98 um²) make 18,688.6 um², so 63% asks for a core of 29,664 um². At 1.4:1
-that is 203.8 by 145.6 um, which is far lower than a lane's SRAM column (four
-SRAMs of 42.0 um and their 0.54 um row keep-outs, 171.24 um). The column
-therefore sets the height, the width follows from the area, and the core comes
-out at 173.23 by 171.72 um (1.01:1, 62.8% utilization). This is the one conflict
-with the 1.4:1 target, and release 1.1 made it worse, because the column's
-height stayed while the area shrank (release 1.0 had 1.28:1). The target check
-reports it as unmet, and it stands in the open items as ``aspect_ratio``. The
-hash SRAMs (166.6 um) then fill 97% of the height. The east strip is 58.32 um
-wide: a 4.32 um channel behind the last lane's column, the two hash SRAMs of
-20.33 um, and a 13.34 um dispatcher channel, which holds the two 5.40 um pin
-halos and room for the dispatcher's estimated 171 um² of cells at 50% density,
-rounded up to the grid. The remaining 114.91 um give a lane pitch of 57.456 um,
-a whole number of 0.432 um steps (both the site and the M5 track), and leave
-35.4 um of logic beside each column.
+At four lanes, 67,418 cells with outlines of 10,916.3 um² and 18 SRAMs of
+18,009.8 um² (16 fakeram_256x64 of 702.24 um² and two fakeram7_2048x39 of
+3,386.98 um²) make 28,926.1 um², so 63% asks for a core of 45,914 um². At 1.4:1
+that is 253.5 by 181.1 um, which holds a lane's SRAM column (four SRAMs of
+42.0 um and their 0.54 um row keep-outs, 171.24 um) with 9.9 um to spare, so the
+area and the aspect ratio set the outline. The east strip is 59.04 um wide: a
+4.32 um channel behind lane 3's column, the two hash SRAMs of 20.33 um, and a
+14.20 um dispatcher channel, which holds the two 5.40 um pin halos and room for
+the dispatcher's estimated 238 um² of cells at 50% density, rounded up to the
+grid. The remaining 193.68 um give a lane pitch of 48.384 um, a whole number of
+0.432 um steps (both the site and the M5 track). The core is then 252.72 by
+181.98 um (1.39:1, 62.9% utilization) and the die 257.04 by 186.30 um. The hash
+SRAMs fill 92% of the height, and the SRAMs of a column stand 4.66 um apart.
 
-Four lanes need a core 182 um high, so they come near 1.4:1 (1.39), with the
-hash SRAMs at 92% of the height and 4.7 um between the SRAMs of a column. Three
-lanes need less height than a column and come out at 1.29:1. The aspect ratio
-falls below 1.4:1 wherever the core would be lower than a column. The other
-arrangement, both hash SRAMs laid down in a band along the south edge with the
-dispatcher above them, would suit a core kept at 1.4:1, but at two lanes that
-core (145.6 um) cannot hold the lane columns either, so the upright strip stays
-at every lane count.
+A stripe leaves 25.18 um of rows beside its column, between the pin-side halo
+of its own SRAMs and the east halo of the column to its west. A lane's cells
+take about 2,250 um² (the step from three to four lanes in run r22), which is
+49% of the 4,580 um² of those rows. The shared units (depth input, transform,
+frame control, merge and APB) take about 1,500 um² and stand in the west part
+of each stripe, west of the lane regions.
+
+Three lanes need less height than a column and come out at 1.29:1, and two lanes
+at 1.01:1, because there the column, not the area, sets the height. Release 1.1
+(two lanes) therefore missed the aspect ratio, and four lanes meet it. The
+other arrangement, both hash SRAMs laid down in a band along the south edge with
+the dispatcher above them, would suit a core kept at 1.4:1, but at two lanes that
+core (145.6 um) cannot hold the lane columns, so the upright strip is kept at
+every lane count.
 
 Halos and channels
 ~~~~~~~~~~~~~~~~~~
@@ -774,20 +775,24 @@ edges, at least two tracks (0.096 um) apart. Signals route on M2 to M7, which
 they share with the supply straps of M5 to M7, and the supply grid alone uses M8
 and M9.
 
-=====  ====  =============================================================  =====================
-edge   pins  ports                                                          mean pitch
-=====  ====  =============================================================  =====================
-north  565   each lane's s_brick and m_brick (274 pins) above its own       0.29 um within a lane
-             stripe, m_breq (17) above the east strip
-west   168   s_depth (99) above mid-height, m_model (67) below it, clk at    0.98 um
-             mid-height, rst_n beside it
-south  151   APB (82), pclk and presetn under the lanes, s_vis (67) under   0.81 um
-             the east strip
-east   36    scan_en, test_mode, scan_in, scan_out                          2.44 um
-=====  ====  =============================================================  =====================
+=====  =====  =============================================================  =====================
+edge   pins   ports                                                          mean pitch
+=====  =====  =============================================================  =====================
+north  1,113  each lane's s_brick and m_brick (274 pins) above its own       0.18 um within a lane
+              stripe, m_breq (17) above the east strip
+west   168    s_depth (99) above mid-height, m_model (67) below it, clk at    1.08 um
+              mid-height, rst_n beside it
+south  151    APB (82), pclk and presetn under the lanes, s_vis (67) under   1.67 um
+              the east strip
+east   36     scan_en, test_mode, scan_in, scan_out                          5.06 um
+=====  =====  =============================================================  =====================
 
-At four lanes the north edge would hold 1,113 pins, 274 over each 57.9 um stripe
-(0.21 um mean pitch), and at three lanes 839 (0.25 um).
+The north edge sets the pin plan. At the two-track spacing of 0.096 um a lane's
+274 pins need 26.3 um of its 48.384 um stripe, and the whole edge's 1,113 pins
+need 106.8 um of 252.72 um. The pin placer packs each lane's pins at that
+spacing from the west end of its stripe (lane 0 from 4.33 to 31.40 um, run r28),
+so every brick port lies within 45 um of the register that serves it. At three
+lanes the edge would hold 839 pins and at two lanes 565.
 
 Register slices
 ---------------
@@ -888,6 +893,17 @@ four or five buffers below its lane's gate. No SRAM is clocked early, and the
 SRAMs' arrivals lie within those of the registers at both corners. ``pclk`` has
 a tree of its own from its pin on the south edge.
 
+At four lanes the taps stand at x = 15.3, 63.7, 112.1 and 160.4 um and the
+dispatcher's at 227.4 um, and the spine at 121.4 um, so the trunk runs 117 um
+from the root to the spine and at most 106 um on to a tap. The farthest lane
+SRAMs from the pin are lane 3's, and its model SRAM is clocked at 282.2 ps at SS
+and 184.5 ps at FF (run r29). Every lane SRAM lies within 279.9 to 304.1 ps at
+SS, and the hash SRAMs at 274.7 and 291.7 ps, inside the spread of the registers
+(278.1 to 323.4 ps, 45.3 ps of skew). At FF the registers lie within 178.5 to
+209.6 ps (31.0 ps). The insertion delay is therefore set by the depth of the
+gated leaf trees, not by the distance to the far lanes, and leaves 56 ps to the
+380 ps limit at SS.
+
 Hold into the SRAMs is closed by the flow's hold repair at the fast corner with
 a margin of 10 ps. Every SRAM input comes from its register through at least one
 gate, which gives it part of the delay. In release 1.0 (run r13) only 141 of
@@ -955,9 +971,13 @@ M9     straps, pins  1.6         21.6 um    north to south
 
 Static IR drop must stay within 3% of the supply on each rail at the
 workload's power, counting 1.2 mW for each fakeram_256x64 and 2.0 mW for each
-fakeram7_2048x39. The first estimate for two lanes is 13.6 mW of SRAMs and
-about 20 mW of logic, about 0.9 W/mm² over the core. The top level adds its own
-drop from its bumps to these pins, so the block keeps well inside its share.
+fakeram7_2048x39. At four lanes the SRAMs take 23.2 mW (16 times 1.2 and twice
+2.0). Release 1.1 drew 69.6 mW in all at two lanes (13.6 mW of SRAMs, run r24),
+so four lanes should draw about 135 mW, or 2.9 W/mm² over the core, against
+2.2 W/mm² at two lanes. The drop is mostly local, from the M9 straps down the
+via stacks to the rails, so it follows the power density, and the 1.31% of
+release 1.1 becomes about 1.7%. The top level adds its own drop from its bumps
+to these pins, so the block keeps well inside its share.
 
 Timing budgets
 --------------
@@ -1005,9 +1025,29 @@ repair inserts them, and the soft pin-side halo keeps room for them next to the
 pins. At the slow corner the same four cost about 80 ps. Of the 510 inputs with
 less than 20 ps of hold margin, the one with the least setup slack at the first
 placement has 121.2 ps (a data bit of a lane's brick buffer), so four buffers
-still leave it about 40 ps. The kit's delay cells (HB1xp67) would need two an
-input, but they are among the platform's barred weak sizes, and we keep that
-bar.
+still leave it about 40 ps.
+
+At four lanes, chains of BUFx2 and BUFx4 grew to 7,636 hold buffers (run r28):
+3,300 at input ports, 2,520 at SRAM inputs, 1,181 on scan shift paths and 550 on
+other functional paths. The kit's delay cells (HB1xp67 to HB4xp67) give about
+30 ps each at the fast corner, two to three times a BUFx2, in a cell of about
+the same size. They are among the platform's barred weak sizes, which keeps them
+out of synthesis and setup repair, and the flow now frees them for hold repair
+alone and bars them again after it. With them the same layout needs 4,758 hold
+buffers (run r29): 1,579 at input ports (median chain two instead of four) and
+1,323 at SRAM inputs (median chain one instead of three), while scan shift and
+other paths keep about the same count. Setup is unchanged after routing
+(+14.1 ps against +14.3 ps at SS).
+
+The input ports need their delay because the port registers sit behind clock
+gates and are clocked about 15 ps after the mean arrival that the budgets count
+from, and the capture clock carries the 5% late derate. Clocking them early
+from a higher branch would take the delay away, but a trial at two lanes raised
+the skew at SS to 88 ps (run r20), so the ports keep the tree's common leaf
+level and the delay cells do the work. Most of the scan shift and
+other functional ends (1,122 of 1,203 and 636 of 656) meet hold without their
+buffers and keep them for the 10 ps repair margin, which stays, because hold at
+FF after routing is only 8.7 ps.
 
 We do not clock the SRAMs early. An SRAM clocked 40 ps before its flops would
 meet hold without cells, but the offset is a skew between two trees, which moves
@@ -1015,6 +1055,50 @@ with the corner and with each SRAM's place, while hold binds at the fast corner
 alone. The SRAM clock pins therefore join the register tree, so that every SRAM
 sees the latency of its own flops at every corner, and the delay goes where the
 hold requirement is.
+
+Four lanes: broadcasts, feed and merge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four lanes stretch the shared paths across a die 257 um wide. Each of them is
+one register stage from end to end, and none has a timing exception.
+
+- The frame (the pose increments CZ, CU and CV with TZ, TU, TV and the rest)
+  goes from the transform's word registers to every lane's stepper, which
+  copies it when ``cfg_load`` is high. The words are stable from ``cfg_load``
+  until the next commit, but we time the path as one cycle all the same. The
+  placer puts the transform near the middle of the die (the median of its
+  registers at x = 108 um in run r28), so lane 3's copy is about 90 um away,
+  and lane 0's as far the other way. The worst of these paths ends at lane 3's
+  stepper with 125.6 ps of slack at SS (run r28). It starts at ``cfg_load``
+  itself, which drives the load enables of every lane's step and frame
+  registers through a buffer tree.
+- The brick origin (``asg_brick``) is registered in the transform and goes to
+  every lane, with ``asg_valid`` to one of them. The same wires serve every lane,
+  so the worst case is again the lane farthest from the transform.
+- The depth window goes from the depth input at the west edge to the four depth
+  SRAMs. ``dwr_data`` is registered beside the pins and written into each lane's
+  ``depth_write_data`` slice column next cycle, which at lane 3 is about 200 um
+  east. The worst path into lane 3 had 248 ps of slack at SS (run r28).
+- The merge reads all four model windows at once. Each lane answers three
+  cycles after ``mrg_read`` from its ``compare_word`` column, the merge registers
+  the minimum of lanes 0 and 1 in ``pair_low`` and of lanes 2 and 3 in
+  ``pair_high``, and then takes the minimum of the two pairs into its buffer.
+  The read is therefore one stage longer than at two lanes, where the second
+  pair is left out, and the eight-entry buffer still covers it (see "Far values
+  after the merge"). The merge stands in the south part of the die, level with
+  the lanes' model SRAMs (registers between x = 3 and 156 um, median 55 um), and
+  the path from lane 3's ``compare_word`` into ``pair_high`` had 65.9 ps of
+  slack at SS, lane 0's into ``pair_low`` 72.4 ps (run r28).
+
+The dispatcher must hand out one brick every 128 cycles to keep four lanes at
+one brick each every 512 cycles. An entry that probes all four buckets and then
+allocates takes 17 cycles from IDLE to the handoff (one to start, three for each
+bucket read, compare and decision, one each for the write, the in-flight check
+and the issue). The brick origin unit takes 22 cycles a brick and accepts the
+next brick when it hands one to its lane. So a brick can be handed out about
+every 23 cycles, more than five times the rate that four lanes use, and a burst
+of collisions costs no lane time as long as the lanes hold bricks in their
+slots. At two lanes the same unit was used at half that rate.
 
 Ports
 ~~~~~

@@ -235,7 +235,9 @@ flow_summary cts "tree built"
 
 # repair at both corners
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 

@@ -121,30 +121,44 @@ for {set lane 0} {$lane < $lanes && $column_gap < $narrow_channel} {incr lane} {
   }
 }
 
-# taps
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $macro_keepout_x -halo_width_y $macro_keepout_y
-
 # back channel
-# Its rows go, with their end caps. The global placer ignores soft blockages and had put the last lane's
+# Rows level with the hash SRAMs are cut at the channel behind the last column before the taps go in, so
+# that every cut end gets its end cap. The global placer ignores soft blockages and had put the last lane's
 # logic there, east of the SRAM pins that it reads.
 set channel_left [expr {round(($x0 + $lanes * $lane_pitch) * $dbu)}]
 set channel_right [expr {round($hash0_x * $dbu)}]
+set channel_bottom [expr {round(($hash_y - $macro_keepout_y) * $dbu)}]
+set channel_top [expr {round(($hash_y + $hash_h + $macro_keepout_y) * $dbu)}]
 set channel_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] < $channel_left || [$box xMax] > $channel_right} { continue }
-  foreach inst [$block getInsts] {
-    set inst_box [$inst getBBox]
-    if {[$inst_box xMin] >= [$box xMin] && [$inst_box xMax] <= [$box xMax] &&
-        [$inst_box yMin] >= [$box yMin] && [$inst_box yMax] <= [$box yMax]} {
-      odb::dbInst_destroy $inst
-    }
-  }
+  if {[$box xMax] <= $channel_left || [$box xMin] >= $channel_right} { continue }
+  if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} { continue }
+  set site_master [$row getSite]
+  set site_w [$site_master getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set spacing [$row getSpacing]
+  set row_right [$box xMax]
   odb::dbRow_destroy $row
+  set west_sites [expr {($channel_left - $origin_x) / $site_w}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site_master $origin_x $origin_y $orient $direction $west_sites $spacing
+  }
+  set east_x [expr {$origin_x + (($channel_right - $origin_x + $site_w - 1) / $site_w) * $site_w}]
+  set east_sites [expr {($row_right - $east_x) / $site_w}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site_master $east_x $origin_y $orient $direction $east_sites $spacing
+  }
   incr channel_rows
 }
 if {$channel_rows == 0} { error "no row found in the back channel" }
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_keepout_x -halo_width_y $macro_keepout_y
 
 # pins
 # Brick streams stand above their own lane and requests above the dispatcher. Depth and model come in on
@@ -182,6 +196,6 @@ puts [format "floorplan: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x 
   $lanes $cell_area $macro_area $core_w $core_h [expr {($cell_area + $macro_area) / ($core_w * $core_h)}]]
 puts [format "floorplan: lane pitch %.3f um, dispatcher channel %.3f um for %.1f um2, column gap %.3f um" \
   $lane_pitch $dispatch_channel $dispatch_area $column_gap]
-puts "floorplan: $channel_rows rows removed from the back channel"
+puts "floorplan: $channel_rows rows cut at the back channel"
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -41,7 +41,9 @@ if {$setup_worst < 0 || $hold_worst < $hold_margin} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -14,6 +14,8 @@ set tree_skew 40.0
 # timing repair (ps)
 set setup_margin 10.0
 set hold_margin 10.0
+# The kit's delay cells, freed for hold repair alone
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # fill
 # The filler placer matches each gap's threshold implant, so every flavor in the rows needs its own cells.

@@ -58,7 +58,7 @@ set dbu [$block getDbUnitsPerMicron]
 set holds {}
 foreach inst [$block getInsts] {
   if {![regexp {^hold\d+$} [$inst getName]]} continue
-  if {![string match BUF* [[$inst getMaster] getName]]} { fail "[$inst getName] is a [[$inst getMaster] getName], not a buffer" }
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { fail "[$inst getName] is a [[$inst getMaster] getName], not a buffer" }
   dict set holds [$inst getName] $inst
 }
 if {![dict size $holds]} { fail "no hold buffers in $out/final.odb" }
