@@ -11,6 +11,7 @@ BENCH_PERIOD_NS := 0.7407
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_RTL := rtl/tsdf_pkg.sv $(filter-out rtl/tsdf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB := tb/tsdf_tb_stream_check.sv tb/tsdf_tb_fabric.sv tb/cinclodes_tsdf_tb.sv
+BENCH_TB += tb/tsdf_tb_assertions.sv
 BENCH_RAMS := $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_DIR)/models/fakeram7_2048x39.v
 BENCH_CELLS := $(BENCH_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES := $(BENCH_RTL) $(BENCH_RAMS) $(BENCH_CELLS) $(BENCH_TB)

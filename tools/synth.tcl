@@ -52,8 +52,14 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
   read_rtl -top $top {*}$sources
 }
 
-# The lane's count by module (LANE_MODULES=1) keeps every module, and the block is built flat.
-if {[info exists ::env(LANE_MODULES)] && $::env(LANE_MODULES)} { set_keep_hierarchy -all }
+# The lane's count by module (LANE_MODULES=1) keeps every module.
+# The block builds the lane once for all lanes, so that the register slices trace to the same registers in
+# each lane. Built flat, each copy of the lane was mapped on its own and traced to other registers.
+if {[info exists ::env(LANE_MODULES)] && $::env(LANE_MODULES)} {
+  set_keep_hierarchy -all
+} elseif {$top ne "tsdf_lane"} {
+  set_keep_hierarchy -ports tsdf_lane
+}
 
 # Registers keep their names and values, so that sign-off's register checks and the equivalence check can
 # pair them with the RTL.
@@ -87,4 +93,5 @@ report_results
 report_cell_usage -flat > $out_dir/synth_stat.txt
 report_cell_usage > $out_dir/synth_modules.txt
 report_estimate > $out_dir/synth_estimate.txt
-write_netlist $out_dir/synth.v
+# The layout reads one flat module, so the kept lane is written flattened as well.
+write_netlist -flat $out_dir/synth.v
