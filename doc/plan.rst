@@ -758,10 +758,10 @@ Lane regions
 Left alone, the global placer spread each lane over both stripes and split the
 transform across a hash SRAM, and placement before repair missed setup by up to
 205 ps (runs r06 and r09). Each lane therefore gets a placement region in its
-own stripe, ending at its SRAM column. Only registers and SRAMs keep their
-lane's name after synthesis, so a gate joins lane N when every register or SRAM
-that it is reached from, or reaches, without passing another register, is lane
-N's or shared. The placer treats a region as a fence, so a lane's region is only
+own stripe, ending at its SRAM column. Only registers, clock gates and SRAMs
+keep their lane's name after synthesis, so a gate joins lane N when every
+register or SRAM that it is reached from, or reaches, without passing another
+register, is lane N's or shared. The placer treats a region as a fence, so a lane's region is only
 as wide as its cells need at 65% density (about 42 um of the 58.7 um beside the
 column), and the west part of each stripe is left to the shared units: the
 depth input at the west edge, and the transform, frame control, merge and APB
@@ -829,11 +829,16 @@ by l times the lane pitch, and every register in it is on a legal site, clear of
 taps, macros and halos. With two lanes the map holds 551 registers a lane (run
 r23).
 
-The trace of lane 1 finds a few address and control registers that differ from
-lane 0's (synthesis shares the low address bits and the write strobes between
-registers differently in each lane). The flow writes the differences to its log
-and places lane 1's registers of the same names as lane 0's, so that the maps
-stay translations of one another.
+Every lane is placed from lane 0's map under its own names, so every lane's own
+trace must find the same registers. Synthesis therefore builds the lane once and
+uses that netlist in every lane. When the block was synthesized flat, each copy
+of the lane was mapped on its own, and the selects in front of the brick buffers'
+address, strobe and write data pins came out with other gates in each lane. At
+four lanes the traces of lanes 1 to 3 then found other address and strobe
+registers than lane 0's. For example, pin ``addr_in[3]`` of lane 0's buffer A
+met ``write_word[3]`` through one gate, while the same pin of lane 1 met
+``drained[3]`` and ``fetched[3]``. The flow now compares each lane's trace with
+lane 0's and stops when they differ.
 
 =================================================  ===================  =====  ======  ==================
 registers (lane 0, run r23)                        pins                 count  column  rows (um)

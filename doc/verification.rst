@@ -282,6 +282,93 @@ wall_i_cycles      lane_brick_cycles of the first pass of the walls run, whose
                    second and third passes, normal to j and k.
 =================  ==============================================================
 
+Bound assertions
+----------------
+
+Some rules that the design relies on hold between its units and never show at
+the ports. ``tb/tsdf_tb_assertions.sv`` binds a small checker into each unit
+that holds one, and a bind covers every instance, so all four lanes are
+checked. ``make bench`` and ``make bench-xsim`` compile the file with the
+testbench, and a failed assertion fails the run in both simulators. The
+sign-off bench is built from the bench files of ``design.json``, which leave
+the file out, because the sign-off rules count a ``bind`` as reaching inside
+the design. The mutants check does not see these assertions either.
+
+The equivalence check takes the reference's unknown value at a read past the
+end of an array as don't care. Four reads in the RTL have an index with more
+codes than the array has entries: the head of the lane's assignment queue (3
+entries, 2-bit pointer), the two banks of the z-test queue (10 rows each, 4-bit
+row) and the configuration words on the APB side (19 words, 5-bit index). No
+other read in the RTL can pass the end of its array. The indices that can pass
+the end of an array elsewhere are write addresses (the transform's result index
+into its 19 words, and ``acc_axis`` into ``ku_high`` and ``kv_high``), and a
+write past the end is dropped. The first four assertions hold each of the four
+reads in range whenever its result is used, and the other five hold couplings
+between units that no check covered before.
+
+==================  ==============================================================
+assertion           rule
+==================  ==============================================================
+lane_queue_index    the assignment queue's read pointer is below 3 while
+                    ``head_valid`` is high
+ztest_bank0_index   the row of bank 0 is below 10 when a pop reads it (bank 0
+                    at the head, or two entries queued that may pair)
+ztest_bank1_index   the same for bank 1
+apb_cfg_index       the configuration index is below 19 when a read decoded to
+                    a configuration word is answered
+ztest_exit_delay    ``voxel_exit`` is high in exactly the cycles ``EXIT_DELAY``
+                    and ``EXIT_DELAY`` + 1 after an ``issue_pair``
+merge_read_order    every merge read in a lane is for the word after the
+                    previous read, starting from word 0 after reset
+origin_frame_valid  the brick origin unit accepts and works on a brick only from
+                    ``cfg_load`` to the next ``commit_take``
+lane_frame_steady   ``cfg_load`` reaches a lane only while the lane holds no
+                    brick: none queued, none fusing, no voxel between its issue
+                    and the end of its z-test, no fused word being written
+lane_frame_loaded   a lane starts a brick only after a ``cfg_load`` since reset
+==================  ==============================================================
+
+The z-test reserves queue room for a voxel pair at its issue and counts the
+entries queued at that time as popped before the pair can push. That count
+comes from ``EXIT_DELAY``, which is the projection's 5 cycles, the lane's 3
+depth read cycles and the update's 7. The even voxel of a pair thus leaves the
+update 15 cycles after the issue and the odd one 16. An earlier exit could push
+into a full queue, and a later one only wastes room, but the assertion asks for
+the exact cycles so that a change on either side shows.
+
+A lane's sweep of its model window to far starts when the merge reads word
+255, and a word at or above the sweep pointer then reads as far (:doc:`plan`,
+"Far values after the merge"). That is right only when the merge has read
+every other word before word 255, so ``merge_read_order`` checks each read's
+address against the read before it.
+
+The transform's word registers drive the frame and the brick origin unit. They
+hold the frame from ``cfg_load`` until the next ``commit_take`` loads new
+words. The origin unit reads its steps and offsets there for every brick, and
+the lanes copy the frame at ``cfg_load`` and fuse with their copies, so a lane
+must take the copy while it is idle and must have one before its first brick.
+
+Each assertion has a planted fault, one ``sed`` substitution on a copy of
+``rtl/``. ``tests/faults/bench_assertions.sh`` builds the bench from the copy,
+plays one run in both simulators, and counts the fault as caught only when the
+first failure that each simulator prints is the named assertion. The nine
+faults take 2 to 3 minutes, and the script is a step of the landing checks.
+
+==================  ==========================================================  ==========
+assertion           planted fault                                               run
+==================  ==========================================================  ==========
+lane_queue_index    the read pointer wraps after entry 3 instead of entry 2     workload
+ztest_bank0_index   ``read_row0`` counts on past row 9                          workload
+ztest_bank1_index   ``read_row1`` counts on past row 9                          workload
+apb_cfg_index       a read takes the index one lower, so word 0 reads 31        apb_reset
+ztest_exit_delay    ``update_in_valid`` takes ``depth_valid``, one depth        workload
+                    cycle early
+merge_read_order    the merge reads from word 255 down                          workload
+origin_frame_valid  a commit is taken while a pass runs                         apb_reset
+lane_frame_steady   ``cfg_load`` also pulses after every brick assignment       workload
+lane_frame_loaded   ``head_valid`` is tied high                                 idle_reset
+==================  ==========================================================  ==========
+
 Mutants
 -------
 

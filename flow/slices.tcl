@@ -239,8 +239,9 @@ foreach register [nearest_of $traced] {
 }
 
 # other lanes
-# Every lane places lane 0's registers under its own names. Synthesis may have built a lane's select
-# gates a little differently, so a lane whose own tracing differs is only noted.
+# Every lane places lane 0's registers under its own names, so each lane's own trace must find exactly
+# those. Synthesis builds the lane once for all lanes, and a lane that traces otherwise stops the flow.
+set differing 0
 for {set lane 1} {$lane < $lanes} {incr lane} {
   foreach register [dict keys $pin_rows] {
     if {[$block findInst [lane_name $register $lane]] eq "NULL"} {
@@ -253,8 +254,10 @@ for {set lane 1} {$lane < $lanes} {incr lane} {
   set missing [lsort -unique [lmap name $expected { if {$name in $own} { continue } ; set name }]]
   if {[llength $extra] || [llength $missing]} {
     puts "slices: lane $lane traces to other registers than lane 0, extra: $extra, missing: $missing"
+    incr differing
   }
 }
+if {$differing} { error "$differing of $lanes lanes trace to other registers than lane 0" }
 
 # column slots
 # Slot 0 stands against the pin-side halo and further slots stand west of it. A bus takes the

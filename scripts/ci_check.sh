@@ -31,6 +31,8 @@ step unit make -s unit
 step formal-mutant94 make -s formal-mutant94
 
 # bench, mutants and the specification's limits
+step bench make -s bench
+step bench-assertions bash tests/faults/bench_assertions.sh
 step signoff-function make -s signoff-ci
 
 # layout at full size through detailed routing

@@ -149,6 +149,14 @@ command = "python3 scripts/check_targets.py --floorplan build/cinclodes_tsdf/flo
 needs = ["build/cinclodes_tsdf/floorplan.def", "build/cinclodes_tsdf/place.def", "build/lane_size/lane_cells.txt"]
 says = "lane 1 u_buf_a is not lane 0's moved by the pitch"
 
+# The make targets name scan.done as old, so that only the slices stage runs again in the copy.
+[[fault]]
+name = "slice_trace_differs"
+build = "make -s fault-layout FAULT_SCRIPT=tests/faults/slice_trace_differs.tcl"
+command = "make -s -o build/cinclodes_tsdf/scan.done slices"
+needs = ["build/cinclodes_tsdf/scan.odb"]
+says = "lanes trace to other registers than lane 0"
+
 [[fault]]
 name = "slice_register_moved"
 build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def 'g_lane[0].u_lane.u_ztest.compare_word[0]$_DFFE_PP_' 0 0.81"
