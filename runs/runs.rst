@@ -295,3 +295,35 @@ area without SRAMs, in um².
      - 0
      - 6,116
      - r27_release.rst
+   * - r28
+     - fc1f750
+     - routed at four lanes; 7,636 hold buffers, rows in the back channel
+     - +14.3
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,916
+     - r28_four_lanes.rst
+   * - r29
+     - fc1f750
+     - routed, trial with the kit's delay cells in hold repair (4,758 hold
+       buffers)
+     - +14.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 10,916
+     - r28_four_lanes.rst
+   * - r30
+     - fc93ed6
+     - routed with delay cells in hold repair and the back channel cut
+       (5,059 hold buffers)
+     - +11.8
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 10,916
+     - r28_four_lanes.rst
