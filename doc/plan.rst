@@ -703,11 +703,11 @@ At four lanes, 67,418 cells with outlines of 10,916.3 um² and 18 SRAMs of
 3,386.98 um²) make 28,926.1 um², so 63% asks for a core of 45,914 um². At 1.4:1
 that is 253.5 by 181.1 um, which holds a lane's SRAM column (four SRAMs of
 42.0 um and their 0.54 um row keep-outs, 171.24 um) with 9.9 um to spare, so the
-area and the aspect ratio set the outline. The east strip is 59.04 um wide: a
+area and the aspect ratio set the outline. The east strip is 59.18 um wide: a
 4.32 um channel behind lane 3's column, the two hash SRAMs of 20.33 um, and a
 14.20 um dispatcher channel, which holds the two 5.40 um pin halos and room for
 the dispatcher's estimated 238 um² of cells at 50% density, rounded up to the
-grid. The remaining 193.68 um give a lane pitch of 48.384 um, a whole number of
+grid. The remaining 193.54 um give a lane pitch of 48.384 um, a whole number of
 0.432 um steps (both the site and the M5 track). The core is then 252.72 by
 181.98 um (1.39:1, 62.9% utilization) and the die 257.04 by 186.30 um. The hash
 SRAMs fill 92% of the height, and the SRAMs of a column stand 4.66 um apart.
@@ -1087,21 +1087,24 @@ one register stage from end to end, and none has a timing exception.
 - The merge reads all four model windows at once. Each lane answers three
   cycles after ``mrg_read`` from its ``compare_word`` column, the merge registers
   the minimum of lanes 0 and 1 in ``pair_low`` and of lanes 2 and 3 in
-  ``pair_high``, and then takes the minimum of the two pairs into its buffer.
-  The read is therefore one stage longer than at two lanes, where the second
-  pair is left out, and the eight-entry buffer still covers it (see "Far values
-  after the merge"). The merge stands in the south part of the die, level with
-  the lanes' model SRAMs (registers between x = 3 and 156 um, median 55 um), and
-  the path from lane 3's ``compare_word`` into ``pair_high`` had 65.9 ps of
-  slack at SS, lane 0's into ``pair_low`` 72.4 ps (run r28).
+  ``pair_high``, and the minimum of the two pairs is taken as the buffer entry
+  is written. The pipeline is as deep as at two lanes, where ``pair_high`` is
+  left out, so the eight-entry buffer covers it as before (see "Far values after
+  the merge"). What four lanes add is the second pair register and a 16-bit
+  compare and select between the pair registers and the buffer. The merge stands
+  in the south part of the die, level with the lanes' model SRAMs (registers
+  between x = 3 and 156 um, median 55 um), and the path from lane 3's
+  ``compare_word`` into ``pair_high`` had 65.9 ps of slack at SS, lane 0's into
+  ``pair_low`` 72.4 ps (run r28).
 
 The dispatcher must hand out one brick every 128 cycles to keep four lanes at
 one brick each every 512 cycles. An entry that probes all four buckets and then
-allocates takes 17 cycles from IDLE to the handoff (one to start, three for each
+allocates takes 16 cycles from IDLE to the handoff (one to start, three for each
 bucket read, compare and decision, one each for the write, the in-flight check
 and the issue). The brick origin unit takes 22 cycles a brick and accepts the
 next brick when it hands one to its lane. So a brick can be handed out about
-every 23 cycles, more than five times the rate that four lanes use, and a burst
+every 23 cycles (3,092 handoffs in the bench's hash run were 23 cycles apart),
+more than five times the rate that four lanes use, and a burst
 of collisions costs no lane time as long as the lanes hold bricks in their
 slots. At two lanes the same unit was used at half that rate.
 

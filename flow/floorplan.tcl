@@ -175,11 +175,26 @@ set_io_pin_constraint -region left:[expr {$mid + 3}]-$y1 \
   -pin_names [concat s_depth_tvalid s_depth_tready [bits s_depth_tdata 64] s_depth_tlast [bits s_depth_tuser 32]]
 set_io_pin_constraint -region left:$y0-[expr {$mid - 3}] \
   -pin_names [concat m_model_tvalid m_model_tready [bits m_model_tdata 64] m_model_tlast]
+
+# brick pins
+# Each lane's 274 brick pins stand two M5 tracks apart over the west part of its stripe, above the lane's
+# logic, in one fixed order, so that every lane's pins are lane 0's moved by the lane pitch.
+set track_pitch 0.048
+set track_offset 0.012
+set brick_start [expr {$track_offset + ceil(($x0 + $brick_pin_inset - $track_offset) / $track_pitch - 1e-9) * $track_pitch}]
+set die_top [expr {$y1 + $core_margin}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  set names [concat [bits s_brick_tvalid 1 $lane] [bits s_brick_tready 1 $lane] [bits s_brick_tdata 128 [expr {128 * $lane}]] \
-    [bits s_brick_tlast 1 $lane] [bits m_brick_tvalid 1 $lane] [bits m_brick_tready 1 $lane] \
-    [bits m_brick_tdata 128 [expr {128 * $lane}]] [bits m_brick_tlast 1 $lane] [bits m_brick_tuser 12 [expr {12 * $lane}]]]
-  set_io_pin_constraint -region top:[expr {$x0 + $lane * $lane_pitch}]-[expr {$x0 + ($lane + 1) * $lane_pitch}] -pin_names $names
+  set names [concat [bits s_brick_tvalid 1 $lane] [bits s_brick_tready 1 $lane] [bits s_brick_tlast 1 $lane] \
+    [bits m_brick_tvalid 1 $lane] [bits m_brick_tready 1 $lane] [bits m_brick_tlast 1 $lane] \
+    [bits m_brick_tuser 12 [expr {12 * $lane}]]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend names "s_brick_tdata\[[expr {128 * $lane + $bit}]\]" "m_brick_tdata\[[expr {128 * $lane + $bit}]\]"
+  }
+  set x [expr {$brick_start + $lane * $lane_pitch}]
+  foreach name $names {
+    place_pin -pin_name $name -layer $pin_ver_layer -location [list $x $die_top] -force_to_die_boundary
+    set x [expr {$x + $brick_pin_step * $track_pitch}]
+  }
 }
 set_io_pin_constraint -region top:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
   -pin_names [concat m_breq_valid m_breq_ready [bits m_breq_lane 2] [bits m_breq_index 12] m_breq_flush]

@@ -9,7 +9,7 @@ set trunk_layers M6-M7
 # The tree builder prices leaf wires by these layers (horizontal and vertical), not by the platform's default.
 set leaf_rc_layers {M4 M5}
 # skew bound given to the tree builder (ps)
-set tree_skew 40.0
+set tree_skew 25.0
 
 # timing repair (ps)
 set setup_margin 10.0

@@ -65,6 +65,9 @@ set tap_distance 25
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner_avoidance 4.32
+# Brick pins start this far into their stripe and stand this many M5 tracks apart.
+set brick_pin_inset 2.16
+set brick_pin_step 2
 
 # routing layers
 set signal_layers M2-M7

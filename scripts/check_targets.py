@@ -239,6 +239,7 @@ def main():
     die = placed["die"]
     edges = [("west", r"^(clk|rst_n|s_depth_.*|m_model_.*)$"), ("south", r"^(pclk|presetn|apb_.*|s_vis_.*)$"),
              ("north", r"^(m_breq_.*|s_brick_.*|m_brick_.*)$"), ("east", r"^(scan_.*|test_mode)$")]
+    brick_pins = {}
     for name, (layer, place) in placed["pins"].items():
         if place is None:
             failures.append(f"pin {name} is not placed")
@@ -254,6 +255,12 @@ def main():
             width = {"data": 128, "user": 12}.get(stream.group(1), 1)
             lane = int(stream.group(2)) // width
             check(x0 + lane * pitch <= x <= x0 + (lane + 1) * pitch, f"pin {name} is not above lane {lane}")
+            brick_pins.setdefault(lane, {})[(stream.group(1), int(stream.group(2)) % width)] = x
+    # every lane's brick pins are lane 0's moved by the pitch
+    for lane in sorted(brick_pins):
+        moved = [key for key, x in brick_pins[lane].items()
+                 if key not in brick_pins.get(0, {}) or abs(x - brick_pins[0][key] - lane * pitch) > 1e-3]
+        check(not moved, f"{len(moved)} brick pins of lane {lane} are not lane 0's moved by the pitch")
     clock = placed["pins"].get("clk", (None, None))[1]
     check(clock is not None and abs(clock[1] - (die[1] + die[3]) / 2) <= 0.05 * (die[3] - die[1]), "clk is not at mid-height")
 

@@ -85,6 +85,12 @@ max = 259
 figure = "die_area_um2"
 max = 31300
 
+# The specification's 3% of static drop is shared with the parent level, whose drop from its bumps to these
+# pins adds to the block's own. The block keeps 2% and leaves 1% to the parent.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
 # power from the sustained workload
 [power]
 workload = "test=workload"
