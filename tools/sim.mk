@@ -6,7 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := cinclodes_tsdf_tb
-BENCH_RUNS := workload hash repeat stale walls geometry stalls core_reset apb_reset commit idle_reset
+# A run is its +test name, with further plusargs after commas (core_reset,stalls,seed=1 runs with
+# +test=core_reset +stalls +seed=1).
+BENCH_RUNS := workload hash repeat stale walls geometry stalls core_reset core_reset,stalls,seed=1 apb_reset commit \
+	idle_reset
 BENCH_PERIOD_NS := 0.7407
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_RTL := rtl/tsdf_pkg.sv $(filter-out rtl/tsdf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -43,20 +46,44 @@ $(BENCH_BINARY): $(BENCH_FILES)
 bench: $(BENCH_BINARY) $(BENCH_CASES)
 	@status=0; total=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/$$run.log; \
+	  log=$(BENCH_DIR)/$${run//,/_}.log; \
 	  start=$$(date +%s%N); \
-	  $(BENCH_BINARY) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(BENCH_BINARY) +test=$${run//,/ +} +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + took )); \
 	  if $(call bench_verdict,$$log); then \
-	    printf '%-11s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	    printf '%-24s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
-	    printf '%-11s FAIL  %6d ms  %s\n' $$run $$took "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    printf '%-24s FAIL  %6d ms  %s\n' $$run $$took "$$(grep -m 1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
 	    status=1; \
 	  fi; \
 	done; \
 	echo "bench: all runs in $$total ms"; \
 	exit $$status
+
+# The workload at other lane counts. The bench may not override the design's parameters, so each build
+# takes a copy of the package with its own LANES, which sets the block and the testbench alike.
+BENCH_LANE_COUNTS := 2 3
+BENCH_LANE_BINARIES := $(foreach lanes,$(BENCH_LANE_COUNTS),$(BENCH_DIR)/lanes$(lanes)/obj/$(BENCH_TOP))
+
+.PRECIOUS: $(BENCH_DIR)/lanes%/tsdf_pkg.sv
+
+$(BENCH_DIR)/lanes%/tsdf_pkg.sv: rtl/tsdf_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $< > $@.tmp
+	grep -q 'localparam int LANES = $*;' $@.tmp
+	mv $@.tmp $@
+
+$(BENCH_DIR)/lanes%/obj/$(BENCH_TOP): $(BENCH_DIR)/lanes%/tsdf_pkg.sv $(BENCH_FILES)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --Mdir $(BENCH_DIR)/lanes$*/obj \
+		--top-module $(BENCH_TOP) -o $(BENCH_TOP) $< $(filter-out rtl/tsdf_pkg.sv,$(BENCH_FILES)) \
+		> $(BENCH_DIR)/lanes$*/verilate.log 2>&1 || { tail -n 20 $(BENCH_DIR)/lanes$*/verilate.log; exit 1; }
+
+.PHONY: bench-lanes
+
+bench-lanes: $(BENCH_LANE_BINARIES) $(BENCH_CASES)
+	BENCH_DIR=$(BENCH_DIR) BENCH_TOP=$(BENCH_TOP) BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) \
+		BENCH_PLUSARGS="$(BENCH_PLUSARGS)" bash scripts/bench_lanes.sh $(BENCH_LANE_COUNTS)
 
 # Every run again in the four-state simulator. Each run compiles afresh, which takes about two seconds.
 XSIM_DIR := $(BENCH_DIR)/xsim
@@ -67,16 +94,16 @@ bench-xsim: $(BENCH_RAMS) $(BENCH_CASES)
 	@printf '%s\n' $(BENCH_FILES) > $(XSIM_DIR)/files.f
 	@status=0; total=0; \
 	for run in $(BENCH_RUNS); do \
-	  log=$(XSIM_DIR)/$$run.log; \
+	  log=$(XSIM_DIR)/$${run//,/_}.log; \
 	  start=$$(date +%s%N); \
-	  $(XSIM_COMMAND) +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  $(XSIM_COMMAND) +test=$${run//,/ +} +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
 	  took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  total=$$(( total + took )); \
 	  if [ $$code -eq 0 ] && $(call bench_verdict,$$log); then \
-	    printf '%-11s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+	    printf '%-24s pass  %6d ms  %s\n' $$run $$took "$$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
 	  else \
-	    printf '%-11s FAIL  %6d ms  exit %d  %s\n' $$run $$took $$code \
+	    printf '%-24s FAIL  %6d ms  exit %d  %s\n' $$run $$took $$code \
 	      "$$(grep -m 1 -e 'BENCH FAIL' -e '^ERROR' -e '%Error' $$log)"; \
 	    status=1; \
 	  fi; \
