@@ -73,6 +73,7 @@
    "+test=geometry",
    "+test=stalls",
    "+test=core_reset",
+   "+test=core_reset +stalls +seed=1",
    "+test=apb_reset",
    "+test=commit",
    "+test=idle_reset"

@@ -87,12 +87,14 @@ stale         stale pool, ``rst_n`` alone in mid-traffic, new       DR-03
 walls         a wall normal to each brick axis; prints cycles a     DR-02
               brick; z-test repeats in one word
 geometry      windows that cut bricks, several window origins,      DR-08, DR-13
-              bricks across z = 0 and near z_near
+              bricks across z = 0 and near z_near, near voxels of
+              bricks in different lanes on one pixel
 stalls        random stalls on every stream, stalls of 16 to 64
               cycles on ``m_model`` and each ``m_brick``, fabric
               latency that varies between requests
 core_reset    ``rst_n`` alone after one and after two commits,      DR-06
-              an access in the first cycle after the reset
+              an access in the first cycle after the reset; run
+              twice, the second time with ``+stalls +seed=1``
 apb_reset     ``presetn`` alone in mid-pass, an access in the       DR-06
               first cycle after it, writes refused while a
               commit is pending
@@ -137,9 +139,10 @@ write-backs that have not ended and keeps ``s_brick_tvalid`` low. In the stalls
 run every ready that the bench drives is random, the drivers and the fabric
 leave random gaps between beats, and each read waits 1 to 400 cycles. Now and
 then ``m_model_tready`` and each ``m_brick_tready`` also stay low for 16 to 64
-cycles, which fills the merge buffer and the lanes' output registers. In every
-other run the fabric never stalls and a brick's first beat follows its request
-by one cycle.
+cycles, which fills the merge buffer and the lanes' output registers. The
+plusarg ``+stalls`` gives any run the same stalls, and the second core_reset run
+uses it with ``+seed=1``. In every other run the fabric never stalls and a brick's first beat
+follows its request by one cycle.
 
 Model windows are compared in order with model.hex. A window that a core reset
 cuts is dropped, and every complete window is compared with the next window of
@@ -282,6 +285,105 @@ wall_i_cycles      lane_brick_cycles of the first pass of the walls run, whose
                    second and third passes, normal to j and k.
 =================  ==============================================================
 
+Every figure must rest on steady intervals of every lane. A lane's intervals in
+a pass start at its third write-back end, so a lane needs four bricks of the
+pass before one interval counts. The bench fails a figure for which any lane
+measures fewer than four intervals (``LANE_INTERVALS``) in any of its passes,
+and the log gives each lane's count, for example::
+
+    lane_brick_cycles is the mean of 110 intervals, by lane 27 28 29 26, at least 5 a lane in each pass
+
+At four lanes the release 1.1 cases left the walls short. A wall listed 26
+bricks in random order, six or seven a lane, and a lane's last write-back ends
+after the model window has begun, so each lane measured two or three intervals a
+wall, and the shuffled list left it to chance whether they ended at bricks of
+the wall's near layer. With the check above, the release 1.1 walls case fails (``wall_i_cycles: lane 0 has 2 steady intervals in pass 0,
+fewer than 4``). The generator was changed in two places, and the cases were
+written again with ``make cases-update``:
+
+- Each wall lists 40 bricks: 12 without near voxels, then the 16 bricks that
+  hold the wall's near layer, then 12 more without. Lanes take bricks in turn,
+  so the 12 lead bricks fill the first three places of the four lanes, and each
+  lane's four near bricks end measured intervals.
+- Each workload pass lists nine bricks of the truncation band instead of three,
+  44, 45, 40 and 37 bricks in the four passes, so every lane gets nine or more
+  in each pass. Eight was tried first, and a chain filled up and dropped an
+  entry in the last pass, so nine was kept.
+
+Steady intervals that each lane measures at four lanes:
+
+=================  ============================  ============================
+figure             release 1.1 cases             these cases
+=================  ============================  ============================
+lane_brick_cycles  4 to 7 a lane and pass,       5 to 9 a lane and pass,
+                   20, 22, 23, 23 in all (88)    27, 28, 29, 26 in all (110)
+wall_i_cycles      2 or 3 a lane (11)            6 a lane (24)
+wall_j_cycles      2 or 3 a lane (10)            6 a lane (24)
+wall_k_cycles      2 or 3 a lane (11)            6 a lane (24)
+=================  ============================  ============================
+
+To see the check fail on the present cases, lower the wall list in
+``case_walls`` to ``wall_blocks(&best, 8, 8, 2, ...)``, which gives 26 bricks a
+wall, and run ``make cases-update bench``. The walls run then stops with
+``BENCH FAIL wall_i_cycles: lane 0 has 2 steady intervals in pass 0, fewer
+than 4``. Restore the line and write the cases again.
+
+Workload at four lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the longer workload the release RTL misses the figure: ``lane_brick_cycles``
+is 517 at four lanes, 523 at two and 520 at three. The run stays in and fails
+until the lane is fixed. One lane in one pass shows a single interval of 1,026
+cycles among intervals of 512, because its read-out ran one slot late. In the
+slot table (:doc:`plan`, section "Brick buffers and the SRAM schedule") the
+read-out of brick k - 2 ends in cycles 0 and 2 of brick k's issue, and the fuse
+reads of brick k take every even slot of that buffer from cycle 4 on. The
+read-out thus has no slack at its end. When the read-out of a brick starts one
+slot early, it meets the last fuse read of its own brick, which the read-out
+must give way to, and then waits one more slot for the port register, so it
+ends one slot late. Its last word then waits behind every fuse read of brick
+k + 2, and the write-back of the brick between them is held for a whole brick.
+The release 1.1 workload did not line the bricks up this way, at two lanes or
+at four.
+
+A copy of the RTL in which a brick's first issue also waits until the read-out
+of brick k - 2 has reached word 254 passes every run at two, three and four
+lanes with every figure at 512. In the workload at four lanes two intervals then
+take 516 cycles, the mean is 512.07, and the lanes measure 27, 29, 29 and 28
+intervals (6 to 9 a lane and pass).
+
+Core reset with stalls
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run with ``+stalls``, the release 1.1 core_reset case failed at END: index 25
+held zeros, and the model expected the fused brick. The second core reset of the
+case follows the commit that comes after the pass of the second window. A pass
+is done once its model window has been sent, and its last write-backs may run on
+during and after the merge (:doc:`plan`, section "Frames, passes and windows").
+A commit does not wait for them, and a core reset makes the fabric drop every
+write-back whose last beat it has not seen (:doc:`plan`, section "Clocks, resets
+and modes"). With stalls, lane 3 had sent 43 beats of index 25 when the reset
+came, and the fabric dropped the packet as it must. The design was right, and
+the case expected a write-back that its script never waited for. The generator
+now waits for the fabric to rest (WAIT_IDLE) after that pass and before the
+second commit, so the expected pool holds with or without stalls and the time
+from the commit to the reset is unchanged. The case is run twice, the second
+time with ``+stalls +seed=1``, and it passed with seeds 1 to 10. No run now resets the core
+while a write-back is open under stalls; the stale run does so with a fabric
+that never stalls.
+
+Lane counts
+~~~~~~~~~~~
+
+``make bench-lanes`` builds the block and the bench at two and three lanes and
+plays the workload at each. The bench may not override the design's parameters
+(sign-off's design check refuses it), so each build takes a copy of the package
+with its own ``LANES``, which sets the block and the testbench alike.
+``scripts/bench_lanes.sh`` fails a lane count whose run fails, or whose interval
+line does not show exactly that many lanes. Both builds and runs take about
+25 s. With ``BENCH_PLUSARGS=+cycle_limit=5000`` both runs stop at the watchdog
+and the target fails.
+
 Bound assertions
 ----------------
 
@@ -392,6 +494,28 @@ slot in cycles without a result. That slot is free unless the buffer is full,
 and when it is full it is the oldest waiting word, so the mutant needs a model
 stream that stalls for more than 16 cycles. The long ``m_model`` stalls of the
 stalls run now make it fail with seeds 1 to 5.
+
+At four lanes the mutants check needs every run to pass, and with the release
+RTL the workload run fails (see "Workload at four lanes" above), so it was run
+on a copy with that fix. It caught all 30 mutants drawn over all modules and 19
+of the 20 in control logic, 23 more having been set aside by rule and redrawn.
+The first draw on these cases left three survivors:
+
+- Mutant 3 inverts bit 10 of lane 3's pixel 0 where the merge compares lanes 2
+  and 3. Lanes 2 and 3 exist only at four lanes, and in no run did two lanes
+  z-test one pixel at different depths, so the comparison never chose anything.
+  A pass was added to the geometry run: a tilted wall four metres away, seen
+  obliquely with voxels of 4 mm (about half a pixel), with all 98 of its near
+  bricks listed. Near voxels of neighbouring bricks then meet on 370 pixels at
+  different depths, and the run fails on the mutant (model window 7 differs in
+  2 pixels).
+- Mutant 4 holds lane 3's ``fusing`` at 0, so that lane reports idle while its
+  last brick still waits for its stream-in, and a pass can end before that brick
+  is fused. The core_reset case with stalls fails on it with 15 of the seeds 1
+  to 16, but not with the default seed, so that run was given ``+seed=1``.
+- Mutant 97 is mutant 94 of release 1.1 in lane 1, ``compare_take0`` loaded in
+  cycles without ``data_valid``. ``make formal-mutant94`` still proves it
+  equivalent (49 s).
 
 On the release 1.1 RTL the mutants check caught all 30 mutants drawn over all
 modules and 19 of the 20 in control logic (run r23). The draw follows the RTL,

@@ -764,7 +764,8 @@ static uint64_t ignored_entry(uint64_t entry)
 
 /* workload: four tiles of one frame where a wall meets the floor, queued back to
    back so that no lane runs dry; neighbouring tiles share the bricks at their
-   borders, so the later passes also read */
+   borders, so the later passes also read. Each pass lists 37 to 45 bricks, so
+   that every one of four lanes gets nine or more in each pass. */
 static void case_workload(const char *root)
 {
   static const unsigned tiles[4][2] = {{384, 352}, {416, 352}, {384, 384}, {416, 384}};
@@ -786,7 +787,7 @@ static void case_workload(const char *root)
 
   for (tile = 0; tile < 4; tile++) {
     view_make(&view, &camera, &scene, tiles[tile][0], tiles[tile][1]);
-    count = pick_blocks(&view, 34, 3, 2, 100 + tile, entries);
+    count = pick_blocks(&view, 34, 9, 2, 100 + tile, entries);
     pass(&test, &view, entries, count);
   }
   wait_passes(&test);
@@ -842,6 +843,55 @@ static int full_planes(const view_t *view)
   return full;
 }
 
+/* Wall list: lead bricks without near voxels, then every near brick, then the
+   rest. The bench measures a lane's intervals from its third write-back of a
+   pass on, so twelve lead bricks take the first three places of four lanes and
+   each interval that ends at a near brick is measured. */
+static int wall_blocks(const view_t *view, int lead, int band_max, int outside_max,
+                       uint32_t seed, uint64_t *entries)
+{
+  block_t *blocks, *near, *other;
+  int count = survey(view, &blocks);
+  int near_count = 0, band_count = 0, outside_count = 0, other_count = 0, total = 0, n;
+  uint32_t rng = seed | 1;
+
+  near = malloc((count + 1) * sizeof *near);
+  other = malloc((count + 1) * sizeof *other);
+  if (!near || !other)
+    fail("out of memory");
+
+  shuffle(blocks, count, &rng);
+  for (n = 0; n < count; n++) {
+    if (blocks[n].stats.near)
+      near[near_count++] = blocks[n];
+    else if (blocks[n].stats.inside && band_count < band_max) {
+      other[other_count++] = blocks[n];
+      band_count++;
+    } else if (!blocks[n].stats.inside && outside_count < outside_max) {
+      other[other_count++] = blocks[n];
+      outside_count++;
+    }
+  }
+  if (other_count < lead)
+    fail("walls: too few bricks without near voxels to lead the list");
+
+  for (n = 0; n < lead; n++)
+    entries[total++] = tsdf_entry(other[n].bx, other[n].by, other[n].bz, 1);
+  for (n = 0; n < near_count; n++)
+    entries[total++] = tsdf_entry(near[n].bx, near[n].by, near[n].bz, 1);
+  for (n = lead; n < other_count; n++)
+    entries[total++] = tsdf_entry(other[n].bx, other[n].by, other[n].bz, 1);
+
+  if (verbose)
+    fprintf(stderr, "  wall list: %d lead, %d near, %d band and outside after them\n",
+            lead, near_count, other_count - lead);
+
+  free(blocks);
+  free(near);
+  free(other);
+  return total;
+}
+
 static void case_walls(const char *root)
 {
   static const vec3_t axis[3] = {{1, 0, 0}, {0, 1, 0}, {0, 0, 1}};
@@ -895,7 +945,7 @@ static void case_walls(const char *root)
 
     configure(&test, &best);
     commit_now(&test);
-    count = pick_blocks(&best, 40, 8, 2, 300 + wall, entries);
+    count = wall_blocks(&best, 12, 20, 4, 300 + wall, entries);
     pass(&test, &best, entries, count);
     wait_passes(&test);
   }
@@ -1486,6 +1536,21 @@ static void case_geometry(const char *root)
   pass(&test, &view, entries, count);
   wait_passes(&test);
 
+  /* a tilted wall four metres away, seen obliquely with voxels of half a pixel,
+     so that near voxels of neighbouring bricks meet on one pixel at different
+     depths; the bricks go to different lanes and the merge must take the
+     minimum over lanes */
+  memset(&scene, 0, sizeof scene);
+  scene_plane(&scene, vec(0.9578, 0.2873, 0.0), vec(4.0, 0.0, 1.0));
+  camera_look(&camera, vec(0.0, 0.0, 1.0), vec(1.0, 0.3, 0.8), DOWN);
+  camera_optics(&camera, 500.0, 320.0, 240.0, 0.004, 3.0, 0.1);
+  view_make(&view, &camera, &scene, 304, 224);
+  count = pick_blocks(&view, 100, 0, 0, 740, entries);
+  configure(&test, &view);
+  commit_now(&test);
+  pass(&test, &view, entries, count);
+  wait_passes(&test);
+
   expect_counts(&test);
   expect_reads(&test);
   case_end(&test, root);
@@ -1539,6 +1604,10 @@ static void case_core_reset(const char *root)
   count = pick_blocks(&view_b, 14, 2, 2, 802, entries);
   pass(&test, &view_b, entries, count);
   wait_passes(&test);
+  /* The pass is done once its model window is out, and its last write-backs may
+     still be open. With a stalling fabric the reset below would cut them, and
+     the fabric drops a cut write-back, so wait for them to end first. */
+  op(&test, OP_WAIT_IDLE, 0, 0, 0);
   configure(&test, &view_a);
   commit_now(&test);
   reset_core(&test);

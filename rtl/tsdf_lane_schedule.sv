@@ -61,6 +61,12 @@ module tsdf_lane_schedule #(
   // the first issue.
   localparam int START = 256 - LATE;
 
+  // A brick's first issue waits until the read-out of the brick before it in
+  // the same buffer is this far, because its fetches win the even slots from
+  // that read-out. Started earlier, the read-out's last words waited behind the
+  // whole brick, and the lane lost a brick time.
+  localparam logic [7:0] READ_OUT_CLEAR = 8'(255 - FETCH_DELAY / 2);
+
   // brick at the issue
   logic            issue_valid;
   logic            issue_new;
@@ -135,10 +141,11 @@ module tsdf_lane_schedule #(
     if (!phase_odd || !room) begin
       read_go_next = 1'b0;
     end else if (head_pop) begin
-      read_go_next = start_ready;
+      read_go_next = start_ready & read_out_past(drained, bricks_popped, READ_OUT_CLEAR);
     end else begin
       read_go_next = issue_valid & (issued != 9'd256) & (issued < issue_filled)
-                     & ((issued != 9'd0) | (issue_filled >= 9'(START)));
+                     & ((issued != 9'd0) | ((issue_filled >= 9'(START))
+                        & read_out_past(drained, bricks_popped - 3'd1, READ_OUT_CLEAR)));
     end
   end
 

@@ -29,6 +29,7 @@ step model-check make -s model-check
 step cases make -s cases
 step unit make -s unit
 step formal-mutant94 make -s formal-mutant94
+step bench-lanes make -s bench-lanes
 
 # bench, mutants and the specification's limits
 step bench make -s bench

@@ -16,6 +16,7 @@ module cinclodes_tsdf_tb #(
   localparam int REST_CYCLES = 256;
   localparam int SNAPSHOT_TRIES = 400;
   localparam int RECORDS = 8192;
+  localparam int LANE_INTERVALS = 4;
   localparam logic [127:0] OP_MISSING = '1;
   localparam logic [63:0] WORD_MISSING = 64'hDEAD_DEAD_DEAD_DEAD;
   localparam logic [31:0] ID_VALUE = 32'h5453_4446;
@@ -1040,15 +1041,26 @@ module cinclodes_tsdf_tb #(
 
   // Mean interval between write-back ends of one lane inside passes first to last. Each lane's first two
   // ends in a pass are left out, because they may belong to the previous pass or to the filling pipeline.
-  function automatic int lane_brick_cycles(input int first, input int last, output int intervals);
+  // A figure needs LANE_INTERVALS or more from every lane in each of its passes, so that no lane's pipeline
+  // fill or drain can pass for its steady rate.
+  function automatic int lane_brick_cycles(input string name, input int first, input int last,
+                                           output int intervals, output string by_lane);
     longint total;
+    int     lane_total [LANES];
+    int     fewest;
     total = 0;
     intervals = 0;
+    fewest = RECORDS;
+    for (int l = 0; l < LANES; l++) begin
+      lane_total[l] = 0;
+    end
     for (int p = first; p <= last; p++) begin
       for (int l = 0; l < LANES; l++) begin
         int     seen;
+        int     steady;
         longint previous;
         seen = 0;
+        steady = 0;
         previous = 0;
         for (int n = 0; n < lane_done_count[l]; n++) begin
           longint done;
@@ -1057,19 +1069,32 @@ module cinclodes_tsdf_tb #(
             seen++;
             if (seen > 3) begin
               total += done - previous;
-              intervals++;
+              steady++;
             end
             previous = done;
           end
         end
+        if (steady < LANE_INTERVALS) begin
+          fail($sformatf("%s: lane %0d has %0d steady intervals in pass %0d, fewer than %0d", name, l, steady, p,
+                         LANE_INTERVALS));
+        end
+        lane_total[l] += steady;
+        intervals += steady;
+        fewest = (steady < fewest) ? steady : fewest;
       end
     end
+    by_lane = "";
+    for (int l = 0; l < LANES; l++) begin
+      by_lane = {by_lane, $sformatf(" %0d", lane_total[l])};
+    end
+    by_lane = {by_lane, $sformatf(", at least %0d a lane in each pass", fewest)};
     return (intervals == 0) ? 0 : int'((total + longint'(intervals) / 2) / longint'(intervals));
   endfunction
 
   task automatic print_figures();
-    int intervals;
-    int figure;
+    int    intervals;
+    int    figure;
+    string by_lane;
     if (test_name != "workload" && test_name != "walls") begin
       return;
     end
@@ -1079,11 +1104,11 @@ module cinclodes_tsdf_tb #(
     if (test_name == "workload") begin
       longint gap;
       int      gaps;
-      figure = lane_brick_cycles(0, windows_compared - 1, intervals);
+      figure = lane_brick_cycles("lane_brick_cycles", 0, windows_compared - 1, intervals, by_lane);
       if (intervals < 4) begin
         fail($sformatf("lane_brick_cycles has only %0d steady intervals", intervals));
       end
-      $display("lane_brick_cycles is the mean of %0d intervals", intervals);
+      $display("lane_brick_cycles is the mean of %0d intervals, by lane%s", intervals, by_lane);
       $display("FIGURE lane_brick_cycles %0d", figure);
       // The specification's peak: one brick a lane every 512 cycles with a fabric that never stalls.
       if (figure > 512) begin
@@ -1111,11 +1136,11 @@ module cinclodes_tsdf_tb #(
         fail("walls needs three passes");
       end
       for (int p = 0; p < 3; p++) begin
-        figure = lane_brick_cycles(p, p, intervals);
+        figure = lane_brick_cycles($sformatf("wall_%s_cycles", axes[p]), p, p, intervals, by_lane);
         if (intervals == 0) begin
           fail($sformatf("wall_%s_cycles has no steady interval", axes[p]));
         end
-        $display("wall_%s_cycles is the mean of %0d intervals", axes[p], intervals);
+        $display("wall_%s_cycles is the mean of %0d intervals, by lane%s", axes[p], intervals, by_lane);
         $display("FIGURE wall_%s_cycles %0d", axes[p], figure);
         // A band one voxel thick never stalls the voxel issue.
         if (figure > 512) begin
