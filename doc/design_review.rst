@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, and once more for the changed
-lane of release 1.1, each time by reviewers who had no part in the design and
+The plan was reviewed twice before design work, once more for the changed
+lane of release 1.1 and once for the four lanes of release 2.0, each time by reviewers who had no part in the design and
 who reported faults only with a failing case. The table keeps each finding that held for the plan, how the plan was
 changed, and the bench run or layout run that covers it. Bench runs are the
 ``+test=`` runs of :doc:`verification`.
@@ -240,3 +240,98 @@ which the RTL fails. It reported the two faults of the plan below.
      - ``make unit-merge``: windows cut by a core reset at every beat, with the
        port stalled and the buffer full. No bench run resets the core during
        a merge.
+
+Review of release 2.0
+---------------------
+
+Release 2.0 builds the block at four lanes: 18 SRAMs, a die 257 um wide, the
+frame and brick origins sent to four lanes, four model windows merged, and 1,113
+pins on the north edge. The reviewer had the requirements and the changed plan,
+read the RTL to check its claims, and worked these cases:
+
+- The clock insertion to lane 3's model SRAM at SS, from the clock report of
+  the first four-lane layouts. Checked by arithmetic.
+- A frame step reaching the farthest lane in the cycle of ``cfg_load``, with a
+  commit while a lane is mid-brick. Read in the RTL, and simulated with a
+  commit case whose request arrives while all four lanes are fusing.
+- A four-way minimum with a z-test repeat on one lane. Read in the RTL, and
+  ``make unit-merge`` at four lanes (5,552 windows, 1,457 of them with the
+  buffer full).
+- The dispatcher keeping four lanes fed with bricks that probe four buckets.
+  Measured in the hash run: a brick every 23 cycles, against one every 128
+  needed.
+- The north edge's pins, counted against the stripe widths and the routed
+  layout's pin spacing.
+- A core reset in mid-brick on all four lanes, and the first access after each
+  reset. Simulated with the stale, core_reset and apb_reset cases moved so that
+  every lane was fusing and a write-back was open.
+
+The review found no case in which the RTL fails. It reported the six faults of
+the plan and the bench below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-22
+     - The requirements share the IR-drop limit between the levels, but the
+       plan gave the block the whole 3%. At the four-lane estimate of 1.7%, a
+       parent that takes 1.5% from its bumps to the block's pins would leave
+       the cells 3.2% below the supply.
+     - medium
+     - The block keeps 2% and leaves 1% to the parent (:doc:`plan`, "Power
+       grid", and :doc:`integration`). A goal of sign-off holds the block's
+       drop to 2%.
+     - The sign-off goal ``ir_drop_pct`` at most 2.0, with the ``ir`` check.
+   * - DR-23
+     - The pin placer packed lane 0's brick pins but spread lanes 1 to 3 over
+       their whole stripes (run r30): lanes 2 and 3 had ``m_brick`` pins over
+       their own SRAM column, up to 61.3 um from their registers, and no lane's
+       pins were lane 0's moved.
+     - medium
+     - The floorplan places every lane's 274 brick pins itself, two M5 tracks
+       apart from 2.16 um into the stripe, in one order, so every lane's pins
+       are lane 0's moved by the pitch.
+     - ``make targets`` (in CI) fails when a lane's brick pins are not lane
+       0's moved by the pitch. On r30's layout it failed with 142, 143 and 143
+       pins.
+   * - DR-24
+     - The plan said no SRAM was clocked early and the SRAMs lay inside the
+       registers' spread, but in the first four-lane layouts a hash SRAM and,
+       later, lane 3's brick buffers were the earliest sinks, and the skew at
+       SS reached 58.0 ps (run r31) against 60.
+     - low
+     - The skew is given over every flop and SRAM, and the tree builder's skew
+       bound went from 40 to 25 ps, which gave 34.7 ps at SS (run r32).
+     - ``make clock-check``, which counts the SRAM clock pins.
+   * - DR-25
+     - The plan said the merge was one stage longer at four lanes, but the
+       minimum of the two pairs is taken as the buffer entry is written, so the
+       pipeline has the same depth as at two lanes, and the new path (pair
+       registers through a 16-bit compare into the buffer) had no figure.
+     - low
+     - The text follows the RTL and gives that path's slack.
+     - ``make unit-merge`` at four lanes, and the setup report of the
+       release layout.
+   * - DR-26
+     - Figures in the plan were off: the east strip is 59.18 um, not 59.04; an
+       allocation takes 16 cycles to the handoff, not 17; the lane regions and
+       the slice columns were still given for two lanes.
+     - low
+     - Corrected from the floorplan and placement logs of the four-lane layout.
+     - None needed.
+   * - DR-27
+     - At four lanes the committed bench no longer hit its own cases: in
+       ``stale`` every lane had issued 0 voxels at the core reset and no
+       write-back was open, in ``commit`` every request reached the core with
+       each lane at 0 or 256 voxels issued, and no run offered ``s_depth`` in
+       the first cycle after ``rst_n``.
+     - medium
+     - The generator places the reset and the commit from the lane count, and
+       the bench fails a reset or commit that finds no lane mid-brick.
+     - ``stale``, ``commit`` and ``core_reset``, see :doc:`verification`.

@@ -62,7 +62,7 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Release 1.1 keeps the throughput of release 1.0 (r14) in every bench run.
+# Every release keeps the throughput of release 1.0 (r14) in every bench run.
 [[goal]]
 figure = "bench_max_wall_i_cycles"
 max = 512
@@ -79,11 +79,11 @@ max = 512
 figure = "bench_max_pass_gap_cycles"
 max = 259
 
-# Outline at the release 1.1 RTL freeze: 63% starting utilization gives the two-lane netlist a core of
-# 173.23 x 171.72 um in a die of 177.552 x 176.040 um (31,256.3 um2, run r21)
+# Outline at the release 2.0 RTL freeze: 63% starting utilization gives the four-lane netlist a core of
+# 252.72 x 183.06 um in a die of 257.04 x 187.38 um (48,164.2 um2, run r33)
 [[goal]]
 figure = "die_area_um2"
-max = 31300
+max = 48200
 
 # The specification's 3% of static drop is shared with the parent level, whose drop from its bumps to these
 # pins adds to the block's own. The block keeps 2% and leaves 1% to the parent.
