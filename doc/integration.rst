@@ -5,8 +5,8 @@ Integration notes
 (``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
 registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures are those of release 1.1 and come from its routed layout and sign-off
-run (both r23) unless they name another run. Each one stands in one table
+figures are those of release 2.0 and come from the routed layout of its RTL
+freeze (run r33) and its sign-off runs unless they name another run. Each one stands in one table
 below, so that a later layout changes only the tables.
 
 Hand-off views
@@ -64,7 +64,7 @@ outside the die on the pin's layer and track and ends on the pin, and for
 nothing else. A via onto a pin from above or below is not possible, because the
 neighbouring layers are covered over the pin.
 
-On M8 the abstract covers the 16 straps, and on M9 it covers the 1.04 um
+On M8 the abstract covers the 17 straps, and on M9 it covers the 1.04 um
 between the VSS and the VDD strap of each pair. The M9 straps are the supply
 pins and stay open, each with a cut-out of 80 nm. The parent may route over the
 block on M8 between the straps and on M9 between the pairs. Such wires are not
@@ -73,20 +73,30 @@ wires shows only in an extraction of the parent together with the block's
 layout.
 
 =====  =====  ====  =================================  ==================================
-edge   layer  pins  ports                              span along the edge (um, run r23)
+edge   layer  pins  ports                              span along the edge (um, run r33)
 =====  =====  ====  =================================  ==================================
-north  M5     274   lane 0 ``s_brick``, ``m_brick``    4.33 to 59.53
-north  M5     274   lane 1 ``s_brick``, ``m_brick``    59.63 to 117.04
-north  M5     17    ``m_breq``                         117.13 to 148.24
-west   M4     99    ``s_depth``                        91.12 to 170.22
-west   M4     67    ``m_model``                        8.65 to 26.32
-west   M4     2     ``clk``, ``rst_n``                 88.00 and 86.03
-south  M5     82    APB                                64.14 to 87.76
-south  M5     2     ``pclk``, ``presetn``              72.97 and 64.91
-south  M5     67    ``s_vis``                          117.13 to 173.20
-east   M4     36    ``scan_en``, ``test_mode``,        4.33 to 93.52
+north  M5     274   lane 0 ``s_brick``, ``m_brick``    4.332 to 30.540
+north  M5     274   lane 1 ``s_brick``, ``m_brick``    52.716 to 78.924
+north  M5     274   lane 2 ``s_brick``, ``m_brick``    101.100 to 127.308
+north  M5     274   lane 3 ``s_brick``, ``m_brick``    149.484 to 175.692
+north  M5     17    ``m_breq``                         195.76 to 227.92
+west   M4     99    ``s_depth``                        96.78 to 182.89
+west   M4     67    ``m_model``                        7.31 to 34.00
+west   M4     2     ``clk``, ``rst_n``                 93.660 and 93.708
+south  M5     82    APB                                158.60 to 170.03
+south  M5     2     ``pclk``, ``presetn``              166.38 and 168.30
+south  M5     67    ``s_vis``                          195.76 to 252.68
+east   M4     36    ``scan_en``, ``test_mode``,        4.33 to 182.99
                     ``scan_in``, ``scan_out``
 =====  =====  ====  =================================  ==================================
+
+Each lane's 274 brick pins stand two M5 tracks (0.096 um) apart, in the same
+order in every lane: ``s_brick_tvalid``, ``s_brick_tready``,
+``s_brick_tlast``, ``m_brick_tvalid``, ``m_brick_tready``, ``m_brick_tlast``,
+the 12 bits of ``m_brick_tuser``, and then bit 0 of ``s_brick_tdata`` and of
+``m_brick_tdata``, bit 1 of each, and so on to bit 127. Lane l's pins are lane
+0's moved east by l times the lane pitch of 48.384 um, so a parent can route the
+four brick channels of its memory fabric as copies of one another.
 
 Spans are pin centres from the west or south edge of the die, read from the
 hand-off LEF.
@@ -96,18 +106,18 @@ the LEF, merged, over the die area. The LEF also lists obstructions on the
 cells' threshold implant layers, which are left out here.
 
 =========================  ==========================================
-figure (run r23)           value
+figure (run r33)           value
 =========================  ==========================================
-die                        177.552 x 176.040 um
-core                       173.23 x 171.72 um
-die area                   31,256.3 um²
+die                        257.04 x 187.38 um
+core                       252.72 x 183.06 um
+die area                   48,164.2 um²
 Liberty area               the die area
 obstruction, M1 to M3      100% of the die
-obstruction, M4            99.99% of the die, less 204 pin cut-outs
-obstruction, M5            99.97% of the die, less 716 pin cut-outs
+obstruction, M4            100% of the die, less 204 pin cut-outs
+obstruction, M5            100% of the die, less 1,264 pin cut-outs
 obstruction, M6 and M7     100% of the die
-obstruction, M8            12.8% of the die, the 16 straps
-obstruction, M9            4.6% of the die, the gaps inside 8 pairs
+obstruction, M8            13.7% of the die, the 17 straps
+obstruction, M9            4.7% of the die, the gaps inside 12 pairs
 =========================  ==========================================
 
 Supplies
@@ -117,13 +127,13 @@ The block has one supply pair, VDD and VSS, and its pins are the M9 straps of
 its grid, 1.6 um wide and running north to south over nearly the whole height.
 Each VDD strap lies 2.8 um east of a VSS strap and the pairs repeat every
 21.6 um. The LEF gives each strap as a shape of its pin. The table gives the
-straps of run r23.
+straps of run r33.
 
 =====  ======  ======================================  ==========================
 net    straps  west edges of the straps (um)           extent in y (um)
 =====  ======  ======================================  ==========================
-VSS    8       4.08, then every 21.6 up to 155.28      2.151 to 173.889
-VDD    8       6.88, then every 21.6 up to 158.08      2.151 to 173.889
+VSS    12      4.08, then every 21.6 up to 241.68      2.151 to 185.229
+VDD    12      6.88, then every 21.6 up to 244.48      2.151 to 185.229
 =====  ======  ======================================  ==========================
 
 The parent's grid must connect to every strap of both nets, from above through
@@ -149,17 +159,17 @@ the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
 The figures below are from the project's clock check (``make clock-check``) on
-the routed layout of run r23, with extracted wires and the SDC's driver on the
+the routed layout of run r33, with extracted wires and the SDC's driver on the
 clock pin. Latency is the arrival at every register and SRAM clock pin, midway
 between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    245.8 to 289.9   265.1         44.2
-SS      pclk   127.1 to 148.2   130.9         21.1
-FF      clk    157.5 to 184.1   168.6         26.6
-FF      pclk   76.0 to 92.0     79.9          16.0
+SS      clk    288.2 to 328.2   304.7         40.0
+SS      pclk   161.6 to 180.9   166.3         19.3
+FF      clk    184.3 to 215.8   196.6         31.5
+FF      pclk   104.5 to 117.6   107.9         13.1
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
@@ -204,15 +214,15 @@ fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
 ====================  ======  ===========  ===============  ==============
-interface             clock   budget (ps)  setup (SS, r23)  hold (FF, r23)
+interface             clock   budget (ps)  setup (SS, r33)  hold (FF, r33)
 ====================  ======  ===========  ===============  ==============
-``s_depth``           clk     330          41.1             21.4
-``m_model``           clk     330          41.0             17.0
-``s_vis``             clk     300          98.0             21.6
-``m_breq``            clk     400          56.1             18.1
-``s_brick``           clk     400          17.8             21.0
-``m_brick``           clk     400          64.7             16.8
-APB                   pclk    2,000        2,113.0          14.0
+``s_depth``           clk     330          107.2            14.2
+``m_model``           clk     330          45.0             19.3
+``s_vis``             clk     300          36.5             16.5
+``m_breq``            clk     400          22.6             19.5
+``s_brick``           clk     400          31.9             13.7
+``m_brick``           clk     400          39.0             15.9
+APB                   pclk    2,000        1,840.8          11.1
 ====================  ======  ===========  ===============  ==============
 
 The slack columns are the worst over each interface's ports in the flat block
@@ -233,12 +243,12 @@ parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
 ======================================================  ==========  ==========
-figure (run r23, view check)                            SS          FF
+figure (run r33, view check)                            SS          FF
 ======================================================  ==========  ==========
-largest credit at an output port (ps)                   25.6        14.9
-worst hold at the outputs of ``m_brick``, flat (ps)     38.8        16.8
-worst hold at the outputs of ``m_brick``, models (ps)   25.0        9.9
-largest difference after the credit (ps)                1.8         1.7
+worst hold at the outputs of ``m_brick``, flat (ps)     36.8        15.9
+worst hold at the outputs of ``m_brick``, models (ps)   22.1        6.8
+worst hold at the outputs of ``m_model``, models (ps)   30.6        10.4
+largest difference after the credit (ps)                0.4         0.2
 ======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
@@ -316,16 +326,16 @@ lower left corner in um from the block's origin, and orientation, and
 
     python3 check_slices.py --map slices.map --def BLOCK.def
 
-On the routed layout of run r23 it printed::
+On the routed layout of run r33 it printed::
 
-    slices: 1102 registers in 2 lanes of build/cinclodes_tsdf/final.def, 551 a lane, 1102 fixed, 0 moved
-    slices: lane offsets from lane 0: lane 1 (57.456, 0.000) um
+    slices: 2184 registers in 4 lanes of build/cinclodes_tsdf/final.def, 546 a lane, 2184 fixed, 0 moved
+    slices: lane offsets from lane 0: lane 1 (48.384, 0.000) um, lane 2 (96.768, 0.000) um, lane 3 (145.152, 0.000) um
     slices: largest displacement 0.000 um across and 0.000 um up or down, allowed 0.108 and 0.270
     slices: PASS
 
 It fails (``slices: FAIL`` and exit 1) when a mapped register is missing, lies
-more than one row (0.27 um) or two sites (0.108 um) from its place, or when lane
-1 is not lane 0 moved by one offset. The lines above the verdict name the worst
+more than one row (0.27 um) or two sites (0.108 um) from its place, or when a
+lane is not lane 0 moved by one offset. The lines above the verdict name the worst
 registers. The check compares places only, so a register flipped where it
 stands is not found. The slices can move only where the block's own layout is
 changed.
@@ -390,8 +400,8 @@ and without the prefix with all 988 missing, which is what a wrong placement or
 prefix looks like. Copies made the same way under ``u_tsdf.`` and placed R0, MX
 and R180 passed. These DEFs were written by our own script, not by a parent's
 flow, so a real parent database has not been checked yet. The trial used the
-988-register map of run r11 and has not been repeated on the layout of release
-1.1.
+988-register map of run r11 and has not been repeated on the layouts of
+releases 1.1 and 2.0.
 
 Test
 ----

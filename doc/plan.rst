@@ -669,8 +669,9 @@ LANES   synthesized cells   registers   cell and SRAM area (um²)
 A lane costs about 14,600 cells in the block, so the sizing rule gives four
 lanes: 67,418 synthesized cells, which came nearest 80,000 placed. Release 2.0
 is built at ``LANES`` = 4, set once in the package ``tsdf_pkg`` for the block and
-the testbench. The first layout at four lanes (run r28) placed 83,833 cells
-after routing, with 18 SRAMs. Release 1.1 (``LANES`` = 2, ten SRAMs) remains
+the testbench. Synthesis now builds the lane once for all four (see "Register
+slices"), which gives 69,047 cells, 17,981 of them registers, and the layout
+of the RTL freeze (run r33) has 82,685 cells after routing, with 18 SRAMs. Release 1.1 (``LANES`` = 2, ten SRAMs) remains
 buildable from its own commit.
 
 Floorplan
@@ -687,30 +688,33 @@ SRAMs over the core) and 1.4 times as wide as high, unless an SRAM column needs
 more height.
 
 The table gives the floorplan from the synthesized area at the slow corner, for
-the chosen LANES = 4 (run r28) and, with the same RTL and LANES set at synthesis,
-for three and two lanes (runs r21 and r22). Areas are in um², lengths in um.
+the chosen LANES = 4 at the RTL freeze (run r33) and, with the release 1.1 RTL
+synthesized flat, for three and two lanes (runs r21 and r22). Areas are in um²,
+lengths in um.
 
 =====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
 LANES  cells    cell area  SRAM area  core             aspect  lane pitch  column gap  hash height
 =====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
-4      67,418   10,916     18,010     252.72 x 181.98  1.39    48.384      4.66        92%
+4      69,047   11,084     18,010     252.72 x 183.06  1.38    48.384      5.04        91%
 3      52,922   8,637      15,201     220.75 x 171.72  1.29    54.000      1.25        97%
 2      38,292   6,297      12,392     173.23 x 171.72  1.01    57.456      1.25        97%
 =====  =======  =========  =========  ===============  ======  ==========  ==========  ===========
 
-At four lanes, 67,418 cells with outlines of 10,916.3 um² and 18 SRAMs of
+At four lanes, 69,047 cells with outlines of 11,083.5 um² and 18 SRAMs of
 18,009.8 um² (16 fakeram_256x64 of 702.24 um² and two fakeram7_2048x39 of
-3,386.98 um²) make 28,926.1 um², so 63% asks for a core of 45,914 um². At 1.4:1
-that is 253.5 by 181.1 um, which holds a lane's SRAM column (four SRAMs of
-42.0 um and their 0.54 um row keep-outs, 171.24 um) with 9.9 um to spare, so the
-area and the aspect ratio set the outline. The east strip is 59.18 um wide: a
+3,386.98 um²) make 29,093.3 um², so 63% asks for a core of 46,180 um². At 1.4:1
+that is 254.3 by 181.6 um, which holds a lane's SRAM column (four SRAMs of
+42.0 um and their 0.54 um row keep-outs, 171.24 um) with 10.4 um to spare, so
+the area and the aspect ratio set the outline. The east strip is 59.18 um wide: a
 4.32 um channel behind lane 3's column, the two hash SRAMs of 20.33 um, and a
 14.20 um dispatcher channel, which holds the two 5.40 um pin halos and room for
-the dispatcher's estimated 238 um² of cells at 50% density, rounded up to the
+the dispatcher's estimated 242 um² of cells at 50% density, rounded up to the
 grid. The remaining 193.54 um give a lane pitch of 48.384 um, a whole number of
 0.432 um steps (both the site and the M5 track). The core is then 252.72 by
-181.98 um (1.39:1, 62.9% utilization) and the die 257.04 by 186.30 um. The hash
-SRAMs fill 92% of the height, and the SRAMs of a column stand 4.66 um apart.
+183.06 um (1.38:1, 62.9% utilization) and the die 257.04 by 187.38 um. The hash
+SRAMs fill 91% of the height, and the SRAMs of a column stand 5.04 um apart.
+Their gaps are wide enough for rows, which the floorplan cuts where they would
+run into the channel behind lane 3's column.
 
 A stripe leaves 25.18 um of rows beside its column, between the pin-side halo
 of its own SRAMs and the east halo of the column to its west. A lane's cells
@@ -762,8 +766,8 @@ own stripe, ending at its SRAM column. Only registers, clock gates and SRAMs
 keep their lane's name after synthesis, so a gate joins lane N when every
 register or SRAM that it is reached from, or reaches, without passing another
 register, is lane N's or shared. The placer treats a region as a fence, so a lane's region is only
-as wide as its cells need at 65% density (about 42 um of the 58.7 um beside the
-column), and the west part of each stripe is left to the shared units: the
+as wide as its cells need at 65% density (20.3 um of the 25.18 um beside the
+column at four lanes, run r33), and the west part of each stripe is left to the shared units: the
 depth input at the west edge, and the transform, frame control, merge and APB
 between the lanes.
 
@@ -789,9 +793,13 @@ east   36     scan_en, test_mode, scan_in, scan_out                          5.0
 
 The north edge sets the pin plan. At the two-track spacing of 0.096 um a lane's
 274 pins need 26.3 um of its 48.384 um stripe, and the whole edge's 1,113 pins
-need 106.8 um of 252.72 um. The pin placer packs each lane's pins at that
-spacing from the west end of its stripe (lane 0 from 4.33 to 31.40 um, run r28),
-so every brick port lies within 45 um of the register that serves it. At three
+need 106.8 um of 252.72 um. The floorplan places each lane's brick pins itself,
+two M5 tracks apart from 2.16 um into the stripe, in one order (the valid,
+ready and last pins, then TUSER, then the data bits of ``s_brick`` and
+``m_brick`` in turn). Lane 0's run from 4.332 to 30.540 um, over the lane's
+logic west of its SRAM column, and every other lane's are lane 0's moved by the
+lane pitch, which the target check holds. The pin placer then places the rest.
+At three
 lanes the edge would hold 839 pins and at two lanes 565.
 
 Register slices
@@ -823,11 +831,11 @@ of the SRAM inputs. Each further column stands 0.432 um west of the one before,
 which leaves room to resize a flop in place. A bus takes the first column in
 which all its rows are free, the widest buses first, and in a stretch of rows
 that no other bus uses it may spread over more rows than it has bits (the
-buffers' address counters ``drained`` and ``fetched``). In lane 0 the columns
-start at x = 36.072, 34.236 and 32.454 um. Lane l uses lane 0's map moved east
-by l times the lane pitch, and every register in it is on a legal site, clear of
-taps, macros and halos. With two lanes the map holds 551 registers a lane (run
-r23).
+stream-in word counter ``fill_word``). In lane 0 the columns start at
+x = 25.704, 23.868 and 22.086 um. Lane l uses lane 0's map moved east by l
+times the lane pitch, and every register in it is on a legal site, clear of
+taps, macros and halos. At four lanes the map holds 546 registers a lane (run
+r33).
 
 Every lane is placed from lane 0's map under its own names, so every lane's own
 trace must find the same registers. Synthesis therefore builds the lane once and
@@ -841,27 +849,27 @@ met ``write_word[3]`` through one gate, while the same pin of lane 1 met
 lane 0's and stops when they differ.
 
 =================================================  ===================  =====  ======  ==================
-registers (lane 0, run r23)                        pins                 count  column  rows (um)
+registers (lane 0, run r33)                        pins                 count  column  rows (um)
 =================================================  ===================  =====  ======  ==================
-``out_data``                                       A, B rd_out           128     0     105.03 to 139.59
-``word``                                           A, B rd_out            64     1     110.16 to 128.52
-``half_line[0]``                                   behind ``word``        32     2     119.34 to 128.52
-``g_write_stage.write_data``                       A, B wd_in             64     1     129.33 to 147.69
-``u_schedule.drained``                             A, B addr_in            9     0     148.23 to 170.37
-``u_schedule.fetched``                             A, B addr_in            9     1     148.23 to 170.37
-``g_write_stage.write_word``, ``u_schedule``       A, B addr, we, ce       5     0     144.18 to 167.40
-fill_buf, fill_go, drain_go, fetch_line
-``update_in_dep``                                  depth rd_out           16     0      52.11 to 56.70
-``depth_write_data``                               depth wd_in            64     0      64.26 to 82.89
-``depth_pix``, ``depth_inside``, ``depth_valid``   depth addr, ce         10     0      83.43 to 87.21
-``depth_write_addr``                               depth addr_in           8     1      83.43 to 85.59
-``depth_write_valid``                              depth addr, we, ce      1     2      84.78 to 85.05
+``out_data``                                       A, B rd_out           128     0     114.48 to 149.04
+``word``                                           A, B rd_out            64     1     119.61 to 137.97
+``half_line[0]``                                   behind ``word``        32     2     128.79 to 137.97
+``g_write_stage.write_data``                       A, B wd_in             64     1     138.78 to 157.14
+``g_write_stage.write_word``                       A, B addr_in            8     0     157.68 to 160.11
+``g_write_stage.write_buf``, ``write_valid``       A, B we, ce             2     0     149.04 to 149.58
+``u_schedule.fill_word``                           A, B addr_in            3     0     159.57 to 182.52
+``u_schedule`` fetch_line, drain_go, drained,      A, B addr, we, ce       5     0     160.65 to 174.15
+fetched, fill_buf
+``update_in_dep``                                  depth rd_out           16     0      55.89 to 60.48
+``depth_write_data``                               depth wd_in            64     0      68.04 to 86.67
+``depth_pix``, ``depth_inside``, ``depth_valid``   depth addr, ce         10     0      87.21 to 90.99
+``depth_write_addr``                               depth addr_in           8     1      87.21 to 89.37
+``depth_write_valid``                              depth addr, we, ce      1     2      88.56 to 88.83
 ``u_ztest.compare_word``                           model rd_out           64     0       2.16 to 20.52
-``u_ztest.word_cleared``                           behind read column      1     1      12.15 to 12.42
+``u_ztest.word_cleared``                           behind read column      1     1      11.07 to 11.34
 ``u_ztest.write_word``                             model wd_in            64     0      21.06 to 39.69
-``u_ztest.read_word``, ``merge_addr``,             model addr, ce          9     0      40.23 to 43.74
-``read_valid``
-``u_ztest.sweep_ptr``, ``merge_valid``,            model addr, we, ce      3     1      31.59 to 42.12
+``u_ztest.read_word``, ``read_valid``              model addr, ce          9     0      40.23 to 43.74
+``u_ztest.sweep_ptr``, ``merge_valid``,            model addr, we, ce      3     1      31.86 to 42.12
 ``write_valid``
 =================================================  ===================  =====  ======  ==================
 
@@ -888,7 +896,7 @@ clock gate then hangs on the tap of the stripe it stands in.
 
 The tree builder then builds the leaf trees from the clock pin, keeping the
 placed trunk, with SLVT buffers, leaf wires priced as M4 and M5 and a skew
-bound of 40 ps. Built on the tap nets one at a time, it balanced each net alone
+bound of 25 ps. Built on the tap nets one at a time, it balanced each net alone
 and left the registers of ``clk`` 220 ps apart (run r05), so it is given the
 whole clock and balances the ungated registers against those behind the gates,
 whose branches are deeper. The dispatcher's tap holds no clock gate, and the
@@ -900,14 +908,19 @@ a tree of its own from its pin on the south edge.
 
 At four lanes the taps stand at x = 15.3, 63.7, 112.1 and 160.4 um and the
 dispatcher's at 227.4 um, and the spine at 121.4 um, so the trunk runs 117 um
-from the root to the spine and at most 106 um on to a tap. The farthest lane
-SRAMs from the pin are lane 3's, and its model SRAM is clocked at 282.2 ps at SS
-and 184.5 ps at FF (run r29). Every lane SRAM lies within 279.9 to 304.1 ps at
-SS, and the hash SRAMs at 274.7 and 291.7 ps, inside the spread of the registers
-(278.1 to 323.4 ps, 45.3 ps of skew). At FF the registers lie within 178.5 to
-209.6 ps (31.0 ps). The insertion delay is therefore set by the depth of the
-gated leaf trees, not by the distance to the far lanes, and leaves 56 ps to the
+from the root to the spine and at most 106 um on to a tap. Each lane's tap is
+four buffers below the ``clk`` pin, and the builder delays the dispatcher's by
+four more. The farthest lane SRAMs from the pin are lane 3's, and its model
+SRAM is clocked at 313.3 ps at SS and 204.2 ps at FF (run r33). Every SRAM lies
+within 299.9 to 315.9 ps at SS and 195.1 to 205.6 ps at FF, inside the spread of
+the registers. The insertion delay is therefore set by the depth of the gated
+leaf trees, not by the distance to the far lanes, and leaves 52 ps to the
 380 ps limit at SS.
+
+With the 40 ps bound of release 1.1, the four-lane tree clocked lane 3's brick
+buffers 27 ps before the mean and left 58.0 ps of skew at SS (run r31). With a
+bound of 25 ps the builder added 631 cells and the skew fell to 34.7 ps (run
+r32), and 40.0 ps in the layout of the RTL freeze (run r33).
 
 Hold into the SRAMs is closed by the flow's hold repair at the fast corner with
 a margin of 10 ps. Every SRAM input comes from its register through at least one
@@ -924,24 +937,26 @@ The project's clock check (``make clock-check``) measures every register and
 SRAM clock pin on the routed layout with extracted parasitics. A pin's latency
 is the arrival of the rising edge, midway between its early and late values, so
 the derates cancel. The check fails above 380 ps of insertion delay or 60 ps of
-skew. The figures of run r23 (release 1.1):
+skew. The figures of run r33 (release 2.0):
 
 ======  =====  ======  ==============  =========  ==============
 corner  clock  sinks   latency (ps)    skew (ps)  SRAMs (ps)
 ======  =====  ======  ==============  =========  ==============
-SS      clk    9,940   245.8 to 289.9  44.2       245.8 to 263.8
-SS      pclk   715     127.1 to 148.2  21.1
-FF      clk    9,940   157.5 to 184.1  26.6       157.5 to 167.6
-FF      pclk   715     76.0 to 92.0    16.0
+SS      clk    17,284  288.2 to 328.2  40.0       299.9 to 315.9
+SS      pclk   715     161.6 to 180.9  19.3
+FF      clk    17,284  184.3 to 215.8  31.5       195.1 to 205.6
+FF      pclk   715     104.5 to 117.6  13.1
 ======  =====  ======  ==============  =========  ==============
 
-The sinks are half those of release 1.0, because the recovery of release 1.1
-removed half of the registers. The skew at SS grew from 26.2 ps (run r06) to
-44.2 ps. Most registers now hang behind one of 1,188 clock gates (run r23),
-and the tree builder reports that ``clk`` reaches the gates up to 194 ps before
-their last register, so the gated branches are deeper and balanced against the
-ungated ones less closely. The cause was not studied further, because the skew
-is within the limit.
+Release 1.1 (run r23) had 9,940 sinks of ``clk``, 245.8 to 289.9 ps and 44.2 ps
+of skew at SS.
+
+Release 1.1 halved the sinks of release 1.0, and four lanes double them again.
+Most registers hang behind one of about 1,900 clock gates, which the tree builder
+reaches well before their last register, so the gated branches are deeper than
+the ungated ones and are balanced against them less closely. The SRAMs hang
+behind their lane's gate alone, which is why they came out early with the looser
+bound.
 
 Power grid
 ----------
@@ -1042,7 +1057,9 @@ alone and bars them again after it. With them the same layout needs 4,758 hold
 buffers (run r29): 1,579 at input ports (median chain two instead of four) and
 1,323 at SRAM inputs (median chain one instead of three), while scan shift and
 other paths keep about the same count. Setup is unchanged after routing
-(+14.1 ps against +14.3 ps at SS).
+(+14.1 ps against +14.3 ps at SS). The layout of the RTL freeze (run r33) has
+5,187 hold buffers: 1,779 at input ports, 1,696 at SRAM inputs, 1,167 on scan
+shift paths, 470 on other functional paths and 75 shared or at outputs.
 
 The input ports need their delay because the port registers sit behind clock
 gates and are clocked about 15 ps after the mean arrival that the budgets count
@@ -1052,7 +1069,7 @@ the skew at SS to 88 ps (run r20), so the ports keep the tree's common leaf
 level and the delay cells do the work. Most of the scan shift and
 other functional ends (1,122 of 1,203 and 636 of 656) meet hold without their
 buffers and keep them for the 10 ps repair margin, which stays, because hold at
-FF after routing is only 8.7 ps.
+FF after routing is only 8.7 to 9.6 ps.
 
 We do not clock the SRAMs early. An SRAM clocked 40 ps before its flops would
 meet hold without cells, but the offset is a skew between two trees, which moves
@@ -1071,19 +1088,18 @@ one register stage from end to end, and none has a timing exception.
   goes from the transform's word registers to every lane's stepper, which
   copies it when ``cfg_load`` is high. The words are stable from ``cfg_load``
   until the next commit, but we time the path as one cycle all the same. The
-  placer puts the transform near the middle of the die (the median of its
-  registers at x = 108 um in run r28), so lane 3's copy is about 90 um away,
-  and lane 0's as far the other way. The worst of these paths ends at lane 3's
-  stepper with 125.6 ps of slack at SS (run r28). It starts at ``cfg_load``
-  itself, which drives the load enables of every lane's step and frame
-  registers through a buffer tree.
+  placer puts the transform where its wires are shortest overall, east of the
+  middle in the layout of the RTL freeze (the median of its registers at
+  x = 152 um, run r33), so lane 0's copy is the farthest, about 130 um away.
 - The brick origin (``asg_brick``) is registered in the transform and goes to
   every lane, with ``asg_valid`` to one of them. The same wires serve every lane,
-  so the worst case is again the lane farthest from the transform.
+  so the worst case is again the lane farthest from the transform. The worst
+  path from the transform into lane 0 had 83.0 ps of slack at SS, and into
+  lane 3 128.7 ps (run r33).
 - The depth window goes from the depth input at the west edge to the four depth
   SRAMs. ``dwr_data`` is registered beside the pins and written into each lane's
-  ``depth_write_data`` slice column next cycle, which at lane 3 is about 200 um
-  east. The worst path into lane 3 had 248 ps of slack at SS (run r28).
+  ``depth_write_data`` slice column next cycle, which at lane 3 is about 190 um
+  east. The worst path into lane 3 had 208.9 ps of slack at SS (run r33).
 - The merge reads all four model windows at once. Each lane answers three
   cycles after ``mrg_read`` from its ``compare_word`` column, the merge registers
   the minimum of lanes 0 and 1 in ``pair_low`` and of lanes 2 and 3 in
@@ -1093,9 +1109,10 @@ one register stage from end to end, and none has a timing exception.
   the merge"). What four lanes add is the second pair register and a 16-bit
   compare and select between the pair registers and the buffer. The merge stands
   in the south part of the die, level with the lanes' model SRAMs (registers
-  between x = 3 and 156 um, median 55 um), and the path from lane 3's
-  ``compare_word`` into ``pair_high`` had 65.9 ps of slack at SS, lane 0's into
-  ``pair_low`` 72.4 ps (run r28).
+  between x = 6 and 109 um, median 55 um, run r33). At SS the path from lane 3's
+  ``compare_word`` into ``pair_high`` had 51.9 ps of slack, lane 0's into
+  ``pair_low`` 84.0 ps, and the new path from the pair registers into the
+  buffer 93.6 ps (run r33).
 
 The dispatcher must hand out one brick every 128 cycles to keep four lanes at
 one brick each every 512 cycles. An entry that probes all four buckets and then

@@ -12,6 +12,8 @@ import klayout.lay as lay
 UNITS = [
     ("lane 0", r"g_lane\[0\]\.", 0x4e79a7),
     ("lane 1", r"g_lane\[1\]\.", 0xf28e2b),
+    ("lane 2", r"g_lane\[2\]\.", 0x9c755f),
+    ("lane 3", r"g_lane\[3\]\.", 0xff9da7),
     ("dispatcher", r"u_dispatch\.", 0xe15759),
     ("transform", r"u_transform\.", 0x59a14f),
     ("APB", r"u_apb\.", 0xb07aa1),

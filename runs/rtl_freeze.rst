@@ -54,3 +54,31 @@ goal                                        ``die_area_um2`` at most 31,300
 
 At the release 1.0 goal of 39,500 um² the new die would also pass, so the new
 goal is the tighter one, 44 um² above the die.
+
+Release 2.0
+-----------
+
+Release 2.0 sets ``LANES`` to 4 in the package and keeps the lane of release
+1.1, with one change to the lane's slot schedule: a brick's first issue waits
+until the read-out of the brick before it in the same buffer has passed word
+249, because a longer workload showed a lane losing a whole brick time when
+that read-out started one slot early (``lane_brick_cycles`` 517). Its RTL is
+frozen at commit 3646b31, and the die-area goal of
+``signoff/cinclodes_tsdf.toml`` holds the four-lane outline from commit d12827d
+on. The design review of release 2.0 found faults of the plan and the bench
+(DR-22 to DR-27) and none of the RTL.
+
+==========================================  ==========================================
+figure (run r33)                            value
+==========================================  ==========================================
+synthesized cells (slow corner, LANES = 4)  69,047 standard cells, 17,981 of them
+                                            registers, and 18 SRAMs
+synthesized cell area                       11,083.5 um² (cell outlines)
+SRAM area                                   18,009.8 um² (16 x fakeram_256x64 and
+                                            2 x fakeram7_2048x39)
+outline at 63% and 1.4:1                    254.3 x 181.6 um, taller than a lane's
+                                            SRAM column (171.24 um)
+outline used                                core 252.72 x 183.06 um (1.38:1, 62.89%),
+                                            die 257.04 x 187.38 um
+==========================================  ==========================================
+

@@ -327,3 +327,34 @@ area without SRAMs, in um².
      - 0
      - 10,916
      - r28_four_lanes.rst
+   * - r31
+     - dbce3ec
+     - routed with the lane built once and placed brick pins; skew 58.0 ps
+       at SS with the tree builder's 40 ps bound
+     - +16.6
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - 11,026
+     - r31_lane_once.rst
+   * - r32
+     - dbce3ec
+     - routed with the tree builder's bound at 25 ps; skew 34.7 ps at SS
+     - +17.3
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,026
+     - r31_lane_once.rst
+   * - r33
+     - 3646b31
+     - routed at the release 2.0 RTL freeze
+     - +15.8
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r31_lane_once.rst
