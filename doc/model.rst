@@ -114,6 +114,10 @@ The scripts rely on the following readings of :doc:`verification`.
   request waits until the commit has been applied. A window that is meant to
   be fused with the old configuration has been loading for at least 40 cycles
   before the commit is requested.
+* A core reset or a commit that is meant to meet bricks in flight follows
+  WAIT_ENTRY of its list's first entry and the wait that :doc:`verification`
+  derives (section "Resets and commits among bricks in flight"), and asks for
+  the checks of argument A.
 * Core and APB resets are held for 8 cycles.
 * After an APB reset the configuration words keep their values.
 * ``index.hex`` lists only bricks whose content is defined, and always one
@@ -137,13 +141,15 @@ hash        5       eight blocks on one line of sight with one home bucket
                     again, then bricks outside the frustum fill the pool to
                     ``next_free`` = 4095 and a new block whose chain still
                     has an empty way is dropped
-repeat      4       a block twice in a row, blocks again a few entries later,
+repeat      8       a block twice in a row, blocks again a few entries later,
                     entries without the brick bit, a second pass over an
-                    overlapping window, an empty list, and a list that ends
-                    on an entry without a brick
-stale       3       stale pool, a full pass, a pass cut by ``rst_n`` 700
-                    cycles after its list, then a new configuration and the
-                    same blocks, all new again from index 0
+                    overlapping window, an empty list, a list that ends
+                    on an entry without a brick, and four passes of one
+                    block each, listed while its last write-back is open
+stale       3       stale pool, a full pass, a pass cut by ``rst_n`` in the
+                    middle of every lane's second brick, then a new
+                    configuration and the same blocks, all new again from
+                    index 0
 walls       3       a wall normal to i, j and k seen from 4 m, one voxel a
                     pixel, 16 bricks with a full plane of near-surface voxels
                     each, plus free-space bricks
@@ -152,16 +158,20 @@ geometry    6       windows at (0, 0), (608, 448), (317, 93) and (45, 301),
                     near-surface voxel, and a camera inside a brick with
                     ZNEAR 0
 stalls      2       two passes of ordinary traffic for the random stalls
-core_reset  4       ``rst_n`` after one commit and after two, each followed
-                    by a commit of the words still held on the APB side and
-                    the same pass, with the same window both times
+core_reset  4       ``rst_n`` after one commit, cutting a pass that reads in
+                    the middle of every lane's second brick, and after two
+                    commits with the lanes idle, each followed by a commit of
+                    the words still held on the APB side and the same pass,
+                    with the same window both times; the window of the first
+                    of these is offered from the first cycle after the reset
 apb_reset   4       ``presetn`` in mid-pass with no effect on the results, a
                     write refused while a commit is pending, and a second
                     ``presetn`` that withdraws that commit, so the next pass
                     keeps the configuration the core holds
-commit      6       a commit requested right after a list, taken after that
-                    pass, and commits requested while the next window loads
-                    and after it has loaded, both taken after its pass
+commit      6       a commit that reaches the core in the middle of every
+                    lane's second brick, taken after that pass, and commits
+                    requested while the next window loads and after it has
+                    loaded, both taken after its pass
 idle_reset  1       the start-up reset, one commit and a pass of six bricks
 ==========  ======  ========================================================
 

@@ -35,7 +35,8 @@ opcode  name            action
 0x01    APB_WRITE       write C to address B; D bit 0 is the expected
                         ``apb_pslverr``
 0x02    APB_READ        read address B; expect C under mask D
-0x03    COMMIT          write CTRL = 1 and go on
+0x03    COMMIT          write CTRL = 1 and go on; A asks for the checks of
+                        a commit among bricks in flight (below)
 0x04    WAIT_COMMIT     poll CTRL until bit 0 reads 0
 0x10    WINDOW          queue window number B of depth.hex with origin C
                         (u0 in bits 15:0, v0 in 31:16) for the depth driver
@@ -45,8 +46,12 @@ opcode  name            action
 0x21    WAIT_IDLE       wait until every write-back has ended and no read is
                         outstanding
 0x22    WAIT_CYCLES     wait B ``clk`` cycles
+0x23    WAIT_ENTRY      wait until entry B of vis.hex has been accepted
 0x30    RESET_CORE      assert ``rst_n`` for B cycles; the depth and
-                        visible-brick drivers drop what they have queued
+                        visible-brick drivers drop what they have queued;
+                        when C is not 0, offer window C - 1 of depth.hex with
+                        origin D from the first cycle after the reset; A asks
+                        for the checks of a reset among bricks in flight
 0x31    RESET_APB       assert ``presetn`` for B ``pclk`` cycles
 0x40    EXPECT_COUNTS   read DROP_COUNT, ALLOC_COUNT and PASS_COUNT and
                         expect B, C and D
@@ -61,6 +66,23 @@ The fabric memory starts all zero. The stale pattern of voxel n of index x is
 high weight and an arbitrary distance. Model windows received after a core
 reset are compared from the first pass that starts after it; windows and bricks
 of a pass cut by a core reset are not compared.
+
+Argument A of RESET_CORE and COMMIT is 0 for an ordinary reset or commit. Its
+bits ask for checks at a reset or commit that the case places among bricks in
+flight (see "Resets and commits among bricks in flight" below).
+
+===  ==============  =========================================================
+bit  name            check
+===  ==============  =========================================================
+0    CHECK_OPEN      when ``rst_n`` falls, or when the CTRL write completes, a
+                     pass is running (its list has begun and its model window
+                     has not) and some lane has a write-back open; the bench
+                     checks this at the ports
+1    CHECK_LANES     at the first cycle of the core reset, or when the commit
+                     request reaches the core, every lane has issued some but
+                     not all voxel pairs of its brick; the bound assertions
+                     check this
+===  ==============  =========================================================
 
 Runs
 ----
@@ -80,10 +102,12 @@ workload      sustained passes with a fabric that never stalls;     DR-01, DR-04
               ``FIGURE pass_gap_cycles``
 hash          collisions in one bucket chain, a full chain,         DR-09
               the full index pool
-repeat        the same block twice in a row and within a list,
-              a brick still in a lane, an empty list
-stale         stale pool, ``rst_n`` alone in mid-traffic, new       DR-03
-              bricks afterwards, ``m_breq_flush``
+repeat        the same block twice in a row and within a list,      DR-14
+              a brick still in a lane, an empty list, one block
+              alone in four passes, once on each lane
+stale         stale pool, ``rst_n`` alone in the middle of every    DR-03
+              lane's second brick, new bricks afterwards,
+              ``m_breq_flush``
 walls         a wall normal to each brick axis; prints cycles a     DR-02
               brick; z-test repeats in one word
 geometry      windows that cut bricks, several window origins,      DR-08, DR-13
@@ -92,14 +116,17 @@ geometry      windows that cut bricks, several window origins,      DR-08, DR-13
 stalls        random stalls on every stream, stalls of 16 to 64
               cycles on ``m_model`` and each ``m_brick``, fabric
               latency that varies between requests
-core_reset    ``rst_n`` alone after one and after two commits,      DR-06
-              an access in the first cycle after the reset; run
+core_reset    ``rst_n`` alone after one commit in the middle of     DR-06
+              every lane's second brick, and after two commits
+              with the lanes idle, ``s_depth`` and ``s_vis``
+              offered in the first cycle after the reset; run
               twice, the second time with ``+stalls +seed=1``
 apb_reset     ``presetn`` alone in mid-pass, an access in the       DR-06
               first cycle after it, writes refused while a
               commit is pending
-commit        a commit while every lane is mid-brick, and one       DR-05
-              while a window is already loaded
+commit        a commit request that reaches the core in the         DR-05
+              middle of every lane's second brick, one while the
+              next window loads and one after it has loaded
 idle_reset    reset with every lane idle, then traffic              DR-07
 ============  ====================================================  ============
 
@@ -150,9 +177,11 @@ model.hex, so a case lists exactly the passes that complete.
 
 In the first cycle after ``rst_n`` rises the bench offers an ``s_vis`` entry
 with the brick bit at 0 and no TLAST. It changes nothing, and the design may
-take it only once a pass has started. In the first ``pclk`` cycle after
-``presetn`` rises the bench starts a read of ID, which has to wait out the
-synchronizer.
+take it only once a pass has started. A RESET_CORE can also offer the first
+beat of a window in that cycle (the first reset of the core_reset run does). The
+design must then keep ``s_depth_tready`` low until the commit that follows has
+been applied. In the first ``pclk`` cycle after ``presetn`` rises the bench
+starts a read of ID, which has to wait out the synchronizer.
 
 The bench cannot see when a brick is given to a lane, so it tracks an index as
 held from the acceptance of its read request, or from the first beat of its
@@ -181,7 +210,16 @@ APB reset          ``apb_pready`` low from the fourth cycle of ``presetn`` low t
                    the second cycle after it rises, and no wait state later
 acceptance         a window's first beat only after a commit since the core
                    reset and after the list of every earlier window has ended,
-                   an entry only while a loaded window waits for its list
+                   an entry only while a loaded window waits for its list,
+                   ``s_depth_tready`` low until a commit since the core reset
+depth after reset  the first window after a core reset no earlier than two
+                   ``pclk`` periods after the commit write completed, the
+                   least time in which the acknowledge can cross back and the
+                   request fall
+busy reset         with CHECK_OPEN, a pass running and a write-back open
+                   (a first beat offered or a packet begun and not ended) when
+                   ``rst_n`` falls
+busy commit        with CHECK_OPEN, the same when the CTRL write completes
 interrupt          ``apb_irq`` low while IRQ_ENABLE has been 0 for two cycles,
                    and high when a read of IRQ_STATUS shows an enabled bit
 known outputs      no valid, ready or TLAST output, ``m_breq_flush``,
@@ -368,9 +406,129 @@ the case expected a write-back that its script never waited for. The generator
 now waits for the fabric to rest (WAIT_IDLE) after that pass and before the
 second commit, so the expected pool holds with or without stalls and the time
 from the commit to the reset is unchanged. The case is run twice, the second
-time with ``+stalls +seed=1``, and it passed with seeds 1 to 10. No run now resets the core
-while a write-back is open under stalls; the stale run does so with a fabric
-that never stalls.
+time with ``+stalls +seed=1``, and it passed with seeds 1 to 10. Its first core
+reset now cuts a pass in the middle of every lane's second brick (below), so the
+stalls run also resets the core with write-backs open, in a pass that reads
+every brick.
+With the checks of that reset the case passed with seeds 1 to 16.
+
+Resets and commits among bricks in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At four lanes the release 1.1 cases no longer placed their resets and commits
+where the runs table says. A probe bound into each lane's schedule in a scratch
+build logged the voxel pairs issued of the brick at the issue when the core
+reset began and when a commit request reached the core.
+
+===========================  ==============================  ==============================
+event                        release 1.1 cases               these cases
+===========================  ==============================  ==============================
+stale, core reset            0 pairs in every lane, the      113, 148, 136 and 125 pairs,
+                             bricks still streaming in; no   write-backs open
+                             write-back open
+commit, first request        0 in every lane, the hash       108, 143, 131 and 120 pairs
+                             clear still running
+core_reset, first reset      256 in every lane, after the    124, 113, 147 and 136 pairs
+                             pass
+the same with stalls         256 in every lane               12, 95, 121 and 109 pairs
+===========================  ==============================  ==============================
+
+The stale case reset the core 700 cycles after its list was queued, and the
+window takes 256 of them to load. A brick's first issue waits for 248 of its
+words, one every other cycle, so no lane had started. The commit case wrote
+CTRL right after its list, while the hash clear after reset still held
+``s_vis``. No run offered ``s_depth`` in the first cycle after ``rst_n``, and
+no run reset the core with a write-back open under stalls.
+
+The generator now places these resets and the first commit from the lane
+count and the lane's timing. It waits (WAIT_ENTRY) until the first entry of the
+list has been accepted, and then for
+
+    531 + 512 + 256 + 3 x 23 / 2 = 1,333 cycles
+
+The first term is the first issue of lane 0's brick, 2 x (256 - 8) cycles of
+stream-in and about 35 of lookup, origin and first beat. The dispatcher hands
+lane n its first brick 23n cycles after lane 0's, and a lane then issues a brick
+every 512 cycles, so the wait falls in the middle of every lane's second brick,
+with the first brick's write-back open. The commit is written 17 cycles earlier,
+which is the time its write and synchronizer take. The generator checks that the
+same wait leaves at least a quarter brick (128 cycles) either way for every lane
+at two, three and four lanes, and it stops when a list has fewer than two bricks
+a lane. The stale, commit and both core_reset runs also passed with the bench
+built at two and three lanes, which ``make bench-lanes`` does not play.
+
+The reset and the commit each ask for both checks in argument A. CHECK_OPEN is
+checked by the bench at the ports, so it also runs in the sign-off bench.
+CHECK_LANES needs the lane's issue count, so the bound assertions
+``reset_mid_brick`` and ``commit_mid_brick`` check it (see "Bound assertions").
+Each new check was seen to fail on an altered copy of the cases, played from a
+scratch folder with the bench of ``make bench``, or on an altered copy of the
+RTL or of the bound assertions.
+
+====================  ============================================  ==============================================
+check                 bad input                                     first failure
+====================  ============================================  ==============================================
+busy reset            stale, the WAIT_ENTRY and its wait replaced   ``the core reset came with no write-back
+                      by WAIT_CYCLES 700 (the release placement)    open`` (cycle 10,361)
+busy reset            stale, the reset right after the list         ``the core reset came with no pass running``
+reset_mid_brick       stale with the release placement, A = 2       ``the core reset found 0 of 256 voxel pairs
+                                                                    issued (brick at the issue 1)``, each lane,
+                                                                    in both simulators
+reset_mid_brick       the reset input of the bind tied to 0         ``no core reset reached the lane while the
+                                                                    check was due``
+busy commit           commit, the commit right after the list,      ``the commit came with no pass running``
+                      A = 1
+busy commit           commit, 300 cycles after the first entry,     ``the commit came with no write-back open``
+                      A = 1
+commit_mid_brick      commit, the commit right after the list,      ``the commit request found 0 of 256 voxel
+                      A = 2                                         pairs issued (brick at the issue 0)``, each
+                                                                    lane, in both simulators
+commit_mid_brick      a plain commit, then the checked one 100      ``no commit request reached the core while
+                      cycles later while the first is pending       the check was due``
+``s_depth_tready``    RTL with ``configured`` dropped from          ``s_depth_tready is high with no commit since
+                      ``depth_allow_first``                         the core reset`` (cycle 22, every run)
+depth after reset     RTL that lets a window in on the commit       ``s_depth took a window 3.6 ns after the
+                      request, before the handshake has ended       commit was written, too early to be applied``
+                                                                    (core_reset)
+====================  ============================================  ==============================================
+
+With the release 1.1 cases, whose windows were all queued after the commit
+had been applied, the last RTL copy failed core_reset only at the watchdog
+(cycle 31,619, waiting for a commit) and the commit run on a model window.
+
+Mutant 4 of the first four-lane draw holds lane 3's ``fusing`` at 0, and the
+lane reports idle while its brick waits for its stream-in. A pass can then end
+before that brick is fused, but only if it is the pass's last brick and every
+other lane is idle. The repeat run now ends with four passes that each list one
+block, the one with the most near voxels in the window (53). Each entry waits
+for the write-back of the pass before, is then read on the next lane in round
+robin with every other lane idle, and waits about 500 cycles for its stream-in.
+A copy of the RTL with ``fusing`` held at 0 in one lane (built outside
+``rtl/``) fails the repeat run for each lane, with every near voxel of the
+block missing from the model window.
+
+====  ==============================  ===========================================
+lane  runs that fail, release 1.1     runs that fail, these cases
+====  ==============================  ===========================================
+0     none                            repeat (model window 7)
+1     core_reset with stalls          repeat (model window 4), core_reset with
+                                      stalls
+2     core_reset with stalls          repeat (model window 5)
+3     core_reset with stalls (model   repeat (model window 6, 53 pixels),
+      window 2, 26 pixels)            core_reset with stalls
+====  ==============================  ===========================================
+
+In the sign-off mutants check the same mutant is now caught by the repeat run.
+
+The catch rests on the round-robin lane choice of :doc:`plan` (section "Lanes
+and the in-flight rule"). A design that gave each of these entries to the same
+lane would still pass, and the four passes would then test only that lane.
+
+The changes add about 9,700 simulated cycles: 6,000 to repeat, 900 to stale
+and 1,600 to core_reset (1,250 with stalls). The commit run keeps its length.
+``make bench`` then took 7.5 s and the sign-off bench 7.3 s of simulation.
+``make bench-xsim`` took 35.9 s against 34.3 s before, and 41.3 s on a more
+heavily loaded machine, most of it in compiling each run.
 
 Lane counts
 ~~~~~~~~~~~
@@ -405,8 +563,9 @@ other read in the RTL can pass the end of its array. The indices that can pass
 the end of an array elsewhere are write addresses (the transform's result index
 into its 19 words, and ``acc_axis`` into ``ku_high`` and ``kv_high``), and a
 write past the end is dropped. The first four assertions hold each of the four
-reads in range whenever its result is used, and the other five hold couplings
-between units that no check covered before.
+reads in range whenever its result is used, the next five hold couplings
+between units that no check covered before, and the last two check that a case
+placed its reset or commit among bricks in flight.
 
 ==================  ==============================================================
 assertion           rule
@@ -428,7 +587,20 @@ lane_frame_steady   ``cfg_load`` reaches a lane only while the lane holds no
                     brick: none queued, none fusing, no voxel between its issue
                     and the end of its z-test, no fused word being written
 lane_frame_loaded   a lane starts a brick only after a ``cfg_load`` since reset
+reset_mid_brick     with CHECK_LANES, every lane has issued 1 to 255 voxel pairs
+                    of the brick at its issue in the first cycle of the core
+                    reset
+commit_mid_brick    with CHECK_LANES, the same when the commit request reaches
+                    the core
 ==================  ==============================================================
+
+The last two are bound into every lane's schedule and read the bench's due
+flags by their hierarchical names, because the bench itself may only use the
+ports. They run on the ungated core clock, since a lane's clock may be off when
+the request arrives. The bench raises a flag just before the reset or the CTRL
+write and lowers it once the reset has ended or CTRL.COMMIT reads 0 again, and
+at END. A lane that saw no reset or no request while its flag was high fails
+when the flag falls, so a check that could not run never passes.
 
 The z-test reserves queue room for a voxel pair at its issue and counts the
 entries queued at that time as popped before the pair can push. That count
@@ -455,6 +627,9 @@ Each assertion has a planted fault, one ``sed`` substitution on a copy of
 plays one run in both simulators, and counts the fault as caught only when the
 first failure that each simulator prints is the named assertion. The nine
 faults take 2 to 3 minutes, and the script is a step of the landing checks.
+``reset_mid_brick`` and ``commit_mid_brick`` check the cases rather than the
+design, so their bad inputs are altered cases (see "Resets and commits among
+bricks in flight") and the script plants no fault for them.
 
 ==================  ==========================================================  ==========
 assertion           planted fault                                               run
@@ -512,7 +687,9 @@ The first draw on these cases left three survivors:
 - Mutant 4 holds lane 3's ``fusing`` at 0, so that lane reports idle while its
   last brick still waits for its stream-in, and a pass can end before that brick
   is fused. The core_reset case with stalls fails on it with 15 of the seeds 1
-  to 16, but not with the default seed, so that run was given ``+seed=1``.
+  to 16, but not with the default seed, so that run was given ``+seed=1``. The
+  repeat run now fails on it without stalls, and on the same mutant in any
+  other lane (see "Resets and commits among bricks in flight").
 - Mutant 97 is mutant 94 of release 1.1 in lane 1, ``compare_take0`` loaded in
   cycles without ``data_valid``. ``make formal-mutant94`` still proves it
   equivalent (49 s).

@@ -23,6 +23,7 @@ enum {
   OP_WAIT_PASSES = 0x20,
   OP_WAIT_IDLE = 0x21,
   OP_WAIT_CYCLES = 0x22,
+  OP_WAIT_ENTRY = 0x23,
   OP_RESET_CORE = 0x30,
   OP_RESET_APB = 0x31,
   OP_EXPECT_COUNTS = 0x40,
@@ -41,10 +42,36 @@ enum {
   REG_CONFIG = 0x040
 };
 
+/* checks that RESET_CORE and COMMIT ask for in argument A */
+enum {
+  CHECK_OPEN = 0x1,   /* a pass running with a write-back open, seen at the ports */
+  CHECK_LANES = 0x2   /* every lane mid-brick, held by the bound assertions */
+};
+
 #define ID_VALUE 0x54534446u
 #define RESET_CYCLES 8
 #define SNAPSHOT_CYCLES 200
 #define HANDSHAKE_CYCLES 64
+
+/* lanes of the block, as the RTL package sets them */
+#define LANES 4
+
+/* Lane timing with a fabric that never stalls, in clk cycles. A brick's first
+   issue waits for 256 - LATE of its words, streamed in one an odd cycle, and
+   LATE is half the issue-to-write latency of the lane's pipeline (5 cycles of
+   projection, 3 of depth read, 7 of update, the odd voxel and the write
+   register). The first issue of a pass's first brick thus follows the
+   acceptance of its entry by the stream-in and about 35 cycles of lookup,
+   origin and first beat. The dispatcher hands out one brick every 23 cycles,
+   to the lanes in turn, and a lane issues its bricks back to back, one voxel
+   pair every other cycle. */
+#define PIPELINE_CYCLES (5 + 3 + 7 + 1 + 1)
+#define LATE ((PIPELINE_CYCLES - 1) / 2)
+#define FIRST_ISSUE_CYCLES (2 * (256 - LATE) + 35)
+#define BRICK_CYCLES 512
+#define DISPATCH_CYCLES 23
+/* APB write of CTRL and the request's synchronizer */
+#define COMMIT_CYCLES 17
 
 static int verbose;
 
@@ -448,7 +475,7 @@ static int pick_blocks(const view_t *view, int near_max, int band_max, int outsi
 /* test case under construction */
 typedef struct {
   uint8_t code;
-  uint32_t b, c, d;
+  uint32_t a, b, c, d;
 } op_t;
 
 typedef struct {
@@ -479,14 +506,20 @@ static void case_begin(test_case_t *test, const char *name)
     fprintf(stderr, "%s\n", name);
 }
 
-static void op(test_case_t *test, uint8_t code, uint32_t b, uint32_t c, uint32_t d)
+static void op_checked(test_case_t *test, uint8_t code, uint32_t a, uint32_t b, uint32_t c, uint32_t d)
 {
   test->ops = grow(test->ops, &test->op_room, test->op_count + 1, sizeof *test->ops);
   test->ops[test->op_count].code = code;
+  test->ops[test->op_count].a = a & 0xFFFFFFu;
   test->ops[test->op_count].b = b;
   test->ops[test->op_count].c = c;
   test->ops[test->op_count].d = d;
   test->op_count++;
+}
+
+static void op(test_case_t *test, uint8_t code, uint32_t b, uint32_t c, uint32_t d)
+{
+  op_checked(test, code, 0, b, c, d);
 }
 
 static void apb_write(test_case_t *test, uint32_t address, uint32_t value, int refused)
@@ -530,12 +563,23 @@ static void commit_now(test_case_t *test)
   commit_taken(test);
 }
 
-static void send_window(test_case_t *test, const view_t *view)
+static uint32_t add_window(test_case_t *test, const view_t *view)
 {
   test->windows = grow(test->windows, &test->window_room, test->window_count + 1, sizeof *test->windows);
   memcpy(test->windows[test->window_count], view->depth, sizeof view->depth);
-  op(test, OP_WINDOW, (uint32_t)test->window_count, (view->v0 << 16) | view->u0, 0);
-  test->window_count++;
+  return (uint32_t)test->window_count++;
+}
+
+static uint32_t window_origin(const view_t *view)
+{
+  return (view->v0 << 16) | view->u0;
+}
+
+static void send_window(test_case_t *test, const view_t *view)
+{
+  uint32_t window = add_window(test, view);
+
+  op(test, OP_WINDOW, window, window_origin(view), 0);
 }
 
 static void send_list(test_case_t *test, const uint64_t *entries, int count)
@@ -585,6 +629,35 @@ static void pass(test_case_t *test, const view_t *view, const uint64_t *entries,
   fuse_pass(test, view, entries, count);
 }
 
+/* Wait until the first entry of a list just sent has been accepted, and then
+   until the middle of the second brick of every lane, for a list of count
+   bricks. Lane n gets the list's brick n first, DISPATCH_CYCLES later than lane
+   n - 1, so the wait is centred on the lanes. The same wait must leave a
+   quarter of a brick either way at two and three lanes as well. */
+static void wait_second_brick(test_case_t *test, int count, uint32_t ahead, const char *name)
+{
+  long target = FIRST_ISSUE_CYCLES + BRICK_CYCLES + BRICK_CYCLES / 2 + (LANES - 1) * DISPATCH_CYCLES / 2;
+  int lanes, lane;
+
+  for (lanes = 2; lanes <= LANES; lanes++) {
+    if (count < 2 * lanes) {
+      fprintf(stderr, "gen_cases: %s: %d bricks leave a lane of %d without a second brick\n", name, count,
+              lanes);
+      exit(1);
+    }
+    for (lane = 0; lane < lanes; lane++) {
+      long into = target - FIRST_ISSUE_CYCLES - lane * DISPATCH_CYCLES - BRICK_CYCLES;
+
+      if (into < BRICK_CYCLES / 4 || into > 3 * BRICK_CYCLES / 4)
+        fail("the wait for the second brick misses its middle");
+    }
+  }
+  op(test, OP_WAIT_ENTRY, (uint32_t)(test->entry_count - count), 0, 0);
+  wait_cycles(test, (uint32_t)(target - ahead));
+  if (verbose)
+    fprintf(stderr, "  %s %ld cycles after the list's first entry\n", name, target);
+}
+
 static void wait_passes(test_case_t *test)
 {
   op(test, OP_WAIT_PASSES, (uint32_t)test->model_count, 0, 0);
@@ -603,10 +676,24 @@ static void expect_reads(test_case_t *test)
   op(test, OP_EXPECT_READS, test->volume.read_count, 0, 0);
 }
 
+/* A core reset with the checks it asks for, and with the window of the view
+   offered on s_depth from the first cycle after it, if one is given. The
+   design may take that window only once a commit has been applied. */
+static void reset_core_checked(test_case_t *test, uint32_t checks, const view_t *offered)
+{
+  uint32_t window = 0, origin = 0;
+
+  if (offered) {
+    window = add_window(test, offered) + 1;
+    origin = window_origin(offered);
+  }
+  op_checked(test, OP_RESET_CORE, checks, RESET_CYCLES, window, origin);
+  tsdf_volume_reset_core(&test->volume);
+}
+
 static void reset_core(test_case_t *test)
 {
-  op(test, OP_RESET_CORE, RESET_CYCLES, 0, 0);
-  tsdf_volume_reset_core(&test->volume);
+  reset_core_checked(test, 0, NULL);
 }
 
 static void reset_apb(test_case_t *test)
@@ -681,8 +768,8 @@ static void case_end(test_case_t *test, const char *root)
   /* script */
   stream = open_file(directory, "ops.hex");
   for (n = 0; n < test->op_count; n++)
-    fprintf(stream, "%02x000000%08" PRIx32 "%08" PRIx32 "%08" PRIx32 "\n", test->ops[n].code,
-            test->ops[n].b, test->ops[n].c, test->ops[n].d);
+    fprintf(stream, "%02x%06" PRIx32 "%08" PRIx32 "%08" PRIx32 "%08" PRIx32 "\n", test->ops[n].code,
+            test->ops[n].a, test->ops[n].b, test->ops[n].c, test->ops[n].d);
   close_file(stream);
 
   /* stimulus and expected windows */
@@ -1230,11 +1317,31 @@ static void case_hash(const char *root)
   case_end(&test, root);
 }
 
+/* the block of a view with the most voxels that send a z-test */
+static uint64_t nearest_block(const view_t *view)
+{
+  block_t *blocks;
+  int count = survey(view, &blocks), best = 0, n;
+  uint64_t entry;
+
+  if (count == 0)
+    fail("a view without blocks");
+  for (n = 1; n < count; n++)
+    if (blocks[n].stats.near > blocks[best].stats.near)
+      best = n;
+  entry = tsdf_entry(blocks[best].bx, blocks[best].by, blocks[best].bz, 1);
+  if (verbose)
+    fprintf(stderr, "  nearest block (%d, %d, %d): %d near voxels\n", blocks[best].bx, blocks[best].by,
+            blocks[best].bz, blocks[best].stats.near);
+  free(blocks);
+  return entry;
+}
+
 /* repeat: a block listed twice in a row (the second entry waits for the first
    write-back and reads it), blocks listed again a few entries later while their
    first copy may still be in a lane, entries with the brick bit clear, a second
-   pass over an overlapping window, an empty list, and a list that ends on an
-   entry without a brick */
+   pass over an overlapping window, an empty list, a list that ends on an
+   entry without a brick, and one block alone in each of LANES passes */
 static void case_repeat(const char *root)
 {
   test_case_t test;
@@ -1298,6 +1405,15 @@ static void case_repeat(const char *root)
   entries[2] = picked[3];
   entries[3] = ignored_entry(picked[4]);
   pass(&test, &view, entries, 4);
+
+  /* Each of these passes lists the block while its write-back from the pass
+     before is still open, so the entry waits for it and then goes to the next
+     lane. The lane starts the brick with every other lane idle, and the pass
+     must not end before it is fused, or the model window misses its near
+     voxels. */
+  entries[0] = nearest_block(&view);
+  for (n = 0; n < LANES; n++)
+    pass(&test, &view, entries, 1);
   wait_passes(&test);
   expect_counts(&test);
   expect_reads(&test);
@@ -1305,9 +1421,10 @@ static void case_repeat(const char *root)
 }
 
 /* stale: the pool starts with the stale pattern. A first pass runs to its end,
-   a second one is cut by a core reset while lanes are mid-brick, and after a
-   new configuration the same blocks are allocated again from index 0 and fused
-   from empty voxels, never from the stale or pre-reset pool */
+   a second one is cut by a core reset in the middle of every lane's second
+   brick, with the first one's write-back open, and after a new configuration
+   the same blocks are allocated again from index 0 and fused from empty
+   voxels, never from the stale or pre-reset pool */
 static void case_stale(const char *root)
 {
   test_case_t test;
@@ -1345,9 +1462,9 @@ static void case_stale(const char *root)
   count = pick_blocks(&second, 24, 2, 2, 601, entries);
   send_window(&test, &second);
   send_list(&test, entries, count);
-  wait_cycles(&test, 700);
+  wait_second_brick(&test, count, 0, "stale: core reset");
   tsdf_volume_cut_pass(&test.volume, entries, count);
-  reset_core(&test);
+  reset_core_checked(&test, CHECK_OPEN | CHECK_LANES, NULL);
 
   /* new pose, same blocks, all new again */
   camera_look(&camera, vec(0.52, -0.28, 1.41), vec(3.4, 0.82, 0.9), DOWN);
@@ -1556,9 +1673,12 @@ static void case_geometry(const char *root)
   case_end(&test, root);
 }
 
-/* core_reset: rst_n alone after one commit, and again after two commits. Each
-   reset is followed by a commit of the words still held on the APB side and the
-   same pass, which must give the same window and bricks both times */
+/* core_reset: rst_n alone after one commit, in the middle of every lane's
+   second brick of a pass that reads, and again after two commits with the
+   lanes idle. Each reset is followed by a commit of the words still held on
+   the APB side and the same pass, which must give the same window and bricks
+   both times. The window of that pass is offered from the first cycle after
+   the first reset. */
 static void case_core_reset(const char *root)
 {
   test_case_t test;
@@ -1582,7 +1702,7 @@ static void case_core_reset(const char *root)
   again[again_count] = again[0];
   again_count++;
 
-  /* one commit, pass, reset */
+  /* one commit, a pass, the same bricks read again and cut by the reset */
   configure(&test, &view_a);
   commit_now(&test);
   count = pick_blocks(&view_a, 14, 2, 2, 800, entries);
@@ -1590,9 +1710,14 @@ static void case_core_reset(const char *root)
   wait_passes(&test);
   expect_counts(&test);
   expect_reads(&test);
-  reset_core(&test);
+  send_window(&test, &view_a);
+  send_list(&test, entries, count);
+  wait_second_brick(&test, count, 0, "core_reset: first core reset");
+  tsdf_volume_cut_pass(&test.volume, entries, count);
+  reset_core_checked(&test, CHECK_OPEN | CHECK_LANES, &view_again);
   commit_now(&test);
-  pass(&test, &view_again, again, again_count);
+  send_list(&test, again, again_count);
+  fuse_pass(&test, &view_again, again, again_count);
   wait_passes(&test);
   expect_counts(&test);
   expect_reads(&test);
@@ -1707,8 +1832,8 @@ static void case_apb_reset(const char *root)
   case_end(&test, root);
 }
 
-/* commit: a commit requested right after a list while the lanes start their
-   bricks, taken only after that pass (the window queued behind it uses the new
+/* commit: a commit that reaches the core in the middle of every lane's second
+   brick, taken only after that pass (the window queued behind it uses the new
    words); then commits requested while the next window is loading and after it
    has loaded, which are taken only after that window's pass */
 static void case_commit(const char *root)
@@ -1736,7 +1861,8 @@ static void case_commit(const char *root)
   wait_cycles(&test, 300);
   count = pick_blocks(&view[0], 20, 2, 2, 1000, entries);
   send_list(&test, entries, count);
-  op(&test, OP_COMMIT, 0, 0, 0);
+  wait_second_brick(&test, count, COMMIT_CYCLES, "commit: request");
+  op_checked(&test, OP_COMMIT, CHECK_OPEN | CHECK_LANES, 0, 0, 0);
   fuse_pass(&test, &view[0], entries, count);
   commit_taken(&test);
   view_make(&view[1], &camera[1], &scene, 320, 240);

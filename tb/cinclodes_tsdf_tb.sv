@@ -33,11 +33,16 @@ module cinclodes_tsdf_tb #(
   localparam logic [7:0] OP_WAIT_PASSES = 8'h20;
   localparam logic [7:0] OP_WAIT_IDLE = 8'h21;
   localparam logic [7:0] OP_WAIT_CYCLES = 8'h22;
+  localparam logic [7:0] OP_WAIT_ENTRY = 8'h23;
   localparam logic [7:0] OP_RESET_CORE = 8'h30;
   localparam logic [7:0] OP_RESET_APB = 8'h31;
   localparam logic [7:0] OP_EXPECT_COUNTS = 8'h40;
   localparam logic [7:0] OP_EXPECT_READS = 8'h41;
   localparam logic [7:0] OP_POOL_STALE = 8'h50;
+
+  // checks that RESET_CORE and COMMIT ask for in argument A
+  localparam int CHECK_OPEN = 0;
+  localparam int CHECK_LANES = 1;
 
   // registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -131,6 +136,14 @@ module cinclodes_tsdf_tb #(
   // commit bookkeeping for the acceptance rules
   logic   commit_unconfirmed = 1'b0;
   logic   may_be_configured = 1'b0;
+  logic   depth_after_reset = 1'b0;
+
+  // Lanes mid-brick at a core reset or a commit that a case places there. The bound assertions read these
+  // flags, and the bench itself checks what the ports show.
+  logic   reset_lanes_due = 1'b0;
+  logic   commit_lanes_due = 1'b0;
+  logic   pass_open = 1'b0;
+  int     open_checks = 0;
 
   // handshakes as the ports show them
   real     clk_period_ns = 0.7407;
@@ -163,6 +176,9 @@ module cinclodes_tsdf_tb #(
   int          list_lengths [$];
   int          core_reset_request = 0;
   int          core_reset_left = 16;
+  logic [23:0] core_reset_checks = '0;
+  int          offered_window = -1;
+  logic [31:0] offered_origin = '0;
 
   // model stream stalls
   int          model_hold = 0;
@@ -180,6 +196,7 @@ module cinclodes_tsdf_tb #(
   int          vis_next = 0;
   int          vis_left = 0;
   logic        vis_fired = 1'b0;
+  int          entry_taken = -1;
 
   // what the design has accepted since the core reset
   int          windows_started = 0;
@@ -212,6 +229,7 @@ module cinclodes_tsdf_tb #(
   // fabric state seen by the player
   int          fabric_rest;
   int          fabric_reads;
+  logic [LANES-1:0] fabric_writing;
 
   cinclodes_tsdf dut (
     .clk            (clk),
@@ -284,7 +302,8 @@ module cinclodes_tsdf_tb #(
     .m_brick_tlast  (m_brick_tlast),
     .m_brick_tuser  (m_brick_tuser),
     .rest           (fabric_rest),
-    .read_count     (fabric_reads)
+    .read_count     (fabric_reads),
+    .writing        (fabric_writing)
   );
 
   // stream rules on every stream the design sends
@@ -376,6 +395,9 @@ module cinclodes_tsdf_tb #(
     if (core_reset_request > 0) begin
       core_reset_left = core_reset_request;
       core_reset_request = 0;
+      if (core_reset_checks[CHECK_OPEN]) begin
+        check_busy("the core reset");
+      end
       rst_n <= 1'b0;
     end
     if (core_reset_left > 0) begin
@@ -399,6 +421,16 @@ module cinclodes_tsdf_tb #(
         s_vis_tvalid <= 1'b1;
         s_vis_tdata <= '0;
         s_vis_tlast <= 1'b0;
+        // A window offered in the same cycle must wait until a commit has been applied.
+        if (offered_window >= 0) begin
+          depth_window = offered_window;
+          depth_origin = offered_origin;
+          depth_beat = 0;
+          depth_active = 1'b1;
+          offered_window = -1;
+          put_depth_beat();
+          s_depth_tvalid <= 1'b1;
+        end
       end
     end else begin
       drive_depth();
@@ -438,20 +470,38 @@ module cinclodes_tsdf_tb #(
     if (!depth_active) begin
       valid = 1'b0;
     end else if (!valid && !(stalls && $urandom_range(3, 0) == 0)) begin
-      logic [63:0] beat;
-      int          line;
-      line = depth_window * WINDOW_BEATS + depth_beat;
-      beat = (line < DEPTH_SIZE) ? depth_beats[line] : WORD_MISSING;
-      if (beat == WORD_MISSING) begin
-        fail($sformatf("depth.hex has no beat %0d of window %0d", depth_beat, depth_window));
-      end
       valid = 1'b1;
-      s_depth_tdata <= beat;
-      s_depth_tuser <= depth_origin;
-      s_depth_tlast <= (depth_beat == WINDOW_BEATS - 1);
+      put_depth_beat();
     end
     s_depth_tvalid <= valid;
   endtask
+
+  function automatic void put_depth_beat();
+    logic [63:0] beat;
+    int          line;
+    line = depth_window * WINDOW_BEATS + depth_beat;
+    beat = (line < DEPTH_SIZE) ? depth_beats[line] : WORD_MISSING;
+    if (beat == WORD_MISSING) begin
+      fail($sformatf("depth.hex has no beat %0d of window %0d", depth_beat, depth_window));
+    end
+    s_depth_tdata <= beat;
+    s_depth_tuser <= depth_origin;
+    s_depth_tlast <= (depth_beat == WINDOW_BEATS - 1);
+  endfunction
+
+  // A reset or commit that a case places among bricks in flight must find a pass running, its list begun and
+  // its model window not, and a write-back open on some lane.
+  function automatic void check_busy(input string what);
+    logic [LANES-1:0] open;
+    open = fabric_writing | m_brick_tvalid;
+    if (!pass_open) begin
+      fail($sformatf("cycle %0d: %s came with no pass running", cycle, what));
+    end
+    if (open == '0) begin
+      fail($sformatf("cycle %0d: %s came with no write-back open", cycle, what));
+    end
+    open_checks++;
+  endfunction
 
   task automatic drive_vis();
     logic valid;
@@ -531,12 +581,18 @@ module cinclodes_tsdf_tb #(
       fail($sformatf("cycle %0d: s_vis_tready is high %0d cycles after the core reset, before the hash clear",
                      cycle, core_high));
     end
+    if (core_judged && rst_n && !may_be_configured && s_depth_tready === 1'b1) begin
+      fail($sformatf("cycle %0d: s_depth_tready is high with no commit since the core reset", cycle));
+    end
 
     depth_fire = s_depth_tvalid && (s_depth_tready === 1'b1);
     vis_fire = s_vis_tvalid && (s_vis_tready === 1'b1);
     model_fire = (m_model_tvalid === 1'b1) && m_model_tready;
     depth_fired = depth_fire;
     vis_fired = vis_fire;
+    if (vis_fire && !vis_probe) begin
+      entry_taken = vis_next;
+    end
     if (depth_fire || vis_fire || model_fire || (m_breq_valid === 1'b1 && m_breq_ready) ||
         |(s_brick_tvalid & s_brick_tready) || |(m_brick_tvalid & m_brick_tready)) begin
       last_progress = cycle;
@@ -558,6 +614,8 @@ module cinclodes_tsdf_tb #(
       lists_done = 0;
       depth_seen_beat = 0;
       list_open = 1'b0;
+      pass_open = 1'b0;
+      depth_after_reset = 1'b1;
       model_beat = 0;
       // A commit still pending at the reset is taken after it.
       may_be_configured = commit_unconfirmed;
@@ -610,6 +668,13 @@ module cinclodes_tsdf_tb #(
       if (!may_be_configured) begin
         fail($sformatf("cycle %0d: s_depth took a window before any commit since the core reset", cycle));
       end
+      // The commit's acknowledge must cross to pclk, two flops, before the request can fall and let a window
+      // in, so the first window after a core reset comes at least two pclk periods after the write.
+      if (depth_after_reset && $realtime < commit_written_at - PCLK_NS / 2.0 + 2.0 * PCLK_NS) begin
+        fail($sformatf("cycle %0d: s_depth took a window %.1f ns after the commit was written, too early to be applied",
+                       cycle, $realtime - commit_written_at + PCLK_NS / 2.0));
+      end
+      depth_after_reset = 1'b0;
       if (windows_started > lists_done) begin
         fail($sformatf("cycle %0d: s_depth took a new window before the pass of the previous one ended",
                        cycle));
@@ -632,6 +697,7 @@ module cinclodes_tsdf_tb #(
     end
     if (!list_open) begin
       list_open = 1'b1;
+      pass_open = 1'b1;
       if (passes_started < RECORDS) begin
         pass_start_cycle[passes_started] = cycle;
       end
@@ -657,6 +723,7 @@ module cinclodes_tsdf_tb #(
     end
     if (model_beat == 0) begin
       model_bad_pixels = 0;
+      pass_open = 1'b0;
     end
     for (int m = 0; m < 4; m++) begin
       if (m_model_tdata[16*m +: 16] !== expected[16*m +: 16]) begin
@@ -977,6 +1044,7 @@ module cinclodes_tsdf_tb #(
     end
     waiting_for = "";
     commit_unconfirmed = 1'b0;
+    commit_lanes_due = 1'b0;
     if (!commit_open || commit_apb_resets != apb_resets) begin
       commit_open = 1'b0;
       return;
@@ -1011,14 +1079,21 @@ module cinclodes_tsdf_tb #(
     waiting_for = "";
   endtask
 
-  task automatic reset_core(input int cycles);
+  task automatic reset_core(input int cycles, input logic [23:0] checks, input int offer,
+                            input logic [31:0] origin);
     @(negedge clk);
+    core_reset_checks = checks;
+    reset_lanes_due = checks[CHECK_LANES];
+    offered_window = offer;
+    offered_origin = origin;
     core_reset_request = (cycles < 4) ? 4 : cycles;
     core_resets++;
     @(negedge clk);
     while (core_reset_request > 0 || core_reset_left > 0) begin
       @(negedge clk);
     end
+    core_reset_checks = '0;
+    reset_lanes_due = 1'b0;
   endtask
 
   task automatic reset_apb(input int cycles);
@@ -1153,6 +1228,10 @@ module cinclodes_tsdf_tb #(
   task automatic finish_case();
     int bricks;
     wait_rest();
+    // A bound check still due has not met its reset or commit, and fails when its flag falls.
+    reset_lanes_due = 1'b0;
+    commit_lanes_due = 1'b0;
+    repeat (2) @(negedge clk);
     if (window_numbers.size() != 0 || list_starts.size() != 0 || depth_active || vis_active) begin
       fail("END with depth windows or lists still queued");
     end
@@ -1162,6 +1241,9 @@ module cinclodes_tsdf_tb #(
     u_fabric.check_pool(case_dir, bricks);
     $display("%0d model windows and %0d bricks compared in %0d cycles", windows_compared, bricks, cycle);
     $display("%0d snapshot checks within %.1f ns", snapshot_checks, snapshot_ns);
+    if (open_checks != 0) begin
+      $display("%0d resets or commits with a pass running and a write-back open", open_checks);
+    end
     print_figures();
     $display("BENCH PASS");
     $finish;
@@ -1173,11 +1255,13 @@ module cinclodes_tsdf_tb #(
     forever begin
       logic [127:0] op;
       logic [7:0]   opcode;
+      logic [23:0]  a;
       logic [31:0]  b;
       logic [31:0]  c;
       logic [31:0]  d;
       op = ops[pc];
       opcode = op[127:120];
+      a = op[119:96];
       b = op[95:64];
       c = op[63:32];
       d = op[31:0];
@@ -1185,7 +1269,7 @@ module cinclodes_tsdf_tb #(
         fail($sformatf("ops.hex ends at line %0d without END", pc));
       end
       if (verbose) begin
-        $display("cycle %0d: op %0d: %h %h %h %h", cycle, pc, opcode, b, c, d);
+        $display("cycle %0d: op %0d: %h %h %h %h %h", cycle, pc, opcode, a, b, c, d);
       end
       case (opcode)
         OP_END: begin
@@ -1199,7 +1283,11 @@ module cinclodes_tsdf_tb #(
           apb_expect(b, c, d);
         end
         OP_COMMIT: begin
+          commit_lanes_due = a[CHECK_LANES];
           apb_write(32'(REG_CTRL), 32'd1, 1'b0);
+          if (a[CHECK_OPEN]) begin
+            check_busy("the commit");
+          end
           commit_unconfirmed = 1'b1;
           may_be_configured = 1'b1;
           commit_open = 1'b1;
@@ -1240,8 +1328,13 @@ module cinclodes_tsdf_tb #(
         OP_WAIT_CYCLES: begin
           repeat (b) @(negedge clk);
         end
+        OP_WAIT_ENTRY: begin
+          watch($sformatf("entry %0d", b));
+          wait (entry_taken >= int'(b));
+          waiting_for = "";
+        end
         OP_RESET_CORE: begin
-          reset_core(int'(b));
+          reset_core(int'(b), a, int'(c) - 1, d);
         end
         OP_RESET_APB: begin
           reset_apb(int'(b));

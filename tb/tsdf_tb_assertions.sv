@@ -224,3 +224,72 @@ bind tsdf_transform tsdf_tb_transform_checks u_tb_transform_checks (
   .org_ready   (org_ready),
   .org_busy    (org_busy)
 );
+
+// Voxels in flight in one lane at a core reset or a commit request that a case places among them. The bench
+// raises the due flags around the reset and the commit, and each lane is checked at the first cycle of the
+// reset and at the request's arrival in the core. The checks run on the core clock, because the lane's own
+// clock may be gated off when the request arrives.
+module tsdf_tb_schedule_checks (
+  input logic       clk,
+  input logic       rst,
+  input logic       issue_valid,
+  input logic [8:0] issued,
+  input logic       commit_req,
+  input logic       reset_due,
+  input logic       commit_due
+);
+
+  logic mid_brick;
+  logic rst_last = 1'b1;
+  logic commit_last = 1'b1;
+  logic reset_seen = 1'b0;
+  logic commit_seen = 1'b0;
+  logic reset_due_last = 1'b0;
+  logic commit_due_last = 1'b0;
+
+  assign mid_brick = issue_valid && issued != 9'd0 && issued != 9'd256;
+
+  always @(posedge clk) begin
+    rst_last <= rst;
+    commit_last <= commit_req;
+    reset_due_last <= reset_due;
+    commit_due_last <= commit_due;
+
+    if (reset_due && rst && !rst_last && !reset_seen) begin
+      reset_seen <= 1'b1;
+      assert (mid_brick)
+        else $error("reset_mid_brick: the core reset found %0d of 256 voxel pairs issued (brick at the issue %0b)",
+                    issued, issue_valid);
+    end else if (!reset_due) begin
+      reset_seen <= 1'b0;
+    end
+    if (reset_due_last && !reset_due) begin
+      assert (reset_seen)
+        else $error("reset_mid_brick: no core reset reached the lane while the check was due");
+    end
+
+    if (commit_due && !rst && commit_req && !commit_last && !commit_seen) begin
+      commit_seen <= 1'b1;
+      assert (mid_brick)
+        else $error("commit_mid_brick: the commit request found %0d of 256 voxel pairs issued (brick at the issue %0b)",
+                    issued, issue_valid);
+    end else if (!commit_due) begin
+      commit_seen <= 1'b0;
+    end
+    if (commit_due_last && !commit_due) begin
+      assert (commit_seen)
+        else $error("commit_mid_brick: no commit request reached the core while the check was due");
+    end
+  end
+
+endmodule
+
+bind tsdf_lane_schedule tsdf_tb_schedule_checks u_tb_schedule_checks (
+  .clk         (cinclodes_tsdf_tb.clk),
+  .rst         (rst),
+  .issue_valid (issue_valid),
+  .issued      (issued),
+  .commit_req  (cinclodes_tsdf_tb.dut.commit_req_sync),
+  .reset_due   (cinclodes_tsdf_tb.reset_lanes_due),
+  .commit_due  (cinclodes_tsdf_tb.commit_lanes_due)
+);

@@ -27,7 +27,8 @@ module tsdf_tb_fabric #(
   input  logic [12*LANES-1:0]  m_brick_tuser,
 
   output int                   rest,
-  output int                   read_count
+  output int                   read_count,
+  output logic [LANES-1:0]     writing
 );
 
   localparam int BRICKS = 4096;
@@ -114,6 +115,7 @@ module tsdf_tb_fabric #(
     m_brick_tready = '0;
     rest = 0;
     read_count = 0;
+    writing = '0;
   end
 
   task automatic fill_stale();
@@ -334,6 +336,9 @@ module tsdf_tb_fabric #(
       end
     end
     rest = at_rest() ? rest + 1 : 0;
+    for (int l = 0; l < LANES; l++) begin
+      writing[l] = capture_beat[l] != 0;
+    end
   end
 
   // Drive point: the fabric's side of every brick stream
