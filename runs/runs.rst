@@ -358,3 +358,25 @@ area without SRAMs, in um².
      - 0
      - 11,084
      - r31_lane_once.rst
+   * - r34
+     - d12827d
+     - whole sign-off run on r33's layout: every check but ``record``, whose
+       figures were release 1.1's (SIGNOFF FAIL)
+     - +20.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r34_signoff.rst
+   * - r35
+     - 619e3fa
+     - recorded sign-off run on r33's layout: SIGNOFF PASS, every project
+       script passed
+     - +20.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r35_signoff.rst
