@@ -332,6 +332,12 @@ the plan and the bench below.
        each lane at 0 or 256 voxels issued, and no run offered ``s_depth`` in
        the first cycle after ``rst_n``.
      - medium
-     - The generator places the reset and the commit from the lane count, and
-       the bench fails a reset or commit that finds no lane mid-brick.
-     - ``stale``, ``commit`` and ``core_reset``, see :doc:`verification`.
+     - The generator waits for the list's first entry and then a time derived
+       from the lane timing, which it checks at two, three and four lanes, so
+       the stale reset, the first commit and the first reset of core_reset
+       find every lane mid-brick. The core_reset case offers ``s_depth`` in the
+       first cycle after ``rst_n``.
+     - ``stale``, ``commit``, ``core_reset`` and its stalls run: the bench
+       fails a reset or commit without a running pass and an open write-back,
+       and bound assertions require every lane mid-brick (see
+       :doc:`verification`).

@@ -380,3 +380,24 @@ area without SRAMs, in um².
      - 0
      - 11,084
      - r35_signoff.rst
+   * - r36
+     - c02c89b
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, every project script
+       passed (release 2.0)
+     - +20.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r36_signoff.rst
+   * - r37
+     - c02c89b
+     - ``signoff run --release`` in r36's clone: SIGNOFF PASS (release 2.0)
+     - +20.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r37_release.rst
