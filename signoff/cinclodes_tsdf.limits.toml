@@ -70,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_lane_brick_cycles"
 max = 512
+
+# Outline at the four-lane RTL freeze: the die that 63% starting utilization gives the
+# four-lane netlist (core 252.72 x 183.06 um, die 257.04 x 187.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 48200
