@@ -97,6 +97,12 @@ the host's math library.
 difference fails the target. ``make cases-update`` writes the files into
 ``tests/cases/``. ``make model-check`` runs ``check_arith``.
 
+The generator also holds the kplane case, which it writes only when the case
+is named (``gen_cases DIR kplane``), so ``make cases`` neither writes nor
+compares it. ``make bench-kplane`` writes it into ``build/model/kplane/`` and
+plays it on the bench for its cycles a brick (:doc:`verification`, section
+"Close-range k-plane").
+
 Script conventions
 ------------------
 
@@ -127,36 +133,44 @@ The scripts rely on the following readings of :doc:`verification`.
 Cases
 -----
 
+The passes column counts the model windows that a run compares. The passes cut
+by a core reset in stale and core_reset come in addition.
+
 ==========  ======  ========================================================
 run         passes  intent
 ==========  ======  ========================================================
 workload    4       four tiles of one frame where a wall meets the floor,
-                    31 to 39 entries a pass, queued back to back, with the
+                    37 to 45 entries a pass, queued back to back, with the
                     later tiles reading the bricks they share with the
                     earlier ones
-hash        5       eight blocks on one line of sight with one home bucket
+hash        6       eight blocks on one line of sight with one home bucket
                     fill its four-bucket chain, blocks of the next buckets
                     spill past it, a ninth block and a block of the next
                     bucket are dropped and every chain position is hit
-                    again, then bricks outside the frustum fill the pool to
-                    ``next_free`` = 4095 and a new block whose chain still
-                    has an empty way is dropped
+                    again, two chains that share two buckets drop a fifth
+                    block, then bricks outside the frustum fill the pool to
+                    ``next_free`` = 4095 in two passes and a new block whose
+                    chain still has an empty way is dropped
 repeat      8       a block twice in a row, blocks again a few entries later,
                     entries without the brick bit, a second pass over an
                     overlapping window, an empty list, a list that ends
                     on an entry without a brick, and four passes of one
                     block each, listed while its last write-back is open
-stale       3       stale pool, a full pass, a pass cut by ``rst_n`` in the
+stale       4       stale pool, a full pass, the same blocks again over a
+                    pool made stale again, a pass cut by ``rst_n`` in the
                     middle of every lane's second brick, then a new
-                    configuration and the same blocks, all new again from
-                    index 0
+                    configuration and two passes of the same blocks, all new
+                    again from index 0
 walls       3       a wall normal to i, j and k seen from 4 m, one voxel a
                     pixel, 16 bricks with a full plane of near-surface voxels
                     each, plus free-space bricks
-geometry    6       windows at (0, 0), (608, 448), (317, 93) and (45, 301),
+geometry    8       windows at (0, 0), (608, 448), (317, 93) and (45, 301),
                     a grazing floor with ZNEAR at the exact Z of a
-                    near-surface voxel, and a camera inside a brick with
-                    ZNEAR 0
+                    near-surface voxel, a tilted wall with ZNEAR at the
+                    median Z of its band, a camera inside a brick with
+                    ZNEAR 0, and a tilted wall seen obliquely at half a
+                    pixel a voxel, where near voxels of bricks in different
+                    lanes meet on one pixel
 stalls      2       two passes of ordinary traffic for the random stalls
 core_reset  4       ``rst_n`` after one commit, cutting a pass that reads in
                     the middle of every lane's second brick, and after two
@@ -176,5 +190,5 @@ idle_reset  1       the start-up reset, one commit and a pass of six bricks
 ==========  ======  ========================================================
 
 The hash run fuses about 4,100 bricks, which takes roughly 540,000 cycles on
-four lanes. Every other run fuses fewer than 150 bricks and ends within 30,000
-cycles.
+four lanes, and the geometry run fuses 242 bricks in about 46,000 cycles. Every
+other run fuses at most 166 bricks and ends within 33,000 cycles.

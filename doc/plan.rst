@@ -345,8 +345,10 @@ decision, and every decision that finds more holds the issue for two cycles.
 A run of requests in which consecutive ones share a word on different pixels is
 served at one request a cycle, the rate at which they arrive, so it does not
 stall. This covers a wall normal to any axis when a voxel covers at most two
-pixels of a row, including the bench's walls (one voxel a pixel), which keep
-512 cycles a brick. Consecutive requests in different words, or on the same
+pixels of a row and i runs along the image rows, including the bench's walls
+(one voxel a pixel), which keep 512 cycles a brick. With the camera turned a
+quarter, i runs down the image columns, and consecutive near voxels of a plane
+normal to k fall in different words even at one voxel a pixel. Consecutive requests in different words, or on the same
 pixel, are served at one every two cycles, so the queue grows by one every two
 cycles. A run of them longer than about twenty holds the issue until the queue
 drains, and the voxels behind them are issued at one pair every four cycles.
@@ -354,7 +356,9 @@ drains, and the voxels behind them are issued at one pair every four cycles.
 The worst case is a plane normal to k seen so close that every voxel covers a
 word of its own (at least four pixels of a row). Such a brick gives 64 requests
 in 64 cycles and takes about 550 cycles instead of 512, against 526 with 32
-entries and 512 with 48 or more. These figures come from a cycle model of the
+entries and 512 with 48 or more. ``make bench-kplane`` plays that request
+stream on the RTL (a plane at one voxel a pixel, camera turned a quarter) and
+measures 550 cycles a brick. The other figures come from a cycle model of the
 queue, the z-test RTL driven by the schedule's issue rule with one such plane
 of 64 voxels in every brick, averaged over bricks 10 to 30. The cost depends mainly on the
 depth. A longer pipeline leaves room for fewer queued requests at a decision,

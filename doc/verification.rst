@@ -390,6 +390,49 @@ lanes with every figure at 512. In the workload at four lanes two intervals then
 take 516 cycles, the mean is 512.07, and the lanes measure 27, 29, 29 and 28
 intervals (6 to 9 a lane and pass).
 
+Close-range k-plane
+~~~~~~~~~~~~~~~~~~~
+
+The z-test pops one request every other cycle, or two when the one behind the
+head lies on another pixel of the same model word (:doc:`plan`, section
+"Reservation and queue depth"). A plane normal to k sends the 64 near voxels of
+a brick in a row, one a cycle, and when no request shares a word with the one
+before it the queue fills and holds the issue. A plane seen so close that a
+voxel covers four pixels of a row does this, but a brick is then as wide as the
+window, and a window holds at most four bricks whose whole layer falls in it.
+A figure needs four measured intervals from every lane in each pass.
+
+The kplane case gives the same requests at one voxel a pixel. The camera faces
+a plane normal to k from 4 m, as in the walls run, but turned a quarter, so
+that i runs down the image columns and the eight voxels of a row of the layer
+fall on eight image rows and so in eight words. Every window then holds 16
+bricks whose 64 requests change word at every step, which the generator checks.
+Four windows of one frame are queued back to back. Each lists bricks without
+near voxels first (12 in the first pass, 8 in the later ones, where the last
+brick of the pass before takes the first place), then the 16 full layers and 4
+more bricks without, so that every interval that the bench measures ends at a
+near brick. The walls run keeps 512 because its k wall has i along the image
+rows, so the requests pair.
+
+``make bench-kplane`` writes the case into ``build/model/kplane/`` and plays it
+twice from that folder on the bench of ``make bench``. The first run, named
+kplane, must pass every check of the bench. The second names the case workload,
+the one run for which the bench prints ``lane_brick_cycles``, and in that run
+the bench also fails a figure above 512. The target accepts that one failure,
+after the FIGURE line, and prints the figure, so it passes whenever the first
+run passes. Both runs take about a second, and the target is a step of the
+landing checks.
+
+=================  ===========================================  ============
+figure             kplane, RTL of release 2.0                   cycle model
+=================  ===========================================  ============
+lane_brick_cycles  550, from 64 intervals (4 a lane and pass)   about 550
+=================  ===========================================  ============
+
+A scratch copy of the bench that logged every write-back end and every brick's
+issue showed each of the 64 intervals at 550 cycles, and each brick with a full
+layer issued in 548 cycles against 510 for a brick without near voxels.
+
 Core reset with stalls
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -628,8 +671,8 @@ plays one run in both simulators, and counts the fault as caught only when the
 first failure that each simulator prints is the named assertion. The nine
 faults take 2 to 3 minutes, and the script is a step of the landing checks.
 ``reset_mid_brick`` and ``commit_mid_brick`` check the cases rather than the
-design, so their bad inputs are altered cases (see "Resets and commits among
-bricks in flight") and the script plants no fault for them.
+design, so this script plants no fault for them, and their bad inputs are
+altered cases (below).
 
 ==================  ==========================================================  ==========
 assertion           planted fault                                               run
@@ -645,6 +688,32 @@ origin_frame_valid  a commit is taken while a pass runs                         
 lane_frame_steady   ``cfg_load`` also pulses after every brick assignment       workload
 lane_frame_loaded   ``head_valid`` is tied high                                 idle_reset
 ==================  ==========================================================  ==========
+
+``tests/faults/mid_brick_cases.sh`` copies the core_reset, stale and commit
+cases into ``build/mid_brick_cases/`` and moves the checked reset or commit to
+the cycle in which the list's first entry has been accepted, by setting the
+wait before it to 0. No lane has begun a brick of the list by then. Argument A
+keeps CHECK_LANES alone, because the bench's CHECK_OPEN would otherwise fail
+first on a reset that finds no write-back open. Each copy is played on the
+bench of ``make bench`` from a folder of its own, since the bench reads
+``tests/cases/NAME`` under its working folder, and the fault counts as caught
+only when the first failure is the named assertion. The three take about 2 s
+once the bench is built. They run in Verilator only, and the script is a step
+of the landing checks.
+
+================  ============  ================================================
+assertion         altered case  first failure (lane 0)
+================  ============  ================================================
+reset_mid_brick   core_reset    ``the core reset found 256 of 256 voxel pairs
+                                issued (brick at the issue 0)``
+reset_mid_brick   stale         the same
+commit_mid_brick  commit        ``the commit request found 0 of 256 voxel pairs
+                                issued (brick at the issue 0)``
+================  ============  ================================================
+
+With the wait and argument A left as they are, every copy passes and the
+script fails all three. With the wait at 0 and CHECK_OPEN kept, the two resets
+fail first on ``the core reset came with no write-back open``.
 
 Mutants
 -------

@@ -1041,6 +1041,178 @@ static void case_walls(const char *root)
   case_end(&test, root);
 }
 
+/* z-test requests of a brick fused from empty voxels, in issue order, and how
+   many fall in the model word of the request before them */
+static void brick_requests(const view_t *view, int bx, int by, int bz, int *requests, int *repeats)
+{
+  const tsdf_frame_t *f = &view->frame;
+  int32_t z0, nu0, nv0;
+  int word = -1, v;
+
+  *requests = 0;
+  *repeats = 0;
+  tsdf_origin(f, bx, by, bz, &z0, &nu0, &nv0);
+  for (v = 0; v < TSDF_VOXELS; v++) {
+    uint32_t i = v & 7, j = (v >> 3) & 7, k = v >> 6;
+    int32_t z = (int32_t)((uint32_t)z0 + i * (uint32_t)f->step_z[0] +
+                          j * (uint32_t)f->step_z[1] + k * (uint32_t)f->step_z[2]);
+    int32_t nu = (int32_t)((uint32_t)nu0 + i * (uint32_t)f->step_u[0] +
+                           j * (uint32_t)f->step_u[1] + k * (uint32_t)f->step_u[2]);
+    int32_t nv = (int32_t)((uint32_t)nv0 + i * (uint32_t)f->step_v[0] +
+                           j * (uint32_t)f->step_v[1] + k * (uint32_t)f->step_v[2]);
+    tsdf_proj_t proj;
+    int near;
+    uint16_t zm;
+
+    tsdf_project(f, z, nu, nv, view->u0, view->v0, &proj);
+    if (!proj.inside)
+      continue;
+    tsdf_update(f, view->depth[proj.pix], proj.z12, 0, &near, &zm);
+    if (!near)
+      continue;
+    *repeats += proj.pix >> 2 == word;
+    word = proj.pix >> 2;
+    (*requests)++;
+  }
+}
+
+static int block_listed(const uint64_t *listed, int count, uint64_t entry)
+{
+  int n;
+
+  for (n = 0; n < count; n++)
+    if (listed[n] == entry)
+      return 1;
+  return 0;
+}
+
+/* Lead bricks, full layers and four trailing bricks. The lead and trailing
+   bricks lie in front of the plane or behind it in the window, because a brick
+   of the plane beside the window is a full layer of the next one. Blocks listed
+   in an earlier pass and bricks with part of a layer are left out. */
+static int kplane_blocks(const view_t *view, int lead, uint64_t *listed, int *listed_count,
+                         uint32_t seed, uint64_t *entries)
+{
+  block_t *blocks;
+  uint64_t full[64], other[64];
+  int count = survey(view, &blocks), full_count = 0, other_count = 0, total = 0, n;
+  uint32_t rng = seed | 1;
+
+  shuffle(blocks, count, &rng);
+  for (n = 0; n < count; n++) {
+    uint64_t entry = tsdf_entry(blocks[n].bx, blocks[n].by, blocks[n].bz, 1);
+    int requests, repeats;
+
+    if (block_listed(listed, *listed_count, entry))
+      continue;
+    if (!blocks[n].stats.near) {
+      if (blocks[n].stats.inside && other_count < lead + 4)
+        other[other_count++] = entry;
+      continue;
+    }
+    brick_requests(view, blocks[n].bx, blocks[n].by, blocks[n].bz, &requests, &repeats);
+    if (requests == 64 && repeats == 0 && full_count < 64)
+      full[full_count++] = entry;
+  }
+  free(blocks);
+  if (full_count != 16 || other_count != lead + 4)
+    fail("kplane: a window without 16 full layers or enough bricks without near voxels");
+
+  for (n = 0; n < lead; n++)
+    entries[total++] = other[n];
+  for (n = 0; n < 16; n++)
+    entries[total++] = full[n];
+  for (n = lead; n < other_count; n++)
+    entries[total++] = other[n];
+  for (n = 0; n < total; n++)
+    listed[(*listed_count)++] = entries[n];
+  return total;
+}
+
+/* bricks of a view whose layer sends 64 requests, none in the word before */
+static int kplane_layers(const view_t *view)
+{
+  block_t *blocks;
+  int count = survey(view, &blocks), layers = 0, n;
+
+  for (n = 0; n < count; n++) {
+    int requests, repeats;
+
+    if (blocks[n].stats.near != 64)
+      continue;
+    brick_requests(view, blocks[n].bx, blocks[n].by, blocks[n].bz, &requests, &repeats);
+    layers += requests == 64 && repeats == 0;
+  }
+  free(blocks);
+  return layers;
+}
+
+/* kplane: the z-test's worst case, a plane normal to k whose near layer sends
+   its 64 requests in a row, each in another model word than the request before
+   it. A plane seen so close that a voxel covers four pixels of a row does that,
+   but a window then holds at most four such bricks, too few for the bench's
+   figure. Here the plane is seen at one voxel a pixel with the camera turned a
+   quarter, so that i runs down the image columns and the eight voxels of a row
+   of the layer fall on eight image rows. Four windows of one frame are queued
+   back to back. Each lists lead bricks without near voxels, the 16 bricks whose
+   whole layer lies in the window and 4 more without, so that every interval the
+   bench measures ends at a near brick. The first pass leads with 12 bricks, three
+   a lane. In the later passes the trailing brick of the pass before ends after
+   the pass has begun and counts as the first of those three, so they lead with
+   8. The bench does not play this case, and it is written only when named. */
+static void case_kplane(const char *root)
+{
+  static const unsigned tiles[4][2] = {{304, 224}, {336, 224}, {304, 256}, {336, 256}};
+  const double voxel = 0.008;
+  const double level = voxel * (8 * 20 + 3 + 0.2);
+  test_case_t test;
+  scene_t scene;
+  camera_t camera, best;
+  view_t view;
+  uint64_t entries[64], listed[256];
+  int listed_count = 0, best_layers = -1, side, tile, count;
+
+  case_begin(&test, "kplane");
+  memset(&scene, 0, sizeof scene);
+  scene_plane(&scene, vec(0, 0, 1), vec(0.0, 0.0, level));
+  for (side = 0; side < 4; side++) {
+    vec3_t center = vec(0.064 * 3, 0.064 * 2, level - 4.0);
+    int layers = 64;
+
+    /* half a voxel off the lattice on both axes along the plane */
+    center.x += side & 1 ? 0.5 * voxel : -0.5 * voxel;
+    center.y += side & 2 ? 0.5 * voxel : -0.5 * voxel;
+    camera_look(&camera, center, add(center, vec(0, 0, 1)), vec(1, 0, 0));
+    camera_optics(&camera, 500.0, 320.0, 240.0, voxel, 3.0, 0.3);
+    for (tile = 0; tile < 4; tile++) {
+      int found;
+
+      view_make(&view, &camera, &scene, tiles[tile][0], tiles[tile][1]);
+      found = kplane_layers(&view);
+      layers = found < layers ? found : layers;
+    }
+    if (layers > best_layers) {
+      best_layers = layers;
+      best = camera;
+    }
+  }
+  if (verbose)
+    fprintf(stderr, "  at least %d full layers a window\n", best_layers);
+
+  view_make(&view, &best, &scene, tiles[0][0], tiles[0][1]);
+  configure(&test, &view);
+  commit_now(&test);
+  for (tile = 0; tile < 4; tile++) {
+    view_make(&view, &best, &scene, tiles[tile][0], tiles[tile][1]);
+    count = kplane_blocks(&view, tile ? 8 : 12, listed, &listed_count, 1200 + tile, entries);
+    pass(&test, &view, entries, count);
+  }
+  wait_passes(&test);
+  expect_counts(&test);
+  expect_reads(&test);
+  case_end(&test, root);
+}
+
 /* hash: eight blocks on one line of sight share home bucket h and fill buckets
    h to h+3; blocks homed at h+1 to h+3 spill past them, and a ninth block for h
    and one more for h+1 find their chains full. The camera looks along the line,
@@ -1954,26 +2126,37 @@ int main(int argc, char **argv)
   make_directory(root);
 
   {
+    /* every run of the bench, then cases that are written only when named */
     static const struct {
       const char *name;
       void (*build)(const char *root);
+      int bench;
     } runs[] = {
-      {"workload", case_workload},
-      {"stalls", case_stalls},
-      {"walls", case_walls},
-      {"hash", case_hash},
-      {"repeat", case_repeat},
-      {"stale", case_stale},
-      {"geometry", case_geometry},
-      {"core_reset", case_core_reset},
-      {"apb_reset", case_apb_reset},
-      {"commit", case_commit},
-      {"idle_reset", case_idle_reset},
+      {"workload", case_workload, 1},
+      {"stalls", case_stalls, 1},
+      {"walls", case_walls, 1},
+      {"hash", case_hash, 1},
+      {"repeat", case_repeat, 1},
+      {"stale", case_stale, 1},
+      {"geometry", case_geometry, 1},
+      {"core_reset", case_core_reset, 1},
+      {"apb_reset", case_apb_reset, 1},
+      {"commit", case_commit, 1},
+      {"idle_reset", case_idle_reset, 1},
+      {"kplane", case_kplane, 0},
     };
     int count = (int)(sizeof runs / sizeof runs[0]), run;
 
+    for (n = 2; n < argc; n++) {
+      for (run = 0; run < count && strcmp(argv[n], runs[run].name) != 0; run++)
+        ;
+      if (run == count) {
+        fprintf(stderr, "gen_cases: no run named %s\n", argv[n]);
+        return 2;
+      }
+    }
     for (run = 0; run < count; run++) {
-      int wanted = argc == 2;
+      int wanted = argc == 2 && runs[run].bench;
 
       for (n = 2; n < argc; n++)
         wanted |= strcmp(argv[n], runs[run].name) == 0;

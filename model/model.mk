@@ -30,3 +30,14 @@ cases: $(MODEL_DIR)/gen_cases
 
 cases-update: $(MODEL_DIR)/gen_cases
 	$(MODEL_DIR)/gen_cases tests/cases
+
+# The kplane case is written into the build folder only, and played on the bench of make bench for its figure.
+KPLANE_DIR := $(MODEL_DIR)/kplane
+
+.PHONY: bench-kplane
+
+bench-kplane: $(MODEL_DIR)/gen_cases bench-build
+	rm -rf $(KPLANE_DIR)
+	mkdir -p $(KPLANE_DIR)/tests/cases
+	$(MODEL_DIR)/gen_cases $(KPLANE_DIR)/tests/cases kplane
+	BENCH_BINARY=$(BENCH_BINARY) BENCH_PERIOD_NS=$(BENCH_PERIOD_NS) bash scripts/bench_kplane.sh $(KPLANE_DIR)

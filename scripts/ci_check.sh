@@ -34,6 +34,8 @@ step bench-lanes make -s bench-lanes
 # bench, mutants and the specification's limits
 step bench make -s bench
 step bench-assertions bash tests/faults/bench_assertions.sh
+step mid-brick-cases bash tests/faults/mid_brick_cases.sh
+step bench-kplane make -s bench-kplane
 step signoff-function make -s signoff-ci
 
 # layout at full size through detailed routing
