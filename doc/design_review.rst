@@ -341,3 +341,82 @@ the plan and the bench below.
        fails a reset or commit without a running pass and an open write-back,
        and bound assertions require every lane mid-brick (see
        :doc:`verification`).
+
+Release 2.1: SRAM clock gates
+-----------------------------
+
+Release 2.1 gates each SRAM's clock with its chip enable in the SRAM wrapper, to
+recover the clock-pin power that the SRAMs' views charge on every edge. A
+reviewer who had no part in the change got the requirements and the changed
+plan, read the RTL change and the SRAMs' models and views, and worked these
+cases:
+
+- Every use of an SRAM's read data, and the cycle it comes in. Read in the RTL,
+  and simulated with a wrapper that inverts the read data in every cycle but
+  the one after a read: all 12 bench runs pass, and the same inversion in the
+  cycle after a read fails all 12.
+- The first access after each reset and after power-up with unknown state, with
+  the hash clear that writes every bucket. Read in the RTL and the gate's
+  model, and simulated in four states (core_reset, idle_reset, apb_reset,
+  hash, repeat and workload).
+- The model word's read-modify-write with a repeat forwarded, and the hash
+  compare in the cycle after the read. Read in the RTL, and the repeat, walls,
+  geometry and hash runs.
+- Scan shift and capture with ``test_mode`` high, which holds every gate open,
+  against both modes' constraints.
+- The insertion delay to an SRAM through its gate at SS and FF, and the setup of
+  the enable at the gate, with the kit's Liberty in a timing model of the new
+  stage.
+- The power saving, recomputed from the enables' shares and the views' energy
+  per edge, with the edges counted in the workload run.
+
+The review found no case in which the RTL fails. It reported the four faults of
+the plan below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-28
+     - The plan's gated clock-pin power multiplied each lane SRAM's present
+       pin power by its enabled share, but that power already misses the 7.4%
+       of cycles in which the lane's gate is closed, while the share counts
+       every core clock cycle. The gated pins draw 31.0 mW, not 28.7, and the
+       workload about 92.7 mW, so the plan's goal of 91.0 mW could not be met.
+     - medium
+     - ``scripts/power_breakdown.py`` takes the full-rate pin power times the
+       share, and the goal is 93.0 mW.
+     - The power check of the release run, against the goal in the sign-off
+       configuration (run r41).
+   * - DR-29
+     - The clock tree section still placed each SRAM on a leaf of its own four
+       or five buffers below its lane's gate. An ICGx1 and a leaf buffer into
+       the SRAM's 25 fF pin cost about 30 ps more at SS than the leaf alone, so
+       the SRAMs would be clocked about 30 ps later unless the tree builder
+       balances the gate and its leaf, and a gate driving the pin directly
+       would break the insertion limit and the pin's slew limit.
+     - medium
+     - The tree builder sees each gate's output as a clock net and builds its
+       leaf before balancing, and the section now gives the SRAMs' arrivals of
+       the routed layout.
+     - ``make clock-check`` on the routed layout (insertion and skew at SS and
+       FF, SRAMs counted), and the sign-off's slew check (run r41).
+   * - DR-30
+     - The plan said every unit clock gate of a domain is enabled while its
+       reset is asserted, but the SRAM gates follow their enables, which are
+       low in reset except the model SRAM's sweep.
+     - low
+     - The text exempts the SRAM gates, which hold no reset state.
+     - The core_reset and idle_reset runs in four states.
+   * - DR-31
+     - The plan gave 110.4 mW as the job's target without its origin, and its
+       power goal was not written where a check reads it.
+     - low
+     - The plan says the 110.4 mW is 10% below release 2.0, and the goal
+       stands as ``power_mw`` in the sign-off configuration.
+     - The sign-off's power check (run r41).

@@ -599,7 +599,8 @@ Each reset is synchronized into its own domain by two flip-flops and then acts
 synchronously. Flip-flops that hold control state are reset; datapath registers
 are not, and their contents are qualified by reset valid bits. While a domain's
 synchronized reset is asserted, every unit clock gate in it is enabled, so the
-reset reaches gated units. Synthesis also turns register enables into clock
+reset reaches gated units. The SRAMs' own gates follow their chip enables
+instead, because no SRAM holds reset state. Synthesis also turns register enables into clock
 gates of their own (about 430 in a lane). Such a gate opens exactly when its
 registers load, so a register with a reset gets its clock while the reset is
 asserted.
@@ -1002,6 +1003,70 @@ so four lanes should draw about 135 mW, or 2.9 W/mm² over the core, against
 via stacks to the rails, so it follows the power density, and the 1.31% of
 release 1.1 becomes about 1.7%. The top level adds its own drop from its bumps
 to these pins, so the block keeps well inside its share.
+
+Power
+-----
+
+The sustained workload of release 2.0 drew 122.7 mW at the typical corner (run
+r35, an estimate, because the SRAM views are typical only). We split it by group
+from the sign-off's own instance table and activity (``scripts/power_breakdown.py``,
+run r38):
+
+===============================  ======  ===========
+group                            count   power (mW)
+===============================  ======  ===========
+fakeram_256x64 clock pins        16      53.81
+fakeram7_2048x39 clock pins      2       7.26
+SRAM access and leakage          18      2.58
+SRAM estimates of the limits     18      23.20
+clock buffers                    3,848   12.22
+registers                        17,981  12.01
+logic                            53,723  10.11
+clock gates                      1,928   1.31
+hold buffers                     5,187   0.20
+total                                    122.70
+===============================  ======  ===========
+
+The SRAM views charge 1.345 pJ on each edge of the clock pin, whatever the
+enable, so 61.1 mW go to clock pins that mostly do nothing. Leakage is 2.7 mW,
+of which 2.3 mW is the SRAMs' own (0.28 mW SLVT and 0.10 mW LVT cells), so
+threshold swaps can only save tenths of a milliwatt. The 23.2 mW that the
+limits add for the SRAMs (1.2 mW for each fakeram_256x64 and 2.0 mW for each
+fakeram7_2048x39) is a fixed estimate that no design change moves.
+
+Each SRAM wrapper therefore gates its macro's clock with the chip enable, through
+an ICGx1 of its own (``u_gate``, test enable ``test_mode``), so that the clock
+pin sees an edge only in a cycle that reads or writes. The enables are high in
+these shares of the workload's core clock cycles. The lane SRAMs' pins already
+miss the cycles in which their lane's gate is closed (7.4%), so a gated pin
+draws the full-rate 3.63 mW times its share:
+
+===========  =========  ================  =============  ==============
+SRAM         instances  enabled (share)   now (mW each)  gated (mW each)
+===========  =========  ================  =============  ==============
+buf_a        4          0.762             3.36           2.77
+buf_b        4          0.726 to 0.762    3.36           2.63 to 2.77
+depth        4          0.421 to 0.481    3.36           1.53 to 1.75
+model        4          0.123 to 0.137    3.36           0.45 to 0.50
+hash ways    2          0.080 to 0.083    3.63           0.29 to 0.30
+===========  =========  ================  =============  ==============
+
+The clock pins then draw 31.0 mW instead of 61.1, a saving of 30.1 mW. The 18
+gates and the leaf buffers behind them add about 0.1 mW, so the workload should
+draw about 92.7 mW, 24% below release 2.0. Release 2.1 was asked to draw at
+most 110.4 mW, 10% below release 2.0, and to take the reachable figure as its
+goal where the breakdown shows more, so the power goal is 93.0 mW
+(``power_mw`` in the sign-off configuration). The saving rests on the typical
+views. A compiled SRAM that gates its own clock inside would already draw little
+in an idle cycle, and how much of the 30.1 mW it would still give is not known
+here.
+
+Gating changes no function. The macro's model makes its read data unknown after
+an edge without the enable, so the design already takes read data only in the
+cycle after the read. With the clock gated the data simply holds. The enable is
+a gate of the schedule's registers, as before, and must now set up at the gate,
+which is clocked one gate delay and one leaf buffer ahead of the macro. In
+scan shift ``test_mode`` holds every gate open, as for the other gates.
 
 Timing budgets
 --------------

@@ -268,6 +268,7 @@ module cinclodes_tsdf #(
   ) u_dispatch (
     .clk          (clk),
     .rst          (rst_core),
+    .test_mode    (test_mode),
     .s_vis_tvalid (s_vis_tvalid),
     .s_vis_tready (s_vis_tready),
     .s_vis_tdata  (s_vis_tdata),
@@ -324,6 +325,7 @@ module cinclodes_tsdf #(
     tsdf_lane u_lane (
       .clk            (lane_clk[l]),
       .rst            (rst_core),
+      .test_mode      (test_mode),
       .cfg_load       (cfg_load),
       .frame          (frame),
       .asg_valid      (asg_valid[l]),

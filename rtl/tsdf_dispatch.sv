@@ -10,6 +10,7 @@ module tsdf_dispatch
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   // visible bricks in
   input  logic                  s_vis_tvalid,
@@ -159,21 +160,23 @@ module tsdf_dispatch
   assign ram_wdata = {block, index} | {39{~clear_done}};
 
   tsdf_sram_2048x39 u_way0 (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (way0_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ram_ce[0]),
+    .we        (ram_we),
+    .addr      (ram_addr),
+    .wdata     (ram_wdata),
+    .rdata     (way0_data)
   );
 
   tsdf_sram_2048x39 u_way1 (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram_wdata),
-    .rdata (way1_data)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (ram_ce[1]),
+    .we        (ram_we),
+    .addr      (ram_addr),
+    .wdata     (ram_wdata),
+    .rdata     (way1_data)
   );
 
   tsdf_dispatch_probe u_probe (

@@ -11,6 +11,7 @@ module tsdf_lane
 (
   input  logic          clk,
   input  logic          rst,
+  input  logic          test_mode,
 
   // frame and pass
   input  logic          cfg_load,
@@ -638,21 +639,23 @@ module tsdf_lane
   end
 
   tsdf_sram_256x64 u_buf_a (
-    .clk   (clk),
-    .ce    (buf_ce[0]),
-    .we    (buf_we[0]),
-    .addr  (buf_addr[0]),
-    .wdata (buf_wdata[0]),
-    .rdata (buf_rdata[0])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (buf_ce[0]),
+    .we        (buf_we[0]),
+    .addr      (buf_addr[0]),
+    .wdata     (buf_wdata[0]),
+    .rdata     (buf_rdata[0])
   );
 
   tsdf_sram_256x64 u_buf_b (
-    .clk   (clk),
-    .ce    (buf_ce[1]),
-    .we    (buf_we[1]),
-    .addr  (buf_addr[1]),
-    .wdata (buf_wdata[1]),
-    .rdata (buf_rdata[1])
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (buf_ce[1]),
+    .we        (buf_we[1]),
+    .addr      (buf_addr[1]),
+    .wdata     (buf_wdata[1]),
+    .rdata     (buf_rdata[1])
   );
 
   // depth window
@@ -675,22 +678,24 @@ module tsdf_lane
   assign depth_addr = depth_write_valid ? depth_write_addr : ~depth_pix[9:2];
 
   tsdf_sram_256x64 u_depth (
-    .clk   (clk),
-    .ce    (depth_ce),
-    .we    (depth_write_valid),
-    .addr  (depth_addr),
-    .wdata (~depth_write_data),
-    .rdata (depth_rdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (depth_ce),
+    .we        (depth_write_valid),
+    .addr      (depth_addr),
+    .wdata     (~depth_write_data),
+    .rdata     (depth_rdata)
   );
 
   // model window
   tsdf_sram_256x64 u_model (
-    .clk   (clk),
-    .ce    (model_ce),
-    .we    (model_we),
-    .addr  (model_addr),
-    .wdata (model_wdata),
-    .rdata (model_rdata)
+    .clk       (clk),
+    .test_mode (test_mode),
+    .ce        (model_ce),
+    .we        (model_we),
+    .addr      (model_addr),
+    .wdata     (model_wdata),
+    .rdata     (model_rdata)
   );
 
   // idle and clock enable

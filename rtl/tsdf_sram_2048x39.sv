@@ -1,5 +1,6 @@
 module tsdf_sram_2048x39 (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        ce,
   input  logic        we,
   input  logic [10:0] addr,
@@ -7,8 +8,19 @@ module tsdf_sram_2048x39 (
   output logic [38:0] rdata
 );
 
+  logic ram_clk;
+
+  // The macro's clock pin draws power on every edge, enabled or not, so it sees edges only in access cycles.
+  // Its output then holds the last read word, where a free clock would leave it unknown.
+  tsdf_clock_gate u_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .test_mode (test_mode),
+    .gated_clk (ram_clk)
+  );
+
   fakeram7_2048x39 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
