@@ -33,7 +33,7 @@ signoff: gds views lane-size
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check
+signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 

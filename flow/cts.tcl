@@ -99,12 +99,7 @@ set way0_box [[find_macro "u_dispatch.[lindex $hash_srams 0].u_ram"] getBBox]
 set way1_box [[find_macro "u_dispatch.[lindex $hash_srams 1].u_ram"] getBBox]
 set dispatch_west [expr {$x0 + $lanes * $lane_pitch}]
 
-# clk pin on its track
-# The floorplan places clk at mid-height off the grid of M4 tracks, where the router cannot reach it cleanly,
-# so it is placed again on the nearest free track of the same edge.
-set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
-place_pin -pin_name clk -layer [[$clk_box getTechLayer] getName] -force_to_die_boundary \
-  -location [list [um [expr {([$clk_box xMin] + [$clk_box xMax]) / 2}]] [um [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]]]
+# clk pin
 set clk_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 puts [format "clock tree: clk pin at %.3f %.3f um" [um [$clk_box xMin]] [um [expr {([$clk_box yMin] + [$clk_box yMax]) / 2}]]]
 
@@ -233,11 +228,10 @@ estimate_parasitics -placement
 report_tree
 flow_summary cts "tree built"
 
-# repair at both corners
+# setup repair at both corners
+# Hold is left to the ECO stage, which repairs it once on extracted wires. Repaired here on the estimated tree, it
+# took 2,787 buffers where the routed layout needed about 2,100 (run r39).
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use [get_lib_cells $hold_cells]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 

@@ -54,17 +54,16 @@ set hash_w [expr {[$hash_master getWidth] / double($dbu)}]
 set hash_h [expr {[$hash_master getHeight] / double($dbu)}]
 
 # outline
-# The east strip holds the two hash SRAMs with the dispatcher between their pin edges. The lanes share the
-# rest in equal stripes, and the core is then sized to the utilization and aspect ratio. A small design keeps
-# the utilization and gives up aspect ratio, as the core must still hold a lane's column of SRAMs.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+# The east strip holds the two hash SRAMs with the dispatcher between their pin edges, and the lanes share the
+# rest in equal stripes. The core outline is frozen, so the east strip takes what the lane stripes leave.
+set core_w [lindex $core_outline 0]
+set core_h [lindex $core_outline 1]
 set column_h [expr {4 * $sram_h + 6 * $macro_keepout_y}]
-set core_h [expr {max(sqrt($core_area / $core_aspect), $column_h, $hash_h)}]
+if {$core_h < max($column_h, $hash_h)} { error "the core is $core_h um high, and a column of SRAMs needs $column_h um" }
 set dispatch_channel [snap_up [expr {2 * ($macro_keepout_x + $pin_halo) + $dispatch_area / ($dispatch_density * $core_h)}] $x_step]
-set east_w [snap_up [expr {$back_channel + 2 * $hash_w + $dispatch_channel}] $x_step]
-set lane_pitch [snap_down [expr {($core_area / $core_h - $east_w) / $lanes}] $x_step]
-set core_w [expr {$lanes * $lane_pitch + $east_w}]
-set core_h [snap_up [expr {$core_area / $core_w}] [expr {2 * $row_height}]]
+set east_min [snap_up [expr {$back_channel + 2 * $hash_w + $dispatch_channel}] $x_step]
+set lane_pitch [snap_down [expr {($core_w - $east_min) / $lanes}] $x_step]
+set east_w [expr {$core_w - $lanes * $lane_pitch}]
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_w}]
@@ -169,8 +168,13 @@ proc bits {port width {from 0}} {
   return $names
 }
 set mid [expr {($y0 + $y1) / 2}]
-place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 [snap_down $mid $y_step]]
-set_io_pin_constraint -region left:[expr {$mid - 2}]-[expr {$mid + 2}] -pin_names rst_n
+# The clock pin stands on the M4 track next below mid-height, where the router reaches it cleanly, and the
+# reset stays at least ten tracks below it.
+set m4_pitch 0.048
+set m4_offset 0.012
+set clk_y [expr {$m4_offset + floor(($mid - $m4_offset) / $m4_pitch) * $m4_pitch}]
+place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $clk_y] -force_to_die_boundary
+set_io_pin_constraint -region left:[expr {$mid - 2}]-[expr {$clk_y - 10 * $m4_pitch}] -pin_names rst_n
 set_io_pin_constraint -region left:[expr {$mid + 3}]-$y1 \
   -pin_names [concat s_depth_tvalid s_depth_tready [bits s_depth_tdata 64] s_depth_tlast [bits s_depth_tuser 32]]
 set_io_pin_constraint -region left:$y0-[expr {$mid - 3}] \

@@ -117,13 +117,14 @@ $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 	@$(call pnr_command,flow/netlist.tcl,$(FLOW_OUT)/netlist.log) || $(call stage_failed,$(FLOW_OUT)/netlist.log)
 	@cp $< $@
 
-# clock tree, routing, GDS and hand-off views
-.PHONY: cts route gds views picture clock-check
+# clock tree, routing, ECO, GDS and hand-off views
+.PHONY: cts route eco gds views picture clock-check
 ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(FLOW_OUT)/cts.done
 route: $(FLOW_OUT)/route.done
+eco: $(FLOW_OUT)/eco.done
 gds: $(FLOW_OUT)/gds.done
 views: $(FLOW_OUT)/views.done
 
@@ -136,15 +137,25 @@ $(FLOW_OUT)/cts.done: $(FLOW_OUT)/cts.key
 	@cp $< $@
 
 # global and detailed routing, fill and checks
-$(eval $(call stage_key,route,cts,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/route.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/final.def))
+$(eval $(call stage_key,route,cts,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/route.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/route.def))
 $(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
 	@echo "routing of $(DESIGN)"
 	@$(call pnr_command,flow/route.tcl,$(FLOW_OUT)/route.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/route.log)
 	@grep -E '^route:' $(FLOW_OUT)/route.log
 	@cp $< $@
 
+# timing repair, threshold swaps and incremental route on the routed database, in two passes
+$(eval $(call stage_key,eco,route,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/route.odb,$(FLOW_OUT)/final.def))
+$(FLOW_OUT)/eco.done: $(FLOW_OUT)/eco.key
+	@echo "ECO of $(DESIGN)"
+	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco1.log,SDC_FUNC=constraints/func.sdc ECO_PASS=1) || $(call stage_failed,$(FLOW_OUT)/eco1.log)
+	@grep -E '^eco( changes)?:' $(FLOW_OUT)/eco1.log
+	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco.log,SDC_FUNC=constraints/func.sdc ECO_PASS=2) || $(call stage_failed,$(FLOW_OUT)/eco.log)
+	@grep -E '^eco( changes)?:' $(FLOW_OUT)/eco.log
+	@cp $< $@
+
 # GDS with the kit's cells
-$(eval $(call stage_key,gds,route,$(KLAYOUT_VERSION),flow/gds.py $(FLOW_OUT)/final.def,$(FLOW_OUT)/final.gds))
+$(eval $(call stage_key,gds,eco,$(KLAYOUT_VERSION),flow/gds.py $(FLOW_OUT)/final.def,$(FLOW_OUT)/final.gds))
 $(FLOW_OUT)/gds.done: $(FLOW_OUT)/gds.key
 	@echo "GDS of $(DESIGN)"
 	@rm -f $(FLOW_OUT)/final.gds
@@ -165,7 +176,7 @@ view_files_fast := $(DESIGN)_ff.lib
 gds_command = $(call klayout_command,flow/gds.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) top=$(DESIGN) out=$(FLOW_OUT)/final.gds,$(FLOW_OUT)/gds.log)
 slices_command = $(call pnr_command,flow/slices.tcl,$(FLOW_OUT)/slices.log)
 
-$(eval $(call stage_key,views,route,$(PNR_VERSION) threads=$(FLOW_THREADS) $(foreach session,$(VIEW_SESSIONS),$(call views_command,$(session))),flow/views.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/slices.map scripts/check_slices.py,$(HANDOFF)/manifest.txt))
+$(eval $(call stage_key,views,eco,$(PNR_VERSION) threads=$(FLOW_THREADS) $(foreach session,$(VIEW_SESSIONS),$(call views_command,$(session))),flow/views.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/slices.map scripts/check_slices.py,$(HANDOFF)/manifest.txt))
 $(FLOW_OUT)/views.key: $(FLOW_OUT)/gds.done
 $(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
 	@echo "views of $(DESIGN)"
@@ -210,12 +221,12 @@ view-check: $(FLOW_OUT)/views.done
 
 # layout picture for the documents, or where PICTURE says
 PICTURE ?= doc/layout.png
-picture: $(FLOW_OUT)/route.done
+picture: $(FLOW_OUT)/eco.done
 	@$(call klayout_command,flow/picture.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) slices=$(FLOW_OUT)/slices.map out=$(PICTURE) width=1000,$(FLOW_OUT)/picture.log) || $(call stage_failed,$(FLOW_OUT)/picture.log)
 	@grep '^picture:' $(FLOW_OUT)/picture.log
 
 # clock insertion delay and skew on the routed layout; MAX_INSERTION and MAX_SKEW (ps) replace the limits
-clock-check: $(FLOW_OUT)/route.done
+clock-check: $(FLOW_OUT)/eco.done
 	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/clock_report.txt $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
 	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
 	@cat $(FLOW_OUT)/clock_report.txt
@@ -224,12 +235,22 @@ clock-check: $(FLOW_OUT)/route.done
 # hold buffers of the routed layout by endpoint class, from the functional constraints unless HOLD_SDC names others
 .PHONY: hold-buffers
 HOLD_SDC ?= constraints/func.sdc
-hold-buffers: $(FLOW_OUT)/route.done
+hold-buffers: $(FLOW_OUT)/eco.done
 	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers_cts.log,LIST_CTS=$(FLOW_OUT)/hold_buffers_cts.txt) \
 	  || { tail -n 12 $(FLOW_OUT)/hold_buffers_cts.log; exit 1; }
-	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers.log,CTS_NAMES=$(FLOW_OUT)/hold_buffers_cts.txt SDC=$(HOLD_SDC) REPORT=$(FLOW_OUT)/hold_buffers.txt) \
-	  || { tail -n 12 $(FLOW_OUT)/hold_buffers.log; exit 1; }
+	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers.log,CTS_NAMES=$(FLOW_OUT)/hold_buffers_cts.txt SDC=$(HOLD_SDC) REPORT=$(FLOW_OUT)/hold_buffers.txt $(if $(MAX_HOLD_BUFFERS),MAX_HOLD_BUFFERS=$(MAX_HOLD_BUFFERS))) \
+	  || { cat $(FLOW_OUT)/hold_buffers.txt 2>/dev/null; tail -n 12 $(FLOW_OUT)/hold_buffers.log; exit 1; }
 	@cat $(FLOW_OUT)/hold_buffers.txt
+	@grep '^hold buffers:' $(FLOW_OUT)/hold_buffers.log
+
+# hold slack of every endpoint at the fast corner as the flow reads it, against the sign-off's table of the same
+# layout, by default that of the last whole sign-off run
+.PHONY: hold-slack
+SIGNOFF_STA ?= $(BUILD)/signoff/$(DESIGN)/timing/func/FF/sta.tsv
+hold-slack: $(FLOW_OUT)/eco.done
+	@$(call pnr_command,scripts/hold_slack.tcl,$(FLOW_OUT)/hold_slack.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/hold_slack.tsv) \
+	  || { tail -n 5 $(FLOW_OUT)/hold_slack.log; exit 1; }
+	python3 scripts/compare_hold.py --flow $(FLOW_OUT)/hold_slack.tsv --signoff $(SIGNOFF_STA)
 
 # a layout script of tests/faults on the routed database, for the fault entries of the sign-off
 .PHONY: fault-layout
@@ -240,11 +261,11 @@ fault-layout:
 
 # hash compare inside the dispatcher channel, in the routed layout
 .PHONY: hash-channel
-hash-channel: $(FLOW_OUT)/route.done
+hash-channel: $(FLOW_OUT)/eco.done
 	python3 scripts/check_hash_channel.py --def $(FLOW_OUT)/final.def
 
 # supply pins and grid of the routed layout
 .PHONY: supply-check
-supply-check: $(FLOW_OUT)/route.done
+supply-check: $(FLOW_OUT)/eco.done
 	@$(call pnr_command,scripts/check_supply.tcl,$(FLOW_OUT)/supply_check.log) || { tail -n 12 $(FLOW_OUT)/supply_check.log; exit 1; }
 	@grep '^supply check:' $(FLOW_OUT)/supply_check.log

@@ -33,17 +33,13 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 flow_summary route "global route without overflow"
 
 # repair on the global routes
-# Setup misses and hold under its margin are repaired here, and the routes are then updated. Extraction reads
-# hold a few ps worse than the global routes, so the margin is kept here too.
+# Setup misses are repaired here, and the routes are then updated. Hold is left to the ECO stage, which repairs it
+# on extracted wires: repaired here, it took 1,177 buffers of which all but a few were not needed (run r39).
 set setup_worst [expr {min([worst_slack slow max], [worst_slack fast max])}]
-set hold_worst [expr {min([worst_slack slow min], [worst_slack fast min])}]
-if {$setup_worst < 0 || $hold_worst < $hold_margin} {
+if {$setup_worst < 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $setup_margin
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use [get_lib_cells $hold_cells]
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
   estimate_parasitics -global_routing
@@ -92,8 +88,8 @@ puts "wiring faults: $faults"
 
 # results
 # The database and the DEF are written before extraction, which drops the router's patches.
-write_db $out/final.odb
-write_def $out/final.def
+write_db $out/route.odb
+write_def $out/route.def
 
 # timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing

@@ -13,7 +13,9 @@ set tree_skew 25.0
 
 # timing repair (ps)
 set setup_margin 10.0
-set hold_margin 10.0
+# The flow's extraction reads hold at most 4.4 ps better than the sign-off at the fast corner, on the endpoints
+# within 30 ps of a miss (run r38), so hold is repaired to 5 ps over the constraints' uncertainty.
+set hold_margin 5.0
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

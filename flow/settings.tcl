@@ -29,7 +29,10 @@ lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_2048x39.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *_ASAP7_75t_R DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
 # floorplan: outline
-# Cells and macros fill this share of the core, which is this many times wider than high.
+# The core outline is the one that 63% starting utilization at 1.4:1 gave the netlist of the release 2.0 RTL
+# freeze, and it stays fixed from then on (um, width and height).
+set core_outline {252.72 183.06}
+# targets of the starting utilization and the aspect ratio, which the target check holds the outline to
 set core_utilization 0.63
 set core_aspect 1.4
 set core_margin 2.16

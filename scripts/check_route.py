@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Fail on negative slack or router violations after routing, unless signoff/pending lists them."""
+"""Fail on negative slack or router violations after routing and the ECO, unless signoff/pending lists them."""
 import argparse
 import re
 import sys
 
 SUMMARY = re.compile(
-    r"^route: routed with (\d+) router violations, (\d+) antenna violations, extracted, "
+    r"^(?:route|eco): routed with (\d+) router violations, (\d+) antenna violations, extracted, "
     r"setup (-?[\d.]+) ps \(slow\), hold (-?[\d.]+) ps \(fast\), (\d+) cells$")
 
 

@@ -45,7 +45,8 @@ step signoff-early make -s signoff-early
 step targets make -s targets
 step route make -s route views
 step view-check make -s view-check
-step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log
+step route-check python3 scripts/check_route.py --log build/cinclodes_tsdf/eco.log
+step hold-buffers make -s hold-buffers
 step clock-check make -s clock-check
 step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
 step hash-channel make -s hash-channel

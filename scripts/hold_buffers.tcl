@@ -336,7 +336,7 @@ set stages {}
 dict for {name inst} $holds {
   dict incr cells [[$inst getMaster] getName]
   if {[dict size $cts_names]} {
-    dict incr stages [expr {[dict exists $cts_names $name] ? "clock tree" : "routing"}]
+    dict incr stages [expr {[dict exists $cts_names $name] ? "clock tree" : "the ECO stage"}]
   }
 }
 say "Hold buffers of $out/final.odb, constraints $::env(SDC), fast corner, extracted"
@@ -375,7 +375,7 @@ if {[dict size $stages]} {
     set class [lindex $entry 1]
     set split {}
     dict for {name value} $buffer_class {
-      if {$value eq $class} { dict incr split [expr {[dict exists $cts_names $name] ? "clock tree" : "routing"}] }
+      if {$value eq $class} { dict incr split [expr {[dict exists $cts_names $name] ? "clock tree" : "the ECO stage"}] }
     }
     say [format "  %-12s %s" $class [join [lmap {stage count} $split { string cat "$count after $stage" }] {, }]]
   }
@@ -462,4 +462,28 @@ foreach key $picked {
 }
 close $channel
 puts "hold buffers: [dict size $holds] buffers, [dict size $ends] ends, largest class $largest"
+
+# goal
+# Release 2.1 keeps at most half of release 2.0's 5,187 hold buffers. A miss stands only while signoff/pending lists
+# hold_buffers, and the row must go once the goal is met.
+set goal [expr {[info exists ::env(MAX_HOLD_BUFFERS)] ? $::env(MAX_HOLD_BUFFERS) : 2600}]
+if {![string is integer -strict $goal] || $goal < 0} { fail "goal '$goal' is not a count" }
+set pending_file [file join [file dirname [info script]] .. signoff pending]
+set listed 0
+if {[file exists $pending_file]} {
+  set pending_channel [open $pending_file]
+  foreach line [split [read $pending_channel] \n] {
+    if {[lindex [string trim $line] 0] eq "hold_buffers"} { set listed 1 }
+  }
+  close $pending_channel
+}
+set count [dict size $holds]
+if {$count <= $goal} {
+  if {$listed} { fail "$count hold buffers meet the goal of $goal, but signoff/pending still lists hold_buffers" }
+  puts "hold buffers: $count against at most $goal: PASS"
+} elseif {$listed} {
+  puts "hold buffers: $count against at most $goal: UNMET, listed miss (hold_buffers in signoff/pending)"
+} else {
+  fail "$count hold buffers, over the goal of $goal, and signoff/pending does not list hold_buffers"
+}
 exit 0

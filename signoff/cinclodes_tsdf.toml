@@ -91,6 +91,17 @@ max = 48200
 figure = "ir_drop_pct"
 max = 2.0
 
+# Release 2.1 recovers power and area from release 2.0 (run r35: 122.7 mW, 13,835.5 um2 of placed cells).
+# Gating each SRAM's clock with its enable leaves about 92.7 mW by the breakdown of run r38, so the goal is
+# that figure rather than the 110.4 mW (10% below release 2.0) first asked for.
+[[goal]]
+figure = "power_mw"
+max = 93.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 13835.4
+
 # power from the sustained workload
 [power]
 workload = "test=workload"
@@ -169,11 +180,11 @@ build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def '
 command = "python3 scripts/check_slices.py --map build/cinclodes_tsdf/slices.map --def build/cinclodes_tsdf/final.def"
 says = "slices: FAIL, out of reach 1"
 
-# The make targets name route.done as old, so that no flow stage is remade in the copy.
+# The make targets name eco.done as old, so that no flow stage is remade in the copy.
 [[fault]]
 name = "slow_lane_clock_tap"
 build = "make -s fault-layout FAULT_SCRIPT=tests/faults/weak_clock_tap.tcl"
-command = "make -s -o build/cinclodes_tsdf/route.done clock-check"
+command = "make -s -o build/cinclodes_tsdf/eco.done clock-check"
 needs = ["build/cinclodes_tsdf/final.odb"]
 says = "ps of skew, over 60.0"
 
@@ -186,14 +197,14 @@ says = "1 outside"
 [[fault]]
 name = "open_supply_pin"
 build = "make -s fault-layout FAULT_SCRIPT=tests/faults/open_supply_pin.tcl"
-command = "make -s -o build/cinclodes_tsdf/route.done supply-check"
+command = "make -s -o build/cinclodes_tsdf/eco.done supply-check"
 needs = ["build/cinclodes_tsdf/final.odb"]
 says = "supply check: 1 unconnected supply pins"
 
 [[fault]]
 name = "router_violations"
-build = "python3 tests/faults/route_violations.py build/cinclodes_tsdf/route.log"
-command = "python3 scripts/check_route.py --log build/cinclodes_tsdf/route.log"
+build = "python3 tests/faults/route_violations.py build/cinclodes_tsdf/eco.log"
+command = "python3 scripts/check_route.py --log build/cinclodes_tsdf/eco.log"
 says = "not listed in signoff/pending: 12 router violations"
 
 [[fault]]

@@ -1,0 +1,333 @@
+# Timing and leakage ECO on the routed database, with an incremental route
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+set out $::env(FLOW_OUT)
+# The stage runs twice, from the routed database and then from the first pass's, because rerouting moves hold by
+# about a picosecond (run r39) and the second pass repairs the ends that fell under the margin again.
+set pass $::env(ECO_PASS)
+set input [expr {$pass == 1 ? "route" : "eco1"}]
+set output [expr {$pass == 1 ? "eco1" : "final"}]
+
+read_db $out/$input.odb
+read_corners
+read_constraints $::env(SDC_FUNC) 1
+source $platform_dir/setRC.tcl
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_opt_config -keep_port_buffers 1
+set block [ord::get_db_block]
+
+# worst slack in ps of both sides at both corners
+proc corner_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+      lappend slacks "$corner $check" [format %.1f [worst_slack $corner $side]]
+    }
+  }
+  return $slacks
+}
+
+proc format_slacks {slacks} {
+  join [lmap {name value} $slacks { string cat "$name $value" }] ", "
+}
+
+# leakage at the slow corner, in mW
+proc leakage {file} {
+  report_power -corner slow -format json > $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {"Total":\s*\{[^\}]*"leakage":\s*([-+0-9.eE]+)} $text -> watts]} {
+    error "no total leakage in $file"
+  }
+  expr {$watts * 1e3}
+}
+
+# extracted wires at both corners
+# The kit has one rules file, so both corners read the same SPEF.
+proc read_extraction {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# master, location, orientation and signal nets of every cell but fill
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} { continue }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
+      set net [$iterm getNet]
+      lappend nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set states [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $states
+}
+
+# SLVT and LVT twins share the cell name up to the threshold suffix
+proc threshold_twin {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)SL$} $master_name -> base]} { return ${base}L }
+  if {[regexp {^(.*_ASAP7_75t_)L$} $master_name -> base]} { return ${base}SL }
+  return ""
+}
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+# worst setup slack in ps through a cell's signal pins
+proc cell_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} { continue }
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# Swaps cells to their twins and takes back those whose slack falls under the margin, for lists of
+# {instance slack twin original}. Returns the kept and the taken back.
+proc try_swaps {candidates margin} {
+  foreach candidate $candidates {
+    replace_cell [sta::db_inst_to_sta [lindex $candidate 0]] [lindex $candidate 2]
+  }
+  set kept {}
+  set under {}
+  foreach candidate $candidates {
+    if {[cell_slack [lindex $candidate 0]] < $margin} { lappend under $candidate } else { lappend kept $candidate }
+  }
+  foreach candidate $under {
+    replace_cell [sta::db_inst_to_sta [lindex $candidate 0]] [lindex $candidate 3]
+  }
+  list $kept $under
+}
+
+# cells added, removed, resized, swapped to their threshold twin, and with other nets, from one state to another
+proc cell_changes {before after} {
+  set changes [dict create added {} removed {} resized {} threshold_swaps {} rewired {}]
+  dict for {name state} $after {
+    if {![dict exists $before $name]} { dict lappend changes added $name }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict lappend changes removed $name
+      continue
+    }
+    lassign $state master location orient nets
+    lassign [dict get $after $name] new_master new_location new_orient new_nets
+    if {$new_master ne $master} {
+      dict lappend changes [expr {[threshold_twin $master] eq $new_master ? "threshold_swaps" : "resized"}] $name
+    }
+    if {$new_nets ne $nets} { dict lappend changes rewired $name }
+  }
+  return $changes
+}
+
+
+# routed state
+read_extraction $out/$input.spef
+set slacks_before [corner_slacks]
+set leakage_before [leakage $out/eco${pass}_power_before.json]
+puts "eco slack before: [format_slacks $slacks_before] (ps)"
+set cells_before [cell_states]
+
+# edit session
+remove_fillers
+global_route -start_incremental
+
+# timing repair
+# Cells stay where they are and logic keeps its structure, so the route changes only around new and resized cells.
+# Hold repair pads only the ends under the margin, since padding the ones that just meet it cost over a thousand
+# buffers here.
+set setup_worst [expr {min([worst_slack slow max], [worst_slack fast max])}]
+set hold_worst [expr {min([worst_slack slow min], [worst_slack fast min])}]
+if {$setup_worst < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_pin_swap -skip_cell_moves
+}
+if {$hold_worst < $hold_margin} {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  set_dont_use [get_lib_cells $hold_cells]
+}
+puts "eco slack after repair: [format_slacks [corner_slacks]] (ps)"
+set repairs [cell_changes $cells_before [cell_states]]
+
+# legalize new and resized cells
+# Every other placed cell is locked for the legalizer and placed again after it.
+set free [dict create]
+foreach name [concat [dict get $repairs added] [dict get $repairs resized]] { dict set free $name 1 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+set moved {}
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { continue }
+  lassign $state master location orient
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend moved $name }
+}
+
+# nets whose pins changed or moved
+set touched [dict create]
+set cells_repaired [cell_states]
+foreach name [concat [dict get $repairs added] [dict get $repairs removed] [dict get $repairs resized] \
+  [dict get $repairs rewired] $moved] {
+  foreach states [list $cells_before $cells_repaired] {
+    if {[dict exists $states $name]} {
+      foreach {pin net} [lindex [dict get $states $name] 3] {
+        if {$net ne ""} { dict set touched $net 1 }
+      }
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $out/congestion_eco$pass.rpt
+
+# SLVT to LVT where setup allows
+set swap_batch 1000
+# The swaps come after the edit session, which would otherwise take the wires off every net of a swapped cell.
+# Twins have the same pins, so the wires stay. Clock cells keep their threshold, so latency and skew stay as built.
+set lvt_twins [dict create]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set twin [threshold_twin [$master getName]]
+    if {![string match *_L $twin] || ![llength [get_lib_cells -quiet $twin]]} { continue }
+    set barred 0
+    foreach pattern $dont_use_cells {
+      if {[string match $pattern $twin]} { set barred 1 }
+    }
+    set twin_master [[ord::get_db] findMaster $twin]
+    if {!$barred && [pin_shapes $master] eq [pin_shapes $twin_master]} { dict set lvt_twins [$master getName] $twin }
+  }
+}
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![dict exists $lvt_twins [$master getName]] || [$inst isDoNotTouch] || [$master isSequential]} { continue }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+  }
+  if {$clocked} { continue }
+  set slack [cell_slack $inst]
+  if {$slack < 1e30 && $slack >= $setup_margin} {
+    lappend candidates [list $inst $slack [dict get $lvt_twins [$master getName]] [$master getName]]
+  }
+}
+
+# Cells with the most slack go first, a batch at a time. A swap stands only while the slack through the cell stays
+# above the margin, which every path through a cell swapped earlier then also keeps. Cells of a batch that fall under
+# it are taken back and tried again one by one.
+set swapped {}
+set order [lsort -real -decreasing -index 1 $candidates]
+for {set first 0} {$first < [llength $order]} {incr first $swap_batch} {
+  lassign [try_swaps [lrange $order $first [expr {$first + $swap_batch - 1}]] $setup_margin] kept under
+  foreach candidate $under {
+    lassign [try_swaps [list $candidate] $setup_margin] single
+    lappend kept {*}$single
+  }
+  foreach candidate $kept { dict set swapped [lindex $candidate 0] [lindex $candidate 3] }
+}
+
+# swaps checked again
+# A swap changes the load on the cells ahead of it, so any swapped cell under the margin now is taken back.
+set taken_back 0
+while {1} {
+  set under {}
+  dict for {inst original} $swapped {
+    if {[cell_slack $inst] < $setup_margin} { lappend under $inst }
+  }
+  if {![llength $under]} { break }
+  foreach inst $under {
+    replace_cell [sta::db_inst_to_sta $inst] [dict get $swapped $inst]
+    dict unset swapped $inst
+    incr taken_back
+  }
+}
+puts "eco threshold swaps: [llength $candidates] SLVT cells with slack, [dict size $swapped] swapped to LVT, $taken_back taken back"
+puts "eco slack after swaps: [format_slacks [corner_slacks]] (ps)"
+
+set changes [cell_changes $cells_before [cell_states]]
+puts [format "eco changes: %d added, %d removed, %d resized, %d threshold swaps, %d moved, %d nets rerouted" \
+  [llength [dict get $changes added]] [llength [dict get $changes removed]] [llength [dict get $changes resized]] \
+  [llength [dict get $changes threshold_swaps]] [llength $moved] $rerouted]
+
+# fill
+# Filler and decap cells go in before detailed routing, as in the route stage, since decap cells placed later can
+# break spacing to wires.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $out/eco${pass}_drc.rpt -verbose 1
+
+# antennas on the wires
+set antennas [check_antennas -report_file $out/eco${pass}_antenna.rpt]
+puts "antenna violations after detailed routing: $antennas"
+if {$antennas} {
+  repair_antennas
+  detailed_route -output_drc $out/eco${pass}_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $out/eco${pass}_antenna.rpt]
+  puts "antenna violations after repair: $antennas"
+}
+
+# final checks
+check_placement -verbose
+detailed_route -check_only -output_drc $out/eco${pass}_drc.rpt
+set channel [open $out/eco${pass}_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "router violations: $violations"
+set faults [check_wiring]
+puts "wiring faults: $faults"
+
+# results
+# The database and the DEF are written before extraction, which drops the router's patches.
+write_db $out/$output.odb
+write_def $out/$output.def
+
+# timing on extracted wires
+read_extraction $out/$output.spef
+set slacks_after [corner_slacks]
+set leakage_after [leakage $out/eco${pass}_power_after.json]
+report_design_area
+puts "eco slack after: [format_slacks $slacks_after] (ps)"
+puts [format "eco leakage: %.3f mW before, %.3f mW after (slow corner)" $leakage_before $leakage_after]
+flow_summary eco [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+if {$violations || $antennas || $faults} {
+  error "the ECO ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
+}
