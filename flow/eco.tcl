@@ -103,8 +103,19 @@ proc cell_slack {inst} {
   return $worst
 }
 
-# Swaps cells to their twins and takes back those whose slack falls under the margin, for lists of
-# {instance slack twin original}. Returns the kept and the taken back.
+# endpoints under the hold margin at either corner, by name, with the pin and its slack
+proc hold_ends {margin} {
+  set ends [dict create]
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path_end slack]
+    if {![dict exists $ends $name] || $slack < [lindex [dict get $ends $name] 1]} { dict set ends $name [list $pin $slack] }
+  }
+  return $ends
+}
+
+# threshold swaps of {instance slack twin original}, taken back where the slack falls under the margin
 proc try_swaps {candidates margin} {
   foreach candidate $candidates {
     replace_cell [sta::db_inst_to_sta [lindex $candidate 0]] [lindex $candidate 2]
@@ -141,7 +152,6 @@ proc cell_changes {before after} {
   return $changes
 }
 
-
 # routed state
 read_extraction $out/$input.spef
 set slacks_before [corner_slacks]
@@ -154,19 +164,42 @@ remove_fillers
 global_route -start_incremental
 
 # timing repair
-# Cells stay where they are and logic keeps its structure, so the route changes only around new and resized cells.
-# Hold repair pads only the ends under the margin, since padding the ones that just meet it cost over a thousand
-# buffers here.
 set setup_worst [expr {min([worst_slack slow max], [worst_slack fast max])}]
-set hold_worst [expr {min([worst_slack slow min], [worst_slack fast min])}]
 if {$setup_worst < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -few_cells -skip_pin_swap -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }
-if {$hold_worst < $hold_margin} {
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
-  set_dont_use [get_lib_cells $hold_cells]
+
+# hold repair
+# Each end under the hold margin gets one delay cell in front of it in a round, in up to four rounds, and keeps it
+# only where setup stays above its margin. The cell is the smallest whose delay at FF with a light load (about 12,
+# 19 and 26 ps for HB1 to HB3) covers the end's shortfall, else HB4 (about 33 ps). repair_timing -hold also pads
+# the ends that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here.
+set hold_delays {12.0 19.0 26.0}
+set refused [dict create]
+unset_dont_use [get_lib_cells $hold_cells]
+for {set round 0} {$round < 4} {incr round} {
+  set ends [hold_ends $hold_margin]
+  foreach name [dict keys $refused] { dict unset ends $name }
+  if {![dict size $ends]} { break }
+  dict for {name end} $ends {
+    lassign $end pin slack
+    set cell [lindex $hold_cells end]
+    foreach candidate [lrange $hold_cells 0 end-1] delay $hold_delays {
+      if {$hold_margin - $slack <= $delay} {
+        set cell $candidate
+        break
+      }
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold -net_name hold_net]
+    if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
+    if {[get_property $pin slack_max] < $setup_margin} {
+      remove_buffers $buffer
+      dict set refused $name 1
+    }
+  }
 }
+set_dont_use [get_lib_cells $hold_cells]
+puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
 puts "eco slack after repair: [format_slacks [corner_slacks]] (ps)"
 set repairs [cell_changes $cells_before [cell_states]]
 
@@ -215,7 +248,6 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $out/congestion_eco$pass.rpt
 
 # SLVT to LVT where setup allows
-set swap_batch 1000
 # The swaps come after the edit session, which would otherwise take the wires off every net of a swapped cell.
 # Twins have the same pins, so the wires stay. Clock cells keep their threshold, so latency and skew stay as built.
 set lvt_twins [dict create]
@@ -250,6 +282,7 @@ foreach inst [$block getInsts] {
 # Cells with the most slack go first, a batch at a time. A swap stands only while the slack through the cell stays
 # above the margin, which every path through a cell swapped earlier then also keeps. Cells of a batch that fall under
 # it are taken back and tried again one by one.
+set swap_batch 1000
 set swapped {}
 set order [lsort -real -decreasing -index 1 $candidates]
 for {set first 0} {$first < [llength $order]} {incr first $swap_batch} {
@@ -319,6 +352,11 @@ puts "wiring faults: $faults"
 write_db $out/$output.odb
 write_def $out/$output.def
 
+# Extraction refuses a layout with shorts or opens, so the stage stops here on any fault.
+if {$violations || $antennas || $faults} {
+  error "the ECO ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
+}
+
 # timing on extracted wires
 read_extraction $out/$output.spef
 set slacks_after [corner_slacks]
@@ -328,6 +366,3 @@ puts "eco slack after: [format_slacks $slacks_after] (ps)"
 puts [format "eco leakage: %.3f mW before, %.3f mW after (slow corner)" $leakage_before $leakage_after]
 flow_summary eco [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-if {$violations || $antennas || $faults} {
-  error "the ECO ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
-}
