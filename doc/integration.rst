@@ -5,8 +5,8 @@ Integration notes
 (``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
 registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures are those of release 2.0 and come from the routed layout of its RTL
-freeze (run r33) and its sign-off runs unless they name another run. Each one stands in one table
+figures are those of release 2.1 and come from its routed layout (run r41) and
+its sign-off runs unless they name another run. Each one stands in one table
 below, so that a later layout changes only the tables.
 
 Hand-off views
@@ -73,18 +73,18 @@ wires shows only in an extraction of the parent together with the block's
 layout.
 
 =====  =====  ====  =================================  ==================================
-edge   layer  pins  ports                              span along the edge (um, run r33)
+edge   layer  pins  ports                              span along the edge (um, run r41)
 =====  =====  ====  =================================  ==================================
 north  M5     274   lane 0 ``s_brick``, ``m_brick``    4.332 to 30.540
 north  M5     274   lane 1 ``s_brick``, ``m_brick``    52.716 to 78.924
 north  M5     274   lane 2 ``s_brick``, ``m_brick``    101.100 to 127.308
 north  M5     274   lane 3 ``s_brick``, ``m_brick``    149.484 to 175.692
-north  M5     17    ``m_breq``                         195.76 to 227.92
+north  M5     17    ``m_breq``                         195.76 to 227.24
 west   M4     99    ``s_depth``                        96.78 to 182.89
-west   M4     67    ``m_model``                        7.31 to 34.00
-west   M4     2     ``clk``, ``rst_n``                 93.660 and 93.708
-south  M5     82    APB                                158.60 to 170.03
-south  M5     2     ``pclk``, ``presetn``              166.38 and 168.30
+west   M4     67    ``m_model``                        5.20 to 14.32
+west   M4     2     ``clk``, ``rst_n``                 93.660 and 93.132
+south  M5     82    APB                                103.69 to 153.23
+south  M5     2     ``pclk``, ``presetn``              120.78 and 151.69
 south  M5     67    ``s_vis``                          195.76 to 252.68
 east   M4     36    ``scan_en``, ``test_mode``,        4.33 to 182.99
                     ``scan_in``, ``scan_out``
@@ -106,7 +106,7 @@ the LEF, merged, over the die area. The LEF also lists obstructions on the
 cells' threshold implant layers, which are left out here.
 
 =========================  ==========================================
-figure (run r33)           value
+figure (run r41)           value
 =========================  ==========================================
 die                        257.04 x 187.38 um
 core                       252.72 x 183.06 um
@@ -127,7 +127,7 @@ The block has one supply pair, VDD and VSS, and its pins are the M9 straps of
 its grid, 1.6 um wide and running north to south over nearly the whole height.
 Each VDD strap lies 2.8 um east of a VSS strap and the pairs repeat every
 21.6 um. The LEF gives each strap as a shape of its pin. The table gives the
-straps of run r33.
+straps of run r41.
 
 =====  ======  ======================================  ==========================
 net    straps  west edges of the straps (um)           extent in y (um)
@@ -159,17 +159,17 @@ the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
 The figures below are from the project's clock check (``make clock-check``) on
-the routed layout of run r33, with extracted wires and the SDC's driver on the
+the routed layout of run r41, with extracted wires and the SDC's driver on the
 clock pin. Latency is the arrival at every register and SRAM clock pin, midway
 between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    288.2 to 328.2   304.7         40.0
-SS      pclk   161.6 to 180.9   166.3         19.3
-FF      clk    184.3 to 215.8   196.6         31.5
-FF      pclk   104.5 to 117.6   107.9         13.1
+SS      clk    274.0 to 317.1   289.0         43.1
+SS      pclk   157.4 to 177.9   161.7         20.5
+FF      clk    174.2 to 203.3   186.1         29.1
+FF      pclk   97.4 to 112.6    100.4         15.2
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
@@ -214,15 +214,15 @@ fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
 ====================  ======  ===========  ===============  ==============
-interface             clock   budget (ps)  setup (SS, r33)  hold (FF, r33)
+interface             clock   budget (ps)  setup (SS, r41)  hold (FF, r41)
 ====================  ======  ===========  ===============  ==============
-``s_depth``           clk     330          107.2            14.2
-``m_model``           clk     330          45.0             19.3
-``s_vis``             clk     300          36.5             16.5
-``m_breq``            clk     400          22.6             19.5
-``s_brick``           clk     400          31.9             13.7
-``m_brick``           clk     400          39.0             15.9
-APB                   pclk    2,000        1,840.8          11.1
+``s_depth``           clk     330          97.5             7.7
+``m_model``           clk     330          87.4             12.2
+``s_vis``             clk     300          151.7            8.1
+``m_breq``            clk     400          49.3             9.6
+``s_brick``           clk     400          9.5              7.6
+``m_brick``           clk     400          43.9             10.9
+APB                   pclk    2,000        1,874.8          4.8
 ====================  ======  ===========  ===============  ==============
 
 The slack columns are the worst over each interface's ports in the flat block
@@ -243,12 +243,13 @@ parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
 ======================================================  ==========  ==========
-figure (run r33, view check)                            SS          FF
+figure (run r41, view check)                            SS          FF
 ======================================================  ==========  ==========
-worst hold at the outputs of ``m_brick``, flat (ps)     36.8        15.9
-worst hold at the outputs of ``m_brick``, models (ps)   22.1        6.8
-worst hold at the outputs of ``m_model``, models (ps)   30.6        10.4
-largest difference after the credit (ps)                0.4         0.2
+worst hold at the outputs of ``m_brick``, flat (ps)     33.9        10.9
+worst hold at the outputs of ``m_brick``, models (ps)   22.9        5.6
+worst hold at the outputs of ``m_model``, models (ps)   31.1        10.3
+largest difference after the credit, ``clk`` (ps)       0.4         0.2
+largest difference after the credit, APB (ps)           2.6         2.4
 ======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
@@ -326,9 +327,9 @@ lower left corner in um from the block's origin, and orientation, and
 
     python3 check_slices.py --map slices.map --def BLOCK.def
 
-On the routed layout of run r33 it printed::
+On the routed layout of run r41 it printed::
 
-    slices: 2184 registers in 4 lanes of build/cinclodes_tsdf/final.def, 546 a lane, 2184 fixed, 0 moved
+    slices: 2216 registers in 4 lanes of build/cinclodes_tsdf/final.def, 554 a lane, 2216 fixed, 0 moved
     slices: lane offsets from lane 0: lane 1 (48.384, 0.000) um, lane 2 (96.768, 0.000) um, lane 3 (145.152, 0.000) um
     slices: largest displacement 0.000 um across and 0.000 um up or down, allowed 0.108 and 0.270
     slices: PASS

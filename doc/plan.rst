@@ -688,9 +688,10 @@ from north to south ``u_buf_a``, ``u_buf_b``, ``u_depth`` and ``u_model``. Every
 lane is lane 0 moved east by the lane pitch. East of the lanes a strip holds the
 two hash SRAMs upright at full height, way 0 mirrored (MY) and way 1 upright
 (R0), so that both pin edges face the channel between them, where the dispatcher
-sits. The core is sized from the synthesized area at 63% utilization (cells and
-SRAMs over the core) and 1.4 times as wide as high, unless an SRAM column needs
-more height.
+sits. The core was sized at the release 2.0 RTL freeze from the synthesized
+area at 63% utilization (cells and SRAMs over the core) and 1.4 times as wide as
+high, and the outline stays fixed from then on. The netlist of release 2.1
+(68,627 cells, 11,048.3 um²) fills it to 62.8% at the floorplan.
 
 The table gives the floorplan from the synthesized area at the slow corner, for
 the chosen LANES = 4 at the RTL freeze (run r33) and, with the release 1.1 RTL
@@ -888,7 +889,9 @@ offset.
 Clock tree
 ----------
 
-The clock enters at mid-height on the west edge. A trunk of SLVT buffers
+The clock enters at mid-height on the west edge, on the M4 track next below the
+middle (93.660 um), and ``rst_n`` stands at least ten tracks below it (93.132
+um in release 2.1). A trunk of SLVT buffers
 (BUFx16f) runs east along the middle of the die. The root buffer beside the
 ``clk`` pin drives an M6 wire to the spine buffer, which stands midway between
 the outermost taps and drives one tap in each lane stripe and one in the
@@ -904,12 +907,15 @@ placed trunk, with SLVT buffers, leaf wires priced as M4 and M5 and a skew
 bound of 25 ps. Built on the tap nets one at a time, it balanced each net alone
 and left the registers of ``clk`` 220 ps apart (run r05), so it is given the
 whole clock and balances the ungated registers against those behind the gates,
-whose branches are deeper. The dispatcher's tap holds no clock gate, and the
-builder delays that branch with four buffers on the trunk (run r23). Each SRAM clock pin
-gets a leaf buffer of its own at the leaf level of the register tree beside it,
-four or five buffers below its lane's gate. No SRAM is clocked early, and the
-SRAMs' arrivals lie within those of the registers at both corners. ``pclk`` has
-a tree of its own from its pin on the south edge.
+whose branches are deeper. Until release 2.0 the dispatcher's tap held no clock
+gate, and the builder delayed that branch with four buffers on the trunk (run
+r23). Since release 2.1 every SRAM clock pin hangs behind its own gate (see
+Power), which is moved to the pin like any gate to its registers. The builder
+sees the gate's output as a clock of its own, gives it one leaf buffer and
+balances that path against the register leaves, so the ICGx1 never drives the
+25 fF pin directly. No SRAM is clocked early, and the SRAMs' arrivals lie within
+those of the registers at both corners. ``pclk`` has a tree of its own from its
+pin on the south edge.
 
 At four lanes the taps stand at x = 15.3, 63.7, 112.1 and 160.4 um and the
 dispatcher's at 227.4 um, and the spine at 121.4 um, so the trunk runs 117 um
@@ -920,15 +926,17 @@ SRAM is clocked at 313.3 ps at SS and 204.2 ps at FF (run r33). Every SRAM lies
 within 299.9 to 315.9 ps at SS and 195.1 to 205.6 ps at FF, inside the spread of
 the registers. The insertion delay is therefore set by the depth of the gated
 leaf trees, not by the distance to the far lanes, and leaves 52 ps to the
-380 ps limit at SS.
+380 ps limit at SS. With the SRAM gates of release 2.1 the SRAMs lie within
+282.2 to 301.2 ps at SS and 176.1 to 188.7 ps at FF (run r41), still inside the
+registers' spread, and the registers' latest arrival is 317.1 ps.
 
 With the 40 ps bound of release 1.1, the four-lane tree clocked lane 3's brick
 buffers 27 ps before the mean and left 58.0 ps of skew at SS (run r31). With a
 bound of 25 ps the builder added 631 cells and the skew fell to 34.7 ps (run
 r32), and 40.0 ps in the layout of the RTL freeze (run r33).
 
-Hold into the SRAMs is closed by the flow's hold repair at the fast corner with
-a margin of 10 ps. Every SRAM input comes from its register through at least one
+Hold into the SRAMs is closed by the ECO stage's hold repair on extracted wires
+with a margin of 5 ps (see SRAM hold). Every SRAM input comes from its register through at least one
 gate, which gives it part of the delay. In release 1.0 (run r13) only 141 of
 the 696 inputs needed buffers (301 in all). With the inferred clock gates the
 registers behind them are clocked later than the SRAM they feed, and in the
@@ -942,16 +950,23 @@ The project's clock check (``make clock-check``) measures every register and
 SRAM clock pin on the routed layout with extracted parasitics. A pin's latency
 is the arrival of the rising edge, midway between its early and late values, so
 the derates cancel. The check fails above 380 ps of insertion delay or 60 ps of
-skew. The figures of run r33 (release 2.0):
+skew. The figures of run r41 (release 2.1):
 
 ======  =====  ======  ==============  =========  ==============
 corner  clock  sinks   latency (ps)    skew (ps)  SRAMs (ps)
 ======  =====  ======  ==============  =========  ==============
-SS      clk    17,284  288.2 to 328.2  40.0       299.9 to 315.9
-SS      pclk   715     161.6 to 180.9  19.3
-FF      clk    17,284  184.3 to 215.8  31.5       195.1 to 205.6
-FF      pclk   715     104.5 to 117.6  13.1
+SS      clk    17,284  274.0 to 317.1  43.1       282.2 to 301.2
+SS      pclk   715     157.4 to 177.9  20.5
+FF      clk    17,284  174.2 to 203.3  29.1       176.1 to 188.7
+FF      pclk   715     97.4 to 112.6   15.2
 ======  =====  ======  ==============  =========  ==============
+
+Release 2.0 (run r33) had 288.2 to 328.2 ps and 40.0 ps of skew at SS, with
+the SRAMs at 299.9 to 315.9 ps. One layout on the way to release 2.1 (run r39)
+left the registers of one ``pclk`` gate 75 ps late at SS, behind an ICGx1 that
+drove 58 um of wire, and failed the check with 90.0 ps of ``pclk`` skew. In
+the layout of release 2.1 ``pclk`` has 20.5 ps of skew, and the check stops a
+layout like that one.
 
 Release 1.1 (run r23) had 9,940 sinks of ``clk``, 245.8 to 289.9 ps and 44.2 ps
 of skew at SS.
@@ -1131,14 +1146,13 @@ other paths keep about the same count. Setup is unchanged after routing
 shift paths, 470 on other functional paths and 75 shared or at outputs.
 
 The input ports need their delay because the port registers sit behind clock
-gates and are clocked about 15 ps after the mean arrival that the budgets count
-from, and the capture clock carries the 5% late derate. Clocking them early
-from a higher branch would take the delay away, but a trial at two lanes raised
-the skew at SS to 88 ps (run r20), so the ports keep the tree's common leaf
-level and the delay cells do the work. Most of the scan shift and
-other functional ends (1,122 of 1,203 and 636 of 656) meet hold without their
-buffers and keep them for the 10 ps repair margin, which stays, because hold at
-FF after routing is only 8.7 to 9.6 ps.
+gates and are clocked about 15 to 30 ps after the mean arrival that the budgets
+count from, and the capture clock carries the 5% late derate. Clocking them
+early from a higher branch would take the delay away, but a trial at two lanes
+raised the skew at SS to 88 ps (run r20). Moving each port register one level
+up its leaf tree in the four-lane layout took only 7 ps off the median shortfall
+and no buffers at all (run r39), so the ports keep the tree's common leaf level
+and the delay cells do the work.
 
 We do not clock the SRAMs early. An SRAM clocked 40 ps before its flops would
 meet hold without cells, but the offset is a skew between two trees, which moves
@@ -1146,6 +1160,41 @@ with the corner and with each SRAM's place, while hold binds at the fast corner
 alone. The SRAM clock pins therefore join the register tree, so that every SRAM
 sees the latency of its own flops at every corner, and the delay goes where the
 hold requirement is.
+
+In release 2.0 most scan shift and other functional ends (1,112 of 1,177 and 522
+of 529, run r33) met hold without their buffers and kept them for a repair
+margin of 10 ps, which had no measurement behind it. ``make hold-slack`` times
+every endpoint at the fast corner as the flow does and compares it with the
+sign-off's own table of the same layout. On the layout of release 2.0 the flow
+read the endpoints within 30 ps of a miss at most 4.4 ps better than the
+sign-off (run r38), so hold is now repaired to 5 ps over the 8 ps uncertainty.
+
+Release 2.0 repaired hold twice, on the estimated tree after clock tree
+synthesis and on the global routes, and both repairs padded ends that the
+routed layout did not need padded. Without the repair on the global routes only
+9 ends were short at extraction, and without either repair 1,554 ends were
+short: 609 SRAM inputs (median 21.6 ps), 741 input ports and other functional
+ends (median 36.6 ps) and 204 scan shift ends (median 2.4 ps, run r39). Hold is
+therefore repaired once, by the ECO stage on extracted wires of both corners,
+and a second pass of the stage repairs what the incremental route moved. Each
+end under the margin gets the smallest delay cell that covers its shortfall, and
+another in the next round if it is still short. The layout of release 2.1 (run
+r41) has 1,996 hold buffers, 10 of them added by the clock tree stage's setup
+repair where its own changes broke hold:
+
+============  ============  ============  =====================
+class         release 2.0   release 2.1   ends short without
+============  ============  ============  =====================
+input port    1,779         1,144         766 ends, -31.5 ps
+SRAM input    1,696         620           615 ends, -24.3 ps
+scan shift    1,167         210           206 ends, +1.7 ps
+functional    470           22            22 ends, +2.8 ps
+shared, out   75            0
+total         5,187         1,996
+============  ============  ============  =====================
+
+The last column gives the ends with buffers in release 2.1 and their median
+slack without them, against the 5 ps margin.
 
 Four lanes: broadcasts, feed and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -401,3 +401,35 @@ area without SRAMs, in um².
      - 0
      - 11,084
      - r37_release.rst
+   * - r38
+     - 804e745
+     - power and hold breakdown of release 2.0, read from r36's sign-off
+       tables and routed database; hold margin measured at 4.4 ps
+     - +20.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 11,084
+     - r38_power_breakdown.rst
+   * - r39
+     - 3176d9d
+     - six layouts of the gated SRAM clocks: where the flow repairs hold
+     - +9.4
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r39_hold_repair.rst
+   * - r40
+     - 3176d9d
+     - ``make signoff``: every check but one ``record`` item (power, 92.5 mW
+       against 122.7 recorded), every project script passed
+     - +11.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r40_signoff.rst
