@@ -739,6 +739,11 @@ and when it is full it is the oldest waiting word, so the mutant needs a model
 stream that stalls for more than 16 cycles. The long ``m_model`` stalls of the
 stalls run now make it fail with seeds 1 to 5.
 
+On the RTL of release 2.1, with the SRAM clock gates, the mutants check caught
+30 of 30 and 19 of 20, mutant 97 surviving again, and set aside mutants 19 and
+23 by rule (run r41). A gate held open changes no data and only the power, so no bench run
+can catch it; the sign-off's power goal would.
+
 At four lanes the mutants check needs every run to pass, and with the release
 RTL the workload run fails (see "Workload at four lanes" above), so it was run
 on a copy with that fix. It caught all 30 mutants drawn over all modules and 19

@@ -82,3 +82,22 @@ outline used                                core 252.72 x 183.06 um (1.38:1, 62.
                                             die 257.04 x 187.38 um
 ==========================================  ==========================================
 
+
+Release 2.1
+-----------
+
+Release 2.1 keeps the function, the lane count and the outline of release 2.0.
+Its one RTL change, at commit c53b85b, gates each SRAM's clock with its chip
+enable in the SRAM wrapper, and the design review of that change (DR-28 to
+DR-31) found faults of the plan and none of the RTL. The outline is no longer
+derived from the netlist: ``flow/settings.tcl`` fixes the core at release 2.0's.
+
+==========================================  ==========================================
+figure (run r41)                            value
+==========================================  ==========================================
+synthesized cells (slow corner, LANES = 4)  68,627 standard cells, 17,981 of them
+                                            registers, and 18 SRAMs
+synthesized cell area                       11,048.3 um² (cell outlines)
+outline used                                core 252.72 x 183.06 um (1.38:1, 62.81%),
+                                            die 257.04 x 187.38 um
+==========================================  ==========================================

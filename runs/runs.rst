@@ -433,3 +433,14 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r40_signoff.rst
+   * - r41
+     - 402916e
+     - recorded whole sign-off run on the layout of release 2.1: SIGNOFF PASS,
+       every project script passed, power 92.5 mW, 1,996 hold buffers
+     - +11.1
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r41_signoff.rst
