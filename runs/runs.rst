@@ -444,3 +444,24 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r41_signoff.rst
+   * - r42
+     - 3455ce1
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, every project script
+       passed (release 2.1)
+     - +11.1
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r42_signoff.rst
+   * - r43
+     - 3455ce1
+     - ``signoff run --release`` in r42's clone: SIGNOFF PASS (release 2.1)
+     - +11.1
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r43_release.rst
