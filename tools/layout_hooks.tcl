@@ -1,0 +1,31 @@
+# laypnr's own commands and options, under the names that the scripts of flow/ and scripts/ call
+
+# Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+proc use_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
+proc route_nets_on {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+# The tree builder spends skew on timing unless a bound is given (ps).
+proc build_clock_tree {buffers root skew} {
+  clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $skew
+}
+
+proc check_routes {report} {
+  detailed_route -check_only -output_drc $report
+}
+
+proc wiring_faults {} {
+  check_wiring
+}
+
+proc extract_for_timing {rules} {
+  extract_parasitics -ext_model_file $rules -for_timing
+}
