@@ -8,11 +8,11 @@ read_db $out/place.odb
 read_corners
 read_constraints $::env(SDC_FUNC) 0
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -179,13 +179,13 @@ foreach inst [concat $root $spine $taps] {
   set box [$inst getBBox]
   puts [format "clock tree: %s %s at %.3f %.3f um" [$inst getName] [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]]]
 }
-set_net_routing -layers $trunk_layers [lmap inst [list $root $spine] { [[$inst findITerm Y] getNet] getName }]
+route_nets_on $trunk_layers [lmap inst [list $root $spine] { [[$inst findITerm Y] getNet] getName }]
 set_wire_rc -clock -layers $leaf_rc_layers
 
 # leaf trees
 # The trunk is kept as placed. The tree builder balances the leaves under the taps against each other and
 # across the clock gates, and gives each SRAM clock pin a leaf of its own among the register leaves beside it.
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $tap_cell -max_skew $tree_skew
+build_clock_tree $clock_buffers $tap_cell $tree_skew
 
 # trunk and SRAM leaves as built
 foreach tap $taps {

@@ -13,10 +13,10 @@ read_db $out/$input.odb
 read_corners
 read_constraints $::env(SDC_FUNC) 1
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 set block [ord::get_db_block]
 
 # worst slack in ps of both sides at both corners
@@ -339,12 +339,12 @@ if {$antennas} {
 
 # final checks
 check_placement -verbose
-detailed_route -check_only -output_drc $out/eco${pass}_drc.rpt
+check_routes $out/eco${pass}_drc.rpt
 set channel [open $out/eco${pass}_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "router violations: $violations"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 # results

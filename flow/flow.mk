@@ -119,7 +119,7 @@ $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 
 # clock tree, routing, ECO, GDS and hand-off views
 .PHONY: cts route eco gds views picture clock-check
-ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl
+ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl tools/layout_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(FLOW_OUT)/cts.done

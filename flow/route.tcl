@@ -8,12 +8,12 @@ read_db $out/cts.odb
 read_corners
 read_constraints $::env(SDC_FUNC) 1
 source $platform_dir/setRC.tcl
-set_extraction_rules_file $platform_dir/rcx_patterns.rules
+use_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 # Signals stop at M7, so M8 and M9 carry the grid alone.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 
 proc report_slack {title} {
   puts "$title"
@@ -78,12 +78,12 @@ if {$antennas} {
 # final checks
 # The router's check writes one entry for each violation.
 check_placement -verbose
-detailed_route -check_only -output_drc $out/route_drc.rpt
+check_routes $out/route_drc.rpt
 set channel [open $out/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 puts "router violations: $violations"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 # results
@@ -92,7 +92,7 @@ write_db $out/route.odb
 write_def $out/route.def
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_design_area
 report_slack "routed, extracted"
 flow_summary route [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]

@@ -1,5 +1,8 @@
 # Layout settings of cinclodes_tsdf, by stage (lengths in um)
 
+# the router's own commands, which the layout scripts call by the names that this file gives them
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+
 # platform
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM

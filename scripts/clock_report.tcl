@@ -41,7 +41,7 @@ foreach net [$block getNets] {
   }
 }
 if {!$wired} { fail "$database is not routed" }
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 # sinks
 # Every register clock pin, and the clock pin of every SRAM

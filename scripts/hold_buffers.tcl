@@ -50,7 +50,7 @@ if {[info exists ::env(CTS_NAMES)]} {
 read_db $out/final.odb
 read_corners
 read_constraints $::env(SDC) 1
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -24,7 +24,7 @@ read_db $database
 read_corner fast
 read_constraints $::env(SDC) 1
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_for_timing $platform_dir/rcx_patterns.rules
 
 # endpoints
 set report [open $::env(REPORT) w]
