@@ -465,3 +465,14 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r43_release.rst
+   * - r44
+     - b08aaef
+     - the flow after the router's commands moved into ``tools/``: release
+       2.1's layout byte for byte
+     - +9.4 (flow)
+     - 0
+     - +4.9 (FF, flow)
+     - 0
+     - 0
+     - 11,048
+     - r44_hooks.rst
