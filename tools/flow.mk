@@ -67,3 +67,16 @@ $(LANE_COUNT_OUT)/lane_count.txt: design.json $(RTL_FILES) tools/synth.tcl $(SDC
 	@test "$$(grep -c '^[234] [0-9]* [0-9]* ' $@.tmp)" = 3 || { cat $@.tmp; echo "lane-count: a count is missing"; exit 1; }
 	@mv $@.tmp $@
 	@cat $@
+
+# The block synthesized with every module kept, for the mix of spare cells
+SPARE_MIX_OUT := $(BUILD)/spare_mix
+
+.PHONY: spare-mix
+spare-mix: $(SPARE_MIX_OUT)/modules/synth_modules.txt
+	python3 scripts/spare_mix.py --modules $< --group 12
+
+$(SPARE_MIX_OUT)/modules/synth_modules.txt: design.json $(RTL_FILES) tools/synth.tcl constraints/func.sdc
+	@mkdir -p $(SPARE_MIX_OUT)
+	@echo "cinclodes_tsdf synthesized with its modules kept"
+	@TOP=$(DESIGN) LANE_MODULES=1 gatesyn tools/synth.tcl $(SPARE_MIX_OUT)/modules constraints/func.sdc $(RTL_FILES) \
+	  > $(SPARE_MIX_OUT)/modules.log 2>&1 || { tail -n 20 $(SPARE_MIX_OUT)/modules.log; exit 1; }

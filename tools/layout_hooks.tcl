@@ -29,3 +29,13 @@ proc wiring_faults {} {
 proc extract_for_timing {rules} {
   extract_parasitics -ext_model_file $rules -for_timing
 }
+
+# nets on which the wiring check finds a loop, one name each
+proc loop_nets {} {
+  tee -variable text -quiet { check_wiring -verbose }
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^Loop (\S+) } $line -> net] && $net ni $nets} { lappend nets $net }
+  }
+  return $nets
+}
