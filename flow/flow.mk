@@ -77,7 +77,7 @@ $(FLOW_OUT)/slices.done: $(FLOW_OUT)/slices.key
 	@cp $< $@
 
 # placement
-$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
+$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
 $(FLOW_OUT)/place.done: $(FLOW_OUT)/place.key
 	@echo "placement of $(DESIGN)"
 	@$(call pnr_command,flow/place.tcl,$(FLOW_OUT)/place.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/place.log)
@@ -263,6 +263,13 @@ fault-layout:
 .PHONY: hash-channel
 hash-channel: $(FLOW_OUT)/eco.done
 	python3 scripts/check_hash_channel.py --def $(FLOW_OUT)/final.def
+
+# spare cells of the routed layout, or of SPARE_DEF; SPARE_OPTIONS adds --max-distance or --allow-used
+.PHONY: spare-report
+SPARE_DEF ?= $(FLOW_OUT)/final.def
+SPARE_OPTIONS ?=
+spare-report: $(FLOW_OUT)/eco.done
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --settings $(FLOW_SETTINGS) --slices $(FLOW_OUT)/slices.map $(SPARE_OPTIONS)
 
 # supply pins and grid of the routed layout
 .PHONY: supply-check

@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 # units by instance name, first match wins
 UNITS = [
+    ("spare cells", r"spare_", 0x000000),
     ("lane 0", r"g_lane\[0\]\.", 0x4e79a7),
     ("lane 1", r"g_lane\[1\]\.", 0xf28e2b),
     ("lane 2", r"g_lane\[2\]\.", 0x9c755f),

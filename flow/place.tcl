@@ -26,6 +26,7 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 # tree stood 20 um east of its registers and missed the 60 ps clock slew in r11).
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+source [file join [file dirname [info script]] spares.tcl]
 
 # repair and legalization
 estimate_parasitics -placement

@@ -99,4 +99,15 @@ set place_density 0.70
 # Cell density that sizes each lane's placement region
 set region_density 0.65
 set place_seed 1
+
 set port_buffer BUFx2_ASAP7_75t_L
+
+# spares
+# The mix is one of each type and the rest by the types' shares in the control logic of the lanes, the
+# dispatcher, the merge, the transform and the APB block (make spare-mix). A unit gets a group for every
+# 1.4% of its cells it holds, about 1,100 spare cells over the block.
+set spare_mix {INV INVx2 2 BUF BUFx2 1 NAND2 NAND2x1 1 NOR2 NOR2x1 1 AOI21 AOI21x1 2 OAI21 OAI21x1 2 XOR2 XOR2x1 1 DFF DFFHQNx1 2}
+set spare_tie TIELOx1
+set spare_share 0.014
+# Shared logic gets further groups until none of it lies further than this from a group (um).
+set spare_reach 45

@@ -56,6 +56,19 @@ foreach inst [$block getInsts] {
   if {[get_full_name $pin] ni $known} { lappend sinks $pin }
 }
 
+# Free spare flip-flops have their clock tied low until an ECO uses them, so they are counted apart. A spare
+# whose clock pin is on any other net is a sink like every other register.
+set tied_spares 0
+set sinks [lmap pin $sinks {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+  if {[string match spare_* [get_full_name $pin]] && $net ne "NULL" && [regexp {^spare_\w+_\d+_low$} [$net getName]]} {
+    incr tied_spares
+    continue
+  }
+  set pin
+}]
+
 # The latency of a sink is the arrival of the rising clock edge, midway between its early and late values, so
 # that the derates cancel. A sink that no clock reaches counts as a failure.
 proc latencies {corner sinks} {
@@ -81,6 +94,7 @@ proc say {text} {
   puts $::channel $text
 }
 say "clock insertion delay and skew, routed and extracted, limits $max_insertion ps and $max_skew ps"
+say "$tied_spares free spare flip-flops with their clock tied low are not sinks"
 say [format "%-6s %-5s %6s %7s %7s %7s %7s %15s" corner clock sinks min mean max skew "SRAMs min-max"]
 set failures {}
 set worst_lists {}

@@ -1,66 +1,9 @@
-include = "signoff/cinclodes_tsdf.limits.toml"
-design = "design.json"
-patience = 3
+include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml"]
 
 [files]
 synth = "build/cinclodes_tsdf/synth.v"
 def = "build/cinclodes_tsdf/final.def"
 gds = "build/cinclodes_tsdf/final.gds"
-
-# SRAMs of the kit
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_2048x39"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# The functional port budgets also hold in shift mode, where both clocks run at
-# 10 ns, so that every port delay of the shift constraints is covered.
-[[timing.port]]
-name = ["s_depth_*", "m_model_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = ["s_vis_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
-
-[[timing.port]]
-name = ["apb_*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = ["m_breq_*", "s_brick_*", "m_brick_*"]
-modes = ["shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
-
-# scan ports: a fifth of the period outside, in both modes
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.1481]
-output_ns = [0.0, 0.1481]
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
 
 # Every release keeps the throughput of release 1.0 (r14) in every bench run.
 [[goal]]
@@ -101,61 +44,6 @@ max = 93.0
 [[goal]]
 figure = "cell_area_um2"
 max = 13835.4
-
-# power from the sustained workload
-[power]
-workload = "test=workload"
-
-# inputs that the logic does not read
-[[allow]]
-what = "unread_input"
-names = [
-  "s_depth_tlast", "s_brick_tlast", "s_vis_tdata[27]", "s_vis_tdata[28]", "s_vis_tdata[29]", "s_vis_tdata[30]",
-  "s_vis_tdata[31]", "s_vis_tdata[33]", "s_vis_tdata[34]", "s_vis_tdata[35]", "s_vis_tdata[36]", "s_vis_tdata[37]",
-  "s_vis_tdata[38]", "s_vis_tdata[39]", "s_vis_tdata[40]", "s_vis_tdata[41]", "s_vis_tdata[42]", "s_vis_tdata[43]",
-  "s_vis_tdata[44]", "s_vis_tdata[45]", "s_vis_tdata[46]", "s_vis_tdata[47]", "s_vis_tdata[48]", "s_vis_tdata[49]",
-  "s_vis_tdata[50]", "s_vis_tdata[51]", "s_vis_tdata[52]", "s_vis_tdata[53]", "s_vis_tdata[54]", "s_vis_tdata[55]",
-  "s_vis_tdata[56]", "s_vis_tdata[57]", "s_vis_tdata[58]", "s_vis_tdata[59]", "s_vis_tdata[60]", "s_vis_tdata[61]",
-  "s_vis_tdata[62]", "s_vis_tdata[63]"
-]
-reason = "the depth and brick streams count their beats and do not check TLAST, and the spare bits of a visible-brick entry are ignored, as the interface specifies"
-
-# crossings between clk and pclk
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1"]
-modes = ["func"]
-reason = "the asynchronous core reset enters its two-flop synchronizer and acts synchronously after it"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.stage1"]
-modes = ["func"]
-reason = "the asynchronous APB reset enters its two-flop synchronizer and acts synchronously after it"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.commit_req", "u_frame.commit_ack", "u_frame.status_req", "u_apb.status_ack"]
-reason = "request and acknowledge levels of the two four-phase handshakes, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.cfg_words"]
-reason = "the configuration words are held while the commit request is high, and the core copies them in the cycle it takes the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_frame.status_data"]
-reason = "the status snapshot is held while the status request is high, and the APB side captures it once the synchronized request has risen"
-
-# scan chains are stitched after placement; functional mode holds the test inputs
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after placement; test_mode only opens the clock gates"
 
 # faults of the project's own layout checks, each planted in the copy's build
 # A copy of a build over 3 GB holds a large file only where a fault needs it or the run reads it.
@@ -219,3 +107,15 @@ build = "python3 tests/faults/drop_obstruction.py build/cinclodes_tsdf/handoff/c
 command = "make -s -o build/cinclodes_tsdf/views.done view-check"
 needs = ["build/cinclodes_tsdf/final.odb", "build/cinclodes_tsdf/handoff/cinclodes_tsdf.spef", "build/cinclodes_tsdf/handoff/cinclodes_tsdf.lef", "build/cinclodes_tsdf/handoff/cinclodes_tsdf_ss.lib", "build/cinclodes_tsdf/handoff/cinclodes_tsdf_ff.lib"]
 says = "view check: FAIL: slow: 1 obstruction problems"
+
+[[fault]]
+name = "spare_missing"
+build = "python3 tests/faults/drop_component.py build/cinclodes_tsdf/final.def 'spare_lane2_03_xor2_0'"
+command = "python3 scripts/spare_report.py --def build/cinclodes_tsdf/final.def --settings flow/settings.tcl --slices build/cinclodes_tsdf/slices.map"
+says = "spare_lane2_03 lacks xor2_0"
+
+[[fault]]
+name = "spare_moved"
+build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def 'spare_lane2_03_xor2_0' 1.08 0"
+command = "python3 scripts/spare_report.py --def build/cinclodes_tsdf/final.def --settings flow/settings.tcl --slices build/cinclodes_tsdf/slices.map"
+says = "spare_lane2_03_xor2_0 is not lane 0's cell moved by 2 lane pitches"
