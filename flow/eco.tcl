@@ -337,6 +337,8 @@ if {$antennas} {
   puts "antenna violations after repair: $antennas"
 }
 
+reroute_loops $out/eco${pass}_drc.rpt
+
 # final checks
 check_placement -verbose
 check_routes $out/eco${pass}_drc.rpt

@@ -75,6 +75,8 @@ if {$antennas} {
   puts "antenna violations after repair: $antennas"
 }
 
+reroute_loops $out/route_drc.rpt
+
 # final checks
 # The router's check writes one entry for each violation.
 check_placement -verbose

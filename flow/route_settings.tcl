@@ -82,3 +82,20 @@ proc flow_summary {stage title} {
   puts [format "%s: %s, setup %.1f ps (slow), hold %.1f ps (fast), %d cells" $stage $title \
     [worst_slack slow max] [worst_slack fast min] [logic_cells]]
 }
+
+# wire loops
+# The router now and then closes a loop on a net (runs r39 and r45), which the wiring check counts as a fault.
+# Such a net loses its wires and is routed again from its guides, up to twice.
+proc reroute_loops {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets [loop_nets]
+    if {![llength $nets]} { return }
+    puts "wire loops on [llength $nets] nets, routed again: [join $nets {, }]"
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    detailed_route -output_drc $report -verbose 1
+  }
+}
