@@ -154,6 +154,36 @@ $(FLOW_OUT)/eco.done: $(FLOW_OUT)/eco.key
 	@grep -E '^eco( changes)?:' $(FLOW_OUT)/eco.log
 	@cp $< $@
 
+# metal-only ECO from the change file ECO_FILE, on the routed database unless METAL_ECO_INPUT names another,
+# into $(FLOW_OUT)/metal_eco/ under ECO_NAME
+.PHONY: metal-eco
+METAL_ECO_OUT := $(FLOW_OUT)/metal_eco
+METAL_ECO_INPUT ?= $(FLOW_OUT)/final.odb
+ECO_NAME ?= $(patsubst %.eco,%,$(notdir $(ECO_FILE)))
+ifeq ($(ECO_FILE),)
+metal-eco:
+	@echo "metal eco: give the change file as ECO_FILE=PATH"
+	@exit 1
+else
+metal-eco: $(METAL_ECO_OUT)/$(ECO_NAME).done
+$(METAL_ECO_OUT):
+	mkdir -p $@
+$(METAL_ECO_OUT)/$(ECO_NAME).key: | $(METAL_ECO_OUT)
+$(eval $(call stage_key,metal_eco/$(ECO_NAME),eco,$(PNR_VERSION) threads=$(FLOW_THREADS) input=$(METAL_ECO_INPUT),flow/metal_eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(ECO_FILE) $(METAL_ECO_INPUT) $(basename $(METAL_ECO_INPUT)).spef,$(METAL_ECO_OUT)/$(ECO_NAME).def))
+$(METAL_ECO_OUT)/$(ECO_NAME).done: $(METAL_ECO_OUT)/$(ECO_NAME).key
+	@echo "metal ECO $(ECO_NAME) of $(DESIGN)"
+	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=constraints/func.sdc ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
+	  || { grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log; \
+	       grep -q -E '^metal eco: (REFUSED|FAILED)' $(METAL_ECO_OUT)/$(ECO_NAME).log || tail -n 20 $(METAL_ECO_OUT)/$(ECO_NAME).log; exit 1; }
+	@grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log
+	@rm -f $(METAL_ECO_OUT)/$(ECO_NAME).gds
+	@$(call klayout_command,flow/gds.py,def_file=$(METAL_ECO_OUT)/$(ECO_NAME).def platform=$(PLATFORM_DIR) top=$(DESIGN) out=$(METAL_ECO_OUT)/$(ECO_NAME).gds,$(METAL_ECO_OUT)/$(ECO_NAME)_gds.log) \
+	  || $(call stage_failed,$(METAL_ECO_OUT)/$(ECO_NAME)_gds.log)
+	@test -s $(METAL_ECO_OUT)/$(ECO_NAME).gds || $(call stage_failed,$(METAL_ECO_OUT)/$(ECO_NAME)_gds.log)
+	@grep '^gds:' $(METAL_ECO_OUT)/$(ECO_NAME)_gds.log
+	@cp $< $@
+endif
+
 # GDS with the kit's cells
 $(eval $(call stage_key,gds,eco,$(KLAYOUT_VERSION),flow/gds.py $(FLOW_OUT)/final.def,$(FLOW_OUT)/final.gds))
 $(FLOW_OUT)/gds.done: $(FLOW_OUT)/gds.key

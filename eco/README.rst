@@ -1,0 +1,138 @@
+Metal-only ECO
+==============
+
+A metal-only ECO changes the connections of the routed layout and leaves the
+base layers alone: no cell is added, removed, moved or resized, fill and taps
+included, and the power grid keeps every shape. New logic comes from the spare
+groups that placement spreads over each unit, and the change is written as a
+short change file that the stage checks in full before it edits anything.
+
+Running it
+----------
+
+.. code-block:: sh
+
+   make metal-eco ECO_FILE=path/to/fix_hit.eco
+
+The stage reads ``build/cinclodes_tsdf/final.odb`` and its ``final.spef``, or
+the database that ``METAL_ECO_INPUT`` names with the SPEF beside it, so one ECO
+can be laid on another. It writes into ``build/cinclodes_tsdf/metal_eco/``
+under ``ECO_NAME``, which is the change file's name without ``.eco`` unless
+given. Like every stage it runs again only when the script, the settings, the
+constraints, the change file or the input database changes.
+
+=========================  ===================================================
+file                       content
+=========================  ===================================================
+``NAME.odb``, ``.def``     the changed layout, routed and checked
+``NAME.spef``              its extracted wires
+``NAME.txt``               the record, the ``metal eco:`` lines of the log
+``NAME_drc.rpt``           router violations, empty when clean
+``NAME_antenna.rpt``       antenna violations, empty when clean
+``NAME.failed.odb``,       a layout that failed a check, kept for inspection
+``.failed.def``            and never used by a later stage
+=========================  ===================================================
+
+Change files
+------------
+
+A change file has one change a line. Blank lines and everything after ``#``
+are ignored. Instance and net names are written as in the netlist, with plain
+brackets (``u_dispatch.u_probe.empty[1]$_DFFE_PP_``). An example that puts an
+XOR of a neighbouring register's output in front of a register's D pin:
+
+.. code-block:: text
+
+   spare x1 XOR2 near u_dispatch.u_probe.hit$_DFFE_PP_
+   disconnect u_dispatch.u_probe.hit$_DFFE_PP_/D
+   connect x1/A net:u_dispatch.u_probe.hit$_DFFE_PP_/D
+   connect x1/B net:u_dispatch.u_probe.empty[1]$_DFFE_PP_/QN
+   connect x1/Y new:eco_hit_d
+   connect u_dispatch.u_probe.hit$_DFFE_PP_/D eco_hit_d
+
+=====================================  ==========================================
+line                                   effect
+=====================================  ==========================================
+``spare HANDLE TYPE near INSTANCE``    claims the free spare of TYPE whose centre
+                                       lies nearest the centre of INSTANCE, from
+                                       any unit, and names it HANDLE
+``spare HANDLE TYPE at X Y``           the same, nearest the point X Y (um)
+``use HANDLE INSTANCE``                claims the named spare cell, which must
+                                       be free
+``disconnect INSTANCE/PIN``            takes the pin off its net
+``connect INSTANCE/PIN NET``           puts the pin on NET
+=====================================  ==========================================
+
+TYPE is one of INV, BUF, NAND2, NOR2, AOI21, OAI21, XOR2 and DFF, in either
+case. A spare is free while each of its inputs is on its own group's tie net
+and its output is open. INSTANCE in a pin is a design instance or a handle,
+and NET is written in one of three ways:
+
+=========================  ====================================================
+NET                        meaning
+=========================  ====================================================
+``net:INSTANCE/PIN``       the net that the pin had before any line was applied
+``new:NAME``               a new net, made on its first use
+``NAME``                   an existing net, or one made by an earlier ``new:``
+=========================  ====================================================
+
+A claimed spare's input leaves its tie net when it is connected, and the
+inputs that no line names stay tied low. Any other pin must be disconnected
+before it is connected again, so that a mistyped pin cannot pull a working pin
+off its net. A group's tie net may also take a design input that should be
+held low.
+
+Refusals
+--------
+
+The stage checks every line against the start database and the lines above it,
+and applies nothing unless the whole file passes. It refuses the file, exits
+with an error and writes the line
+``metal eco: REFUSED, <reason> (line N)`` when a line
+
+* has a keyword other than the four above (``add``, ``remove``, ``resize``,
+  ``move``, ``swap`` and the like are base-layer changes),
+* names a type that is no spare type, or asks for a spare when none of the type
+  is free,
+* uses a cell that is not a free spare, or one that an earlier line claimed,
+* touches a pin of a spare cell that no ``spare`` or ``use`` line claimed, a
+  supply pin, or a supply net,
+* would give a net two drivers,
+* names an unknown instance, pin or net, or a ``new:`` net that already exists,
+* connects a design pin that is still on a net.
+
+It also refuses a file that would leave an input pin without a net or a net
+with loads but no driver, and a file that changes no pin.
+
+Routing and checks
+------------------
+
+The edits run inside an incremental global route. The wires of every net that
+lost or gained a pin are removed, those nets are routed again, and the detailed
+router finishes them. Nothing else is placed or repaired, and antenna
+violations are not fixed, since a diode would be a new cell. The stage fails,
+with the layout kept as ``NAME.failed.odb``, on any router violation, antenna
+violation or wiring fault, and when the base layers differ from the input. That
+comparison covers every cell's name, master, location, orientation and
+placement status (a change of any of the last three counts as moved) and every
+shape of the special nets.
+
+The record gives each pin change, each claimed spare with its place and its
+distance to every driver and load it now meets, the rerouted nets, the router's
+results, the worst setup and hold slack at both corners before (from the input's
+SPEF) and after (from a new extraction), and the slack at every changed pin.
+A rerouted clock net is named on a line of its own, because the clock tree's
+latency and skew then move and the clock check should be run again. The record
+also counts the other nets whose wires the router changed while it cleared
+violations around the new routes.
+
+Refusal test
+------------
+
+``tests/faults/metal_eco_refusal.sh`` runs the stage on the change files of
+``eco/refusal/`` against the routed layout as it stands, one with an ``add``
+line and one that claims a working register. It passes only when each run
+exits with an error, gives its expected ``REFUSED`` line, leaves the input
+database byte for byte as it was, and writes no database. Other pairs of change
+file and reason can be given as arguments, and a file that the stage accepts
+makes the test fail.
