@@ -22,11 +22,12 @@ $(MODEL_DIR)/gen_cases: model/gen_cases.c model/tsdf_volume.c $(MODEL_LIB) $(MOD
 model-check: $(MODEL_DIR)/check_arith
 	$(MODEL_DIR)/check_arith
 
-# The committed cases must match a fresh run of the generator exactly.
+# The committed cases must match a fresh run of the generator exactly. The ECO trials' folders hold RTL patches
+# and change files, not generated cases.
 cases: $(MODEL_DIR)/gen_cases
 	rm -rf $(MODEL_CASES)
 	$(MODEL_DIR)/gen_cases $(MODEL_CASES)
-	diff -r -q -x README.rst $(MODEL_CASES) tests/cases
+	diff -r -q -x README.rst -x 'eco_trial_*' $(MODEL_CASES) tests/cases
 
 cases-update: $(MODEL_DIR)/gen_cases
 	$(MODEL_DIR)/gen_cases tests/cases

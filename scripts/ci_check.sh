@@ -51,6 +51,9 @@ step clock-check make -s clock-check
 step slices-routed make -s slices-check SLICES_DEF=build/cinclodes_tsdf/final.def
 step hash-channel make -s hash-channel
 step supply-check make -s supply-check
+step spare-report make -s spare-report
+step metal-eco-trial bash scripts/trial_eco.sh apb
+step metal-eco-refusal bash tests/faults/metal_eco_refusal.sh
 step equivalence make -s equivalence
 
 echo "$passed passed, $failed failed"

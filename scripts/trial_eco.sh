@@ -1,0 +1,42 @@
+#!/usr/bin/env bash
+# Trial of the metal-only ECO stage: the trial's RTL patch in a scratch copy of the checkout, its synthesis,
+# the change file applied to the block's routed layout, the spare report of the result, and with --signoff
+# the sign-off of the trial's configuration over the logic, timing, layout and decks groups.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+trial=${1:?usage: scripts/trial_eco.sh TRIAL [--signoff]}
+run_signoff=${2:-}
+case_dir=tests/cases/eco_trial_$trial
+base=build/cinclodes_tsdf
+copy=build/trials/$trial
+out=$copy/build/cinclodes_tsdf
+
+for file in "$case_dir/trial.patch" "$case_dir/change.eco" "signoff/cinclodes_tsdf_eco_$trial.toml" \
+  "$base/eco.done" "$base/final.odb" "$base/final.def" "$base/final.spef" "$base/slices.map"; do
+  test -f "$file" || { echo "trial $trial: $file is missing"; exit 1; }
+done
+
+# scratch copy with the trial's RTL
+rm -rf "$copy"
+mkdir -p "$copy"
+git ls-files -z --cached --others --exclude-standard | tar --null -T - -cf - | tar -xf - -C "$copy"
+patch -s -p1 -d "$copy" < "$case_dir/trial.patch"
+echo "trial $trial: $(grep -c '^+++ ' "$case_dir/trial.patch") RTL files patched in $copy"
+
+# the base layout, which the copy's make takes as built
+mkdir -p "$out"
+for file in final.odb final.def final.spef slices.map eco.done; do
+  cp -l "$base/$file" "$out/$file" 2>/dev/null || cp "$base/$file" "$out/$file"
+done
+
+# synthesis of the trial's RTL and the ECO on the base layout
+make -C "$copy" -s synth
+make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" metal-eco ECO_FILE="$case_dir/change.eco" ECO_NAME="trial_$trial"
+make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" spare-report SPARE_DEF="build/cinclodes_tsdf/metal_eco/trial_$trial.def" \
+  SPARE_OPTIONS=--allow-used
+
+if [ "$run_signoff" = "--signoff" ]; then
+  cd "$copy"
+  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only logic,timing,layout,decks -j 8 --out "build/signoff/eco_$trial"
+fi

@@ -1,0 +1,14 @@
+# Sign-off of the apb trial of the metal-only ECO stage, run in a scratch copy of the checkout that holds the
+# trial's RTL and, in its build folder, the base layout and the ECO's result (make trial-eco TRIAL=apb)
+include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml"]
+name = "cinclodes_tsdf-eco-apb"
+
+[files]
+synth = "build/cinclodes_tsdf/synth.v"
+def = "build/cinclodes_tsdf/metal_eco/trial_apb.def"
+gds = "build/cinclodes_tsdf/metal_eco/trial_apb.gds"
+
+[frozen]
+start = "build/cinclodes_tsdf/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "A metal-only ECO keeps every cell and fill cell in place and the pins and outline as they were. The APB trial uses gates only, so the clock tree keeps its cells, places and sinks."

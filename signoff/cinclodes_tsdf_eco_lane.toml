@@ -1,0 +1,14 @@
+# Sign-off of the lane trial of the metal-only ECO stage, run in a scratch copy of the checkout that holds the
+# trial's RTL and, in its build folder, the base layout and the ECO's result (make trial-eco TRIAL=lane)
+include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml"]
+name = "cinclodes_tsdf-eco-lane"
+
+[files]
+synth = "build/cinclodes_tsdf/synth.v"
+def = "build/cinclodes_tsdf/metal_eco/trial_lane.def"
+gds = "build/cinclodes_tsdf/metal_eco/trial_lane.gds"
+
+[frozen]
+start = "build/cinclodes_tsdf/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "A metal-only ECO keeps every cell and fill cell in place and the pins and outline as they were. The lane trial clocks a spare flip-flop from a leaf of the tree in each lane, so the clock tree gains four sinks and is not kept."
