@@ -13,9 +13,11 @@ set tree_skew 25.0
 
 # timing repair (ps)
 set setup_margin 10.0
-# The flow's extraction reads hold at most 4.4 ps better than the sign-off at the fast corner, on the endpoints
-# within 30 ps of a miss (run r38), so hold is repaired to 5 ps over the constraints' uncertainty.
-set hold_margin 5.0
+# The flow's extraction read hold at most 4.4 ps better than the sign-off at the fast corner, on the endpoints
+# within 30 ps of a miss (run r38). On the layout with spares the ECO stage's worst hold of 5.0 ps was 0.2 ps
+# at sign-off (run r46), so hold is repaired to 8 ps over the constraints' uncertainty, which keeps release
+# 2.1's 2.3 ps at sign-off with a picosecond to spare.
+set hold_margin 8.0
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
