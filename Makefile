@@ -16,7 +16,7 @@ include tests/formal/formal.mk
 include tools/equiv.mk
 include tools/ci.mk
 
-.PHONY: all check signoff signoff-scripts signoff-quick signoff-ci signoff-early
+.PHONY: all check signoff signoff-scripts signoff-quick signoff-ci signoff-early trials
 
 all: place
 
@@ -33,7 +33,7 @@ signoff: gds views lane-size
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers
+signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers spare-report
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 
@@ -47,3 +47,8 @@ signoff-ci:
 # constraints and taps on the placed design
 signoff-early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/place.def --out $(BUILD)/signoff/early
+
+# the trial changes of the metal-only ECO stage, each signed off in a scratch copy, outside CI
+trials: eco
+	bash scripts/trial_eco.sh lane --signoff
+	bash scripts/trial_eco.sh apb --signoff

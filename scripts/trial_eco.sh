@@ -27,7 +27,7 @@ echo "trial $trial: $(grep -c '^+++ ' "$case_dir/trial.patch") RTL files patched
 # the base layout, which the copy's make takes as built
 mkdir -p "$out"
 for file in final.odb final.def final.spef slices.map eco.done; do
-  cp -l "$base/$file" "$out/$file" 2>/dev/null || cp "$base/$file" "$out/$file"
+  cp "$base/$file" "$out/$file"
 done
 
 # synthesis of the trial's RTL and the ECO on the base layout
