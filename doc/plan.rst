@@ -777,6 +777,69 @@ column at four lanes, run r33), and the west part of each stripe is left to the 
 depth input at the west edge, and the transform, frame control, merge and APB
 between the lanes.
 
+Spare cells
+~~~~~~~~~~~
+
+A fix found after the base layers are made must be built from cells that are
+already on the die, so the block carries groups of spare cells for a
+metal-only ECO (see the integration notes). Each group holds thirteen cells in
+two stacked rows: two INVx2, one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1,
+two OAI21x1, one XOR2x1, two DFFHQNx1 and a TIELOx1 that holds every spare input
+low. Outputs are left open. The mix is one cell of each type and the other four
+by the types' shares in the control logic of the lanes (the schedule, stepper,
+z-test and the lane's own logic), the dispatcher, the merge, the transform and
+the APB block, in a synthesis that keeps every module (``make spare-mix``,
+run r45):
+
+=====  =====  =====  =====  =====  =====  =====  =====
+DFF    XOR2   AOI21  OAI21  NAND2  NOR2   INV    BUF
+=====  =====  =====  =====  =====  =====  =====  =====
+34.5%  3.3%   15.0%  12.0%  5.9%   6.7%   22.6%  0%
+=====  =====  =====  =====  =====  =====  =====  =====
+
+Flip-flops are a third of that logic, and a fix in a control path usually
+needs a register, so every group has two. NAND and AND count together, as do
+NOR and OR, the AND-OR and OR-AND cells, and the XOR, XNOR, majority and adder
+cells.
+
+Every unit gets a group for each 1.4% of its cells, at least one: 17 in each
+lane, 5 in the transform, 3 in the APB block, 2 in the dispatcher, 2 in the merge
+and 1 for the frame control, the depth input and the resets. A gate that keeps
+no unit's name after synthesis joins the unit of the named cell nearest to it,
+counted in nets. The groups of a unit stand at the centres of its cells (twenty
+rounds of k-means from bands of equal count), each at the nearest place where
+both rows are free, outside the slice columns (with a site to spare on each
+side) and outside the dispatcher channel. Lane 0's groups are placed only where
+lane 0's place moved by one, two and three lane pitches is free as well, and the
+other lanes get those copies, so that every lane's spares are lane 0's moved by
+the pitch. Shared logic at the edges of the die can lie far from every centre,
+so a 20 um square with at least 40 shared cells whose centroid is more than
+45 um from every group gets one more group of its largest unit. That added one
+group in the dispatcher in run r45. The total is 82 groups, 1,066 cells of
+133.9 um², 1.3% of the placed cells and 1.0% of the cell area. Each lane has a group for about every 11 um of the core's
+height.
+
+The groups go in after global placement and scan stitching, at the status
+FIRM, so that legalization moves the other cells around them. Gates, tie cells
+and tie nets (``spare_<unit>_<NN>_low``) are dont_touch, so that no repair
+uses, sizes or removes them. The flip-flops are not, because the tree builder
+stops on a dont_touch flip-flop. Their clock and data are tied low like every
+other input, so none of them is a sink of a clock tree or a cell of a scan
+chain, and neither plan changes. A spare flip-flop that an ECO uses takes the
+clock of a leaf buffer next to it, and it is not scanned afterwards, which the
+ECO's own record must state. The project's clock check counts the free spare
+flip-flops apart and times every spare flip-flop whose clock pin is on any other
+net like any register.
+
+``make spare-report`` reads the routed DEF and gives the spares by type and
+unit, whether each is free, and for each type the largest distance from any
+logic cell to the nearest spare of that type. It fails if a group lacks a cell
+of the mix, a lane's spare is not lane 0's moved by the pitch, a spare stands in
+a slice column or the dispatcher channel, or a spare is in use (unless
+``--allow-used`` is given for an ECO's layout). The largest distance is 89.6 um
+in run r45, from a scan input buffer in the north-east corner of the die, which
+no unit's logic surrounds.
+
 Pins
 ~~~~
 

@@ -41,9 +41,11 @@ max = 2.0
 figure = "power_mw"
 max = 93.0
 
+# Release 2.2 adds 82 groups of spare cells of 133.9 um2 (run r47), and the cell-area goal grows by that
+# and no more, from 13,835.4 to 13,969.3 um2.
 [[goal]]
 figure = "cell_area_um2"
-max = 13835.4
+max = 13969.3
 
 # faults of the project's own layout checks, each planted in the copy's build
 # A copy of a build over 3 GB holds a large file only where a fault needs it or the run reads it.
