@@ -36,7 +36,11 @@ make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" metal-eco ECO_FILE="$case_
 make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" spare-report SPARE_DEF="build/cinclodes_tsdf/metal_eco/trial_$trial.def" \
   SPARE_OPTIONS=--allow-used
 
+# The logic, timing, layout and decks groups without power and ir, which run the locked bench's workload on the
+# netlist, and that bench judges the unpatched design.
+checks=equiv,rtl,structure,crossings,frozen,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+checks=$checks,placement,size,macros,grid,routing,antenna,drc,lvs
 if [ "$run_signoff" = "--signoff" ]; then
   cd "$copy"
-  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only logic,timing,layout,decks -j 8 --out "build/signoff/eco_$trial"
+  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only "$checks" -j 8 --out "build/signoff/eco_$trial"
 fi
