@@ -79,6 +79,13 @@ needs = ["build/cinclodes_tsdf/final.odb"]
 says = "ps of skew, over 60.0"
 
 [[fault]]
+name = "spare_clock_on_data"
+build = "make -s fault-layout FAULT_SCRIPT=tests/faults/spare_clock_on_data.tcl"
+command = "make -s -o build/cinclodes_tsdf/eco.done clock-check"
+needs = ["build/cinclodes_tsdf/final.odb"]
+says = "FAIL: slow: pclk has"
+
+[[fault]]
 name = "probe_out_of_channel"
 build = "python3 tests/faults/move_component.py build/cinclodes_tsdf/final.def 'u_dispatch.u_probe.hit$_DFFE_PP_' -40 0"
 command = "python3 scripts/check_hash_channel.py --def build/cinclodes_tsdf/final.def"
