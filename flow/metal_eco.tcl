@@ -461,6 +461,7 @@ dict for {inst claim} $claimed {
 # detailed route and checks
 # Antenna violations are not repaired, because the diodes would change the base layers.
 detailed_route -output_drc ${prefix}_drc.rpt -verbose 1
+reroute_loops ${prefix}_drc.rpt
 set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
 check_routes ${prefix}_drc.rpt
 set channel [open ${prefix}_drc.rpt]
