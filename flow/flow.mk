@@ -255,9 +255,10 @@ picture: $(FLOW_OUT)/eco.done
 	@$(call klayout_command,flow/picture.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) slices=$(FLOW_OUT)/slices.map out=$(PICTURE) width=1000,$(FLOW_OUT)/picture.log) || $(call stage_failed,$(FLOW_OUT)/picture.log)
 	@grep '^picture:' $(FLOW_OUT)/picture.log
 
-# clock insertion delay and skew on the routed layout; MAX_INSERTION and MAX_SKEW (ps) replace the limits
+# clock insertion delay and skew on the routed layout, or the database CLOCK_DB names; MAX_INSERTION and MAX_SKEW
+# (ps) replace the limits
 clock-check: $(FLOW_OUT)/eco.done
-	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/clock_report.txt $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
+	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/clock_report.txt $(if $(CLOCK_DB),CLOCK_DB=$(CLOCK_DB)) $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
 	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
 	@cat $(FLOW_OUT)/clock_report.txt
 	@grep '^clock check:' $(FLOW_OUT)/clock_report.log

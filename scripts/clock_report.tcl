@@ -14,7 +14,7 @@ if {[catch {
 foreach name {FLOW_OUT SDC} {
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
-set database [file join $::env(FLOW_OUT) final.odb]
+set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : [file join $::env(FLOW_OUT) final.odb]}]
 set report_file [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : [file join $::env(FLOW_OUT) clock_report.txt]}]
 # limits (ps), which MAX_INSERTION and MAX_SKEW replace
 set max_insertion [expr {[info exists ::env(MAX_INSERTION)] ? $::env(MAX_INSERTION) : 380.0}]

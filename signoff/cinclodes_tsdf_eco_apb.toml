@@ -1,10 +1,11 @@
 # Sign-off of the apb trial of the metal-only ECO stage, run in a scratch copy of the checkout that holds the
-# trial's RTL and, in its build folder, the base layout and the ECO's result (make trial-eco TRIAL=apb)
+# trial's RTL and, in its build folder, the base layout, the ECO's result and the base synthesis with the change
+# file applied (scripts/trial_eco.sh apb)
 include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml"]
 name = "cinclodes_tsdf-eco-apb"
 
 [files]
-synth = "build/cinclodes_tsdf/synth.v"
+synth = "build/cinclodes_tsdf/synth_eco.v"
 def = "build/cinclodes_tsdf/metal_eco/trial_apb.def"
 gds = "build/cinclodes_tsdf/metal_eco/trial_apb.gds"
 
