@@ -4,16 +4,16 @@ cinclodes_tsdf,bench_pass_gap_cycles,259
 cinclodes_tsdf,bench_wall_i_cycles,512
 cinclodes_tsdf,bench_wall_j_cycles,512
 cinclodes_tsdf,bench_wall_k_cycles,512
-cinclodes_tsdf,cell_area_um2,13650.1
+cinclodes_tsdf,cell_area_um2,13838.1
 cinclodes_tsdf,core_area_um2,46262.9
 cinclodes_tsdf,die_area_um2,48164.2
 cinclodes_tsdf,excepted_endpoints,2652
 cinclodes_tsdf,exceptions,10
-cinclodes_tsdf,hold_slack_ns,0.002293
+cinclodes_tsdf,hold_slack_ns,0.003511
 cinclodes_tsdf,max_delays_ns,15.7407
 cinclodes_tsdf,period_ns,0.7407
-cinclodes_tsdf,power_mw,92.4778
-cinclodes_tsdf,setup_slack_ns,0.011125
+cinclodes_tsdf,power_mw,92.7713
+cinclodes_tsdf,setup_slack_ns,0.010877
 cinclodes_tsdf,synth_cells,68609
 cinclodes_tsdf,timed_endpoints,79760
-cinclodes_tsdf,wire_length_um,662586
+cinclodes_tsdf,wire_length_um,665832

@@ -1,0 +1,68 @@
+r48: the layout of release 2.2 and its recorded sign-off run
+============================================================
+
+Commit 7f048a9 holds the flow of run r47, whose layout this is. A whole
+``signoff run --record`` on it passed in 36 minutes at ``-j 8``::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 38 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cinclodes_tsdf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+``runs/signoff.csv`` now holds this run's figures. The fault of the clock
+check's spare flip-flops (``spare_clock_on_data``) was added after the run
+started, so the run tried 11 faults. That fault was seen to fail the clock check
+by hand on a copy of the layout (67.8 ps of ``pclk`` skew at SS), and the
+clean-clone run of the release tries all 12.
+
+The project's scripts ran on the same layout before the sign-off run (run r47):
+the clock check, the spare report, the targets, the slices, the hash channel,
+the supply pins, the hold buffers, the SLVT share and the view check passed.
+
+Before and after
+----------------
+
+==================================  ==================  ==================
+figure                              release 2.1 (r41)   release 2.2 (r48)
+==================================  ==================  ==================
+power (mW, estimate)                92.48               92.77
+SRAM clock pins (mW)                30.95               30.95
+clock buffers and gates (mW)        14.01               14.25
+registers (mW)                      11.98               11.99
+logic (mW)                          9.77                9.80
+hold buffers (mW)                   0.05                0.06
+leakage (mW)                        2.65                2.65
+placed cells                        79,671              81,208
+placed cells without spares         79,671              80,142
+cell area (um²)                     13,650.1            13,838.1
+cell area without spares (um²)      13,650.1            13,704.2
+spare cells, groups                 none                1,066, 82
+hold buffers                        1,996               2,275
+SLVT share                          11.8%               10.7%
+setup at SS (ps)                    +11.1               +10.9
+hold at FF (ps)                     +2.3                +3.5
+insertion at SS (ps)                274.0 to 317.1      287.2 to 327.4
+insertion at FF (ps)                174.2 to 203.3      182.0 to 210.8
+skew at SS, FF (ps)                 43.1, 29.1          40.2, 28.8
+IR drop                             1.18%               1.16%
+==================================  ==================  ==================
+
+Insertion and skew are the project's clock check of r47, the SLVT share the
+project's count, and the rest the sign-off's. Registers and logic include the
+spare flip-flops and gates, whose inputs are tied low, so they draw leakage
+only. The power goal (93.0 mW), the cell-area goal (13,969.3 um², release 2.1's
+goal plus the spares' 133.9 um²), the hold-buffer goal (2,600), the die-area
+goal and the throughput goals (512 cycles a brick, walls at 512, a pass gap of
+259) are met.
+
+Two figures of release 2.1 are not held. Setup at SS is 0.2 ps lower, because
+the ECO stage's threshold swaps use setup down to the flow's 10 ps margin in
+both layouts. The clock insertion is 10 to 13 ps longer at SS and 8 ps at FF, from a tree
+built on a placement with spares and from clock wires that the router moved
+around the hold buffers (run r47); the skew is lower at both corners. Cell area
+without spares grew by 54.1 um², from the 279 further hold buffers and the
+repairs of a placement that changed around the groups.
+
+The DRC deck ran on 99 of the die's 494 windows and found nothing in the judged
+rules (67,779 markers in the 15 rules that stock blocks break too). The rtl check
+rests 595 of 55,962 compare points on random cycles.
