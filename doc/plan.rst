@@ -815,8 +815,8 @@ other lanes get those copies, so that every lane's spares are lane 0's moved by
 the pitch. Shared logic at the edges of the die can lie far from every centre,
 so a 20 um square with at least 40 shared cells whose centroid is more than
 45 um from every group gets one more group of its largest unit. That added one
-group in the dispatcher in run r45. The total is 82 groups, 1,066 cells of
-133.9 um², 1.3% of the placed cells and 1.0% of the cell area. Each lane has a group for about every 11 um of the core's
+group in the dispatcher (run r46). The total is 82 groups, 1,066 cells of
+133.9 um², 1.3% of the placed cells and 1.0% of the cell area (run r47). Each lane has a group for about every 11 um of the core's
 height.
 
 The groups go in after global placement and scan stitching, at the status
@@ -837,7 +837,7 @@ logic cell to the nearest spare of that type. It fails if a group lacks a cell
 of the mix, a lane's spare is not lane 0's moved by the pitch, a spare stands in
 a slice column or the dispatcher channel, or a spare is in use (unless
 ``--allow-used`` is given for an ECO's layout). The largest distance is 89.6 um
-in run r45, from a scan input buffer in the north-east corner of the die, which
+in run r47, from a scan input buffer in the north-east corner of the die, which
 no unit's logic surrounds.
 
 Pins
@@ -999,7 +999,7 @@ bound of 25 ps the builder added 631 cells and the skew fell to 34.7 ps (run
 r32), and 40.0 ps in the layout of the RTL freeze (run r33).
 
 Hold into the SRAMs is closed by the ECO stage's hold repair on extracted wires
-with a margin of 5 ps (see SRAM hold). Every SRAM input comes from its register through at least one
+with a margin of 8 ps (see SRAM hold). Every SRAM input comes from its register through at least one
 gate, which gives it part of the delay. In release 1.0 (run r13) only 141 of
 the 696 inputs needed buffers (301 in all). With the inferred clock gates the
 registers behind them are clocked later than the SRAM they feed, and in the
@@ -1230,7 +1230,12 @@ margin of 10 ps, which had no measurement behind it. ``make hold-slack`` times
 every endpoint at the fast corner as the flow does and compares it with the
 sign-off's own table of the same layout. On the layout of release 2.0 the flow
 read the endpoints within 30 ps of a miss at most 4.4 ps better than the
-sign-off (run r38), so hold is now repaired to 5 ps over the 8 ps uncertainty.
+sign-off (run r38), so hold was then repaired to 5 ps over the 8 ps uncertainty.
+On the layout with spare cells of release 2.2 the ECO stage read 5.0 ps at the
+worst end and the sign-off 0.2 ps, both at input ports (run r46). The stage
+reads both corners in one session and was more optimistic there than the
+one-corner measurement, which was within 0.4 ps. The margin is now 8 ps, which
+gave 3.5 ps at sign-off (run r47).
 
 Release 2.0 repaired hold twice, on the estimated tree after clock tree
 synthesis and on the global routes, and both repairs padded ends that the
@@ -1245,19 +1250,20 @@ another in the next round if it is still short. The layout of release 2.1 (run
 r41) has 1,996 hold buffers, 10 of them added by the clock tree stage's setup
 repair where its own changes broke hold:
 
-============  ============  ============  =====================
-class         release 2.0   release 2.1   ends short without
-============  ============  ============  =====================
-input port    1,779         1,144         766 ends, -31.5 ps
-SRAM input    1,696         620           615 ends, -24.3 ps
-scan shift    1,167         210           206 ends, +1.7 ps
-functional    470           22            22 ends, +2.8 ps
-shared, out   75            0
-total         5,187         1,996
-============  ============  ============  =====================
+============  ============  ============  =====================  ============
+class         release 2.0   release 2.1   ends short without     release 2.2
+============  ============  ============  =====================  ============
+input port    1,779         1,144         766 ends, -31.5 ps     1,049
+SRAM input    1,696         620           615 ends, -24.3 ps     640
+scan shift    1,167         210           206 ends, +1.7 ps      483
+functional    470           22            22 ends, +2.8 ps       103
+shared, out   75            0                                    0
+total         5,187         1,996                                2,275
+============  ============  ============  =====================  ============
 
-The last column gives the ends with buffers in release 2.1 and their median
-slack without them, against the 5 ps margin.
+The fourth column gives the ends with buffers in release 2.1 and their median
+slack without them, against the 5 ps margin. Release 2.2 (run r47) pads more
+scan shift and functional ends that meet hold by less than the 8 ps margin.
 
 Four lanes: broadcasts, feed and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
