@@ -404,6 +404,74 @@ flow, so a real parent database has not been checked yet. The trial used the
 988-register map of run r11 and has not been repeated on the layouts of
 releases 1.1 and 2.0.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 2.2 the block carries 82 groups of spare cells for fixes that
+change only metal and vias. A group stands in two rows and holds two INVx2,
+one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1, two OAI21x1, one XOR2x1, two
+DFFHQNx1 and one TIELOx1, all LVT. The tie cell holds every spare input low on
+the net ``spare_<unit>_<NN>_low``, and the spare outputs are open. The
+specification's section "Spare cells" gives the plan. In the routed layout of
+release 2.2 (run r47):
+
+===========  ======  =====  ==============================================
+unit         groups  cells  where
+===========  ======  =====  ==============================================
+each lane    17      221    at the centres of the lane's logic, lane 0's
+                            places moved by the lane pitch
+transform    5       65     between the lanes, with the transform's logic
+APB          3       39     beside the ``pclk`` registers
+dispatcher   3       39     with its logic west of the hash SRAMs, and one
+                            south of the dispatcher channel, none in it
+merge        2       26     with the merge's logic in the south-west
+frame        1       13     the frame control, depth input and resets
+===========  ======  =====  ==============================================
+
+The 1,066 spare cells cover 133.9 um², 1.3% of the placed cells. Each is named
+``spare_<unit>_<NN>_<type>_<k>`` (``spare_lane2_03_xor2_0``), and
+``make spare-report`` lists them by unit and type, says which are free, and
+gives the largest distance from a logic cell to a spare of each type (89.6 um,
+from a scan input buffer in the north-east corner). The gates and tie cells are
+dont_touch in the database. The spare flip-flops are not, but their clock is
+tied low, so they belong to no clock tree and no scan chain. One that an ECO
+uses takes the clock of a nearby leaf net and is not scanned.
+
+A fix is written as a change file for ``make metal-eco`` (``eco/README.rst``
+gives the format). The stage claims the nearest free spare of each type asked
+for, moves pins between nets, routes the touched nets again and stops on any
+router, antenna or wiring fault. It refuses a file that would add, remove,
+move or resize a cell or use a cell that is not a free spare, and it checks
+that every cell, fill included, and every shape of the power grid is as it
+was. Its record gives each connection, the distance from each spare to its
+drivers and loads, the rerouted nets and the slack at both corners before and
+after.
+
+The changed layout is then signed off with a configuration of its own, like
+``signoff/cinclodes_tsdf_eco_lane.toml``: the block's settings, ``files.synth``
+from the changed RTL's synthesis, the ECO's DEF and GDS, and a ``[frozen]``
+table whose start is the routed DEF that the change was applied to, keeping
+``base_layers``, ``pins``, ``pin_order`` and ``outline``, and ``clock_tree``
+too unless a spare flip-flop joins a clock. The equivalence checks then prove
+the ECO's netlist against the changed RTL. The power and IR checks run the
+bench's workload, so they can judge a fix only once the bench expects the fixed
+behaviour. After an ECO the parent level needs a new GDS, netlist, SPEF and
+timing models. The abstract and the pins stay as they were.
+
+Two deliberate trial changes, which are never released, show the procedure
+(``tests/cases/eco_trial_lane`` and ``eco_trial_apb``; ``make trials``). The
+lane trial delays ``merge_valid`` in a spare flip-flop on ``word_cleared``'s
+clock leaf and XORs it into ``word_cleared`` in every lane, with that lane's own
+spares. The APB trial XORs ``snap_valid`` into bit 0 of ``apb_prdata`` with a
+spare inverter and XOR2. On the layout of release 2.2 the stage took 16 s and
+14 s and rerouted 24 and 5 nets, and both trials' sign-off runs passed every
+check that was run, with cells_added, cells_removed, cells_resized and
+cells_moved at 0 (runs r50 and r51). Their equivalence reference is the base
+synthesis with the change file applied (``scripts/patch_netlist.py``), because
+against the changed RTL's own synthesis, which maps the whole block again, two
+multiplier registers stayed undecided (run r49). The rtl check holds each
+layout to its changed RTL.
+
 Test
 ----
 

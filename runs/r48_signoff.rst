@@ -63,6 +63,11 @@ around the hold buffers (run r47); the skew is lower at both corners. Cell area
 without spares grew by 54.1 um², from the 279 further hold buffers and the
 repairs of a placement that changed around the groups.
 
+``make hold-slack`` against this run's table read the flow's one-corner hold
+within 5.3 ps of the sign-off's on the 23,875 ends within 30 ps of a miss
+(median 0.5 ps better in the flow, 98% of them within 2.4 ps either way), and the worst end at
+2.73 ps in the flow against 3.51 ps at sign-off.
+
 The DRC deck ran on 99 of the die's 494 windows and found nothing in the judged
 rules (67,779 markers in the 15 rules that stock blocks break too). The rtl check
 rests 595 of 55,962 compare points on random cycles.

@@ -476,3 +476,80 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r44_hooks.rst
+   * - r45
+     - working tree before 2ab39b5
+     - spare mix; first layout with 81 spare groups: clock check and sign-off
+       parasitics fail on the spares, hold -4.9 ps at sign-off
+     - +8.0 (flow)
+     - 0
+     - -4.9 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r45_spares.rst
+   * - r46
+     - 211de3c
+     - 82 spare groups, tie nets renamed, wire loop routed again: sign-off
+       timing passes with hold +0.2 ps
+     - +11.5
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r45_spares.rst
+   * - r47
+     - b2306b3
+     - hold repaired to 8 ps in the ECO stage: sign-off timing passes
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r45_spares.rst
+   * - r48
+     - 7f048a9
+     - whole ``signoff run --record`` on r47's layout: SIGNOFF PASS
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r48_signoff.rst
+   * - r49
+     - 211de3c
+     - sign-off of the lane trial on r46's layout, reference the trial's own
+       synthesis: equiv leaves two registers undecided, the rest that was run
+       passes
+     - +11.5
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r49_trials.rst
+   * - r50
+     - 5f0b30c
+     - lane trial on the release layout: stage 16 s, 24 nets rerouted; sign-off
+       of the logic, timing, layout and decks checks but power and IR: every
+       one run passes
+     - +10.9
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r49_trials.rst
+   * - r51
+     - 5f0b30c
+     - APB trial on the release layout: stage 14 s, 5 nets rerouted; the
+       same sign-off checks pass
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r49_trials.rst
