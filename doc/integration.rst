@@ -5,8 +5,10 @@ Integration notes
 (``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
 registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures are those of release 2.1 and come from its routed layout (run r41) and
-its sign-off runs unless they name another run. Each one stands in one table
+figures are those of release 2.2 and come from its routed layout (run r47) and
+its sign-off runs unless they name another run. The floorplan, the pins and the
+grid are release 2.1's, so the tables that name run r41 hold for release 2.2
+unchanged (the view check of run r47 read the same die, pins and obstructions). Each one stands in one table
 below, so that a later layout changes only the tables.
 
 Hand-off views
@@ -159,17 +161,17 @@ the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
 The figures below are from the project's clock check (``make clock-check``) on
-the routed layout of run r41, with extracted wires and the SDC's driver on the
+the routed layout of run r47, with extracted wires and the SDC's driver on the
 clock pin. Latency is the arrival at every register and SRAM clock pin, midway
 between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    274.0 to 317.1   289.0         43.1
-SS      pclk   157.4 to 177.9   161.7         20.5
-FF      clk    174.2 to 203.3   186.1         29.1
-FF      pclk   97.4 to 112.6    100.4         15.2
+SS      clk    287.2 to 327.4   301.0         40.2
+SS      pclk   150.0 to 169.9   154.6         20.0
+FF      clk    182.0 to 210.8   193.8         28.8
+FF      pclk   90.5 to 106.3    95.5          15.7
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
@@ -214,15 +216,15 @@ fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
 ====================  ======  ===========  ===============  ==============
-interface             clock   budget (ps)  setup (SS, r41)  hold (FF, r41)
+interface             clock   budget (ps)  setup (SS, r47)  hold (FF, r47)
 ====================  ======  ===========  ===============  ==============
-``s_depth``           clk     330          97.5             7.7
-``m_model``           clk     330          87.4             12.2
-``s_vis``             clk     300          151.7            8.1
-``m_breq``            clk     400          49.3             9.6
-``s_brick``           clk     400          9.5              7.6
-``m_brick``           clk     400          43.9             10.9
-APB                   pclk    2,000        1,874.8          4.8
+``s_depth``           clk     330          100.6            5.4
+``m_model``           clk     330          101.3            7.4
+``s_vis``             clk     300          148.3            5.8
+``m_breq``            clk     400          54.8             7.7
+``s_brick``           clk     400          17.3             5.2
+``m_brick``           clk     400          47.6             8.9
+APB                   pclk    2,000        1,841.1          8.7
 ====================  ======  ===========  ===============  ==============
 
 The slack columns are the worst over each interface's ports in the flat block
@@ -243,13 +245,13 @@ parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
 ======================================================  ==========  ==========
-figure (run r41, view check)                            SS          FF
+figure (run r47, view check)                            SS          FF
 ======================================================  ==========  ==========
-worst hold at the outputs of ``m_brick``, flat (ps)     33.9        10.9
-worst hold at the outputs of ``m_brick``, models (ps)   22.9        5.6
-worst hold at the outputs of ``m_model``, models (ps)   31.1        10.3
-largest difference after the credit, ``clk`` (ps)       0.4         0.2
-largest difference after the credit, APB (ps)           2.6         2.4
+worst hold at the outputs of ``m_brick``, flat (ps)     33.7        8.9
+worst hold at the outputs of ``m_brick``, models (ps)   22.8        5.6
+worst hold at the outputs of ``m_model``, models (ps)   32.2        7.5
+largest difference after the credit, ``clk`` (ps)       0.4         0.3
+largest difference after the credit, APB (ps)           2.7         2.4
 ======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
@@ -327,7 +329,7 @@ lower left corner in um from the block's origin, and orientation, and
 
     python3 check_slices.py --map slices.map --def BLOCK.def
 
-On the routed layout of run r41 it printed::
+On the routed layout of run r47 it printed::
 
     slices: 2216 registers in 4 lanes of build/cinclodes_tsdf/final.def, 554 a lane, 2216 fixed, 0 moved
     slices: lane offsets from lane 0: lane 1 (48.384, 0.000) um, lane 2 (96.768, 0.000) um, lane 3 (145.152, 0.000) um

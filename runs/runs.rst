@@ -553,3 +553,14 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r49_trials.rst
+   * - r52
+     - c3330dc
+     - ``make signoff`` from a clean clone: SIGNOFF PASS, every project script
+       passes (release 2.2)
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r52_signoff.rst
