@@ -564,3 +564,13 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r52_signoff.rst
+   * - r53
+     - c3330dc
+     - ``signoff run --release`` in r52's clone: SIGNOFF PASS (release 2.2)
+     - +10.9
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 11,048
+     - r53_release.rst
