@@ -63,6 +63,24 @@ around the hold buffers (run r47); the skew is lower at both corners. Cell area
 without spares grew by 54.1 um², from the 279 further hold buffers and the
 repairs of a placement that changed around the groups.
 
+The spare report of the layout (``make spare-report``, run r47)::
+
+    unit       groups    inv    buf  nand2   nor2  aoi21  oai21   xor2    dff  tie  cells  free  used
+    lane0          17     34     17     17     17     34     34     17     34   17    221   204     0
+    dispatch        3      6      3      3      3      6      6      3      6    3     39    36     0
+    transform       5     10      5      5      5     10     10      5     10    5     65    60     0
+    merge           2      4      2      2      2      4      4      2      4    2     26    24     0
+    apb             3      6      3      3      3      6      6      3      6    3     39    36     0
+    frame           1      2      1      1      1      2      2      1      2    1     13    12     0
+    total          82    164     82     82     82    164    164     82    164   82   1066   984     0
+    spare cells: 1066 cells of 133.9 um2 beside 80142 placed logic cells of 13704.2 um2, so 1.31% of the cells and 0.97% of the cell area
+    xor2        82       88.78  scan_in_buffer_9 (BUFx2_ASAP7_75t_L) at (254.64, 183.19), nearest spare_lane3_15_xor2_0
+    dff        164       89.58  scan_in_buffer_9 (BUFx2_ASAP7_75t_L) at (254.64, 183.19), nearest spare_lane3_15_dff_1
+    spare report: PASS, 1066 spare cells in 82 groups, 0 used, largest distance 89.58 um (dff)
+
+Lanes 1 to 3 have lane 0's row (left out above). The other types' largest
+distances lie between 87.4 and 88.4 um, from the same buffer.
+
 ``make hold-slack`` against this run's table read the flow's one-corner hold
 within 5.3 ps of the sign-off's on the 23,875 ends within 30 ps of a miss
 (median 0.5 ps better in the flow, 98% of them within 2.4 ps either way), and the worst end at
