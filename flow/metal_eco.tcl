@@ -309,6 +309,16 @@ dict for {net_name last} $net_line {
   lassign [net_pins $net_name] drivers loads
   if {[llength $loads] && ![llength $drivers]} { refuse "net $net_name is left without a driver" $last }
 }
+
+# A claimed flip-flop must leave its clock tie, or it would stand in the logic unclocked, and the clock check
+# would count it as a free spare.
+dict for {inst claim} $claimed {
+  if {[[$inst getMaster] getName] ne [dict get $spare_cells DFF]} { continue }
+  set clock [$inst findITerm CLK]
+  if {![dict exists $pin_state $clock]} {
+    refuse "flip-flop [lindex $claim 0] keeps its clock tied low" [lindex $claim 1]
+  }
+}
 note "[llength $edits] pin changes and [dict size $claimed] spares from $eco_file accepted"
 
 # base layers
@@ -579,7 +589,12 @@ foreach iterm $touched_pins {
   set inst [$iterm getInst]
   if {[dict exists $claimed $inst]} { set pin "[lindex [dict get $claimed $inst] 0] ($pin)" }
   lassign [dict get $pin_slacks_before $iterm] setup hold
-  note "  $pin setup $setup to [pin_slack $iterm max], hold $hold to [pin_slack $iterm min] (ps, worse corner)"
+  set hold_after [pin_slack $iterm min]
+  note "  $pin setup $setup to [pin_slack $iterm max], hold $hold to $hold_after (ps, worse corner)"
+  # The stage reads hold a few ps better than the sign-off does, so a pin under the flow's margin is named.
+  if {[string is double -strict $hold_after] && $hold_after < $hold_margin} {
+    note "  $pin is under the hold margin of $hold_margin ps, which the sign-off run must judge"
+  }
 }
 note "done in [expr {[clock seconds] - $started}] s"
 write_record

@@ -81,6 +81,8 @@ def main():
         if not instances:
             raise Refused(f"no instance in {args.netlist}")
         start = {name: dict(entry["pins"]) for name, entry in instances.items()}
+        known_nets = {net for entry in instances.values() for net in entry["pins"].values()}
+        known_nets |= set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^\]]*\]\s*)?(\\\S+|\w+)", text, re.M))
 
         handles = {}
         new_nets = []
@@ -110,7 +112,10 @@ def main():
                     if net not in new_nets:
                         new_nets.append(net)
                     return net
-                return escaped(text)
+                net = escaped(text)
+                if net not in known_nets and net not in new_nets:
+                    raise Refused(f"net {text} is not in the synthesized netlist (line {number})")
+                return net
 
             if words[0] == "spare" and len(words) in (5, 6):
                 kind = words[2].upper()
@@ -121,6 +126,15 @@ def main():
                 cell = cells[kind]
                 pins = {pin: "1'b0" for pin, direction in directions[cell].items() if direction == "INPUT"}
                 instances[name] = {"cell": cell, "pins": pins, "span": None}
+            elif words[0] == "use" and len(words) == 3:
+                found = re.fullmatch(r"spare_\w+?_\d{2}_([a-z0-9]+)_\d+", words[2])
+                if not found or found.group(1).upper() not in cells:
+                    raise Refused(f"{words[2]} is not a spare cell (line {number})")
+                name = f"eco_{words[1]}"
+                handles[words[1]] = name
+                cell = cells[found.group(1).upper()]
+                pins = {pin: "1'b0" for pin, direction in directions[cell].items() if direction == "INPUT"}
+                instances[name] = {"cell": cell, "pins": pins, "span": None}
             elif words[0] == "disconnect" and len(words) == 2:
                 name, pin = instance_of(words[1])
                 instances[name]["pins"].pop(pin, None)
@@ -128,7 +142,7 @@ def main():
                 name, pin = instance_of(words[1])
                 instances[name]["pins"][pin] = net_of(words[2])
             else:
-                raise Refused(f"line {number} is not one of spare, disconnect and connect: {line}")
+                raise Refused(f"line {number} is not one of spare, use, disconnect and connect: {line}")
 
         # rewrite changed instances in place and append the new ones
         pieces = []

@@ -14,6 +14,7 @@ refused=0
 cases=(
   eco/refusal/add_cell.eco "keyword add is not one of spare, use, disconnect and connect (line 4)"
   eco/refusal/use_design_cell.eco 'u_dispatch.u_probe.hit$_DFFE_PP_ is not a free spare (line 2)'
+  eco/refusal/dff_clock_tied.eco "flip-flop late keeps its clock tied low (line 2)"
 )
 if [ $# -gt 0 ]; then
   cases=("$@")
