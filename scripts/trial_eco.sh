@@ -49,7 +49,9 @@ test "${PIPESTATUS[0]}" -eq 0
 # netlist, and that bench judges the unpatched design.
 checks=equiv,rtl,structure,crossings,frozen,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 checks=$checks,placement,size,macros,grid,routing,antenna,drc,lvs
+# The report goes to the checkout's own build folder, so that the next copy of the trial does not remove it.
 if [ "$run_signoff" = "--signoff" ]; then
+  report=$(pwd)/build/signoff/eco_$trial
   cd "$copy"
-  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only "$checks" -j 8 --out "build/signoff/eco_$trial"
+  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only "$checks" -j 8 --out "$report"
 fi
