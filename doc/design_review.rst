@@ -420,3 +420,125 @@ the plan below.
      - The plan says the 110.4 mW is 10% below release 2.0, and the goal
        stands as ``power_mw`` in the sign-off configuration.
      - The sign-off's power check (run r41).
+
+Release 2.2: spare cells and the metal-only ECO
+-----------------------------------------------
+
+Release 2.2 adds spare cells and a metal-only ECO stage. The spare flip-flops
+join no clock tree and no scan chain, but an ECO that uses one joins it to a
+clock leaf, so the spare plan and the ECO procedure were reviewed after the
+release by a reviewer who had no part in them and got the requirements and the
+changed plan (the specification's section "Spare cells", the integration notes
+on spares and metal-only ECOs, and the change-file format). The reviewer ran
+the spare report on the release layout, parsed its DEF, ran the reference
+script on change files of its own, and read the trials' records and the base
+sign-off's timing table, and worked these cases:
+
+- A fix that needs a flip-flop behind a clock gate and in the ``pclk`` domain,
+  and a fix that needs more spares of one type than a group holds. The nearest
+  spare flip-flop lies at most 16.5 um from any ``pclk`` register, and the third
+  nearest XOR2 at most 38 um away in a lane and 58.6 um in the transform.
+- Far spares across corners: the hash compare's cells lie 28 to 41 um from a
+  spare with 110 to 122 ps of setup slack at SS, and a spare 30 um away cost 44
+  ps in the lane trial.
+- The spares' count, mix and area against the plan (1.633 um² a group, 133.9 um²
+  and 1.31% of the cells), and whether the base-layer proof of the stage can
+  miss a change (it compares every cell, fill and taps included, and every
+  special-net shape).
+
+It found no fault in those cases. It reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-32
+     - A trial's equivalence reference is the base synthesis with the change
+       file applied, so a mistake in the change file stands on both sides and
+       passes the equivalence check. Only the rtl check compares the layout
+       with the changed RTL, and it rests about 500 points on random cycles,
+       the z-test's queue count and reservation among them. A change file that
+       is wrong only when the queue is full could pass.
+     - medium
+     - The integration notes ask an ECO's sign-off to show that no register
+       which the change file touches, or which the new cells feed, is among
+       the rtl check's unproved points (``points.txt``), and to run the bench
+       on the changed netlist once the bench expects the fix. A trial's bench
+       is the locked one, which judges the unchanged design, so the trials
+       rest on the rtl check alone.
+     - Lane trial against its RTL (run r49): none of ``word_cleared``,
+       ``merge_valid`` or the spare flip-flops is among the 490 unproved
+       points. APB trial: the rtl check run again for its points (run r54).
+   * - DR-33
+     - The spare flip-flops are DFFHQNx1, which have no scan input, so a
+       register that an ECO builds from one stays out of every chain, and the
+       block's full scan loses it (four registers in the lane trial). The scan
+       simulation reads the placed netlist only, so no ECO layout had been
+       shift-simulated.
+     - medium
+     - None in release 2.2: the flip-flops stay non-scan, because tied low they
+       join no chain and the scan plan stays as it was. An ECO's record must
+       list its unscanned registers (the lane trial's four are in its record).
+       SDFHx1 spares with SE and SI tied, which an ECO could stitch into a
+       chain with metal alone, would cost 12.0 um² and are left to a later
+       layout.
+     - The scan simulation of the lane trial's routed netlist shifted all 17
+       chains and passed (run r50, by hand), so the ECO left the chains
+       intact.
+   * - DR-34
+     - The plan gave "a group for each 1.4% of its cells", which read
+       literally is 71 groups a lane. The flow takes 1.4% of the unit's cells
+       as spares, in groups of 13 (17 a lane).
+     - low
+     - The specification's wording follows the flow.
+     - The placement log's group counts (run r47).
+   * - DR-35
+     - The ECO configurations held the limits and the block's settings but
+       none of the block's goals (throughput, power of 93.0 mW, IR share of
+       2%, cell area), so an ECO that added a stall or 0.3 mW would pass them.
+     - medium
+     - The goals stand in ``signoff/cinclodes_tsdf.goals.toml``, which the
+       block's configuration and both ECO configurations include. A trial's
+       run leaves out the goals with the function group, because the locked
+       bench judges the unchanged design.
+     - ``signoff validate`` of all three configurations and a load of the
+       block's configuration (lock and design checks).
+   * - DR-36
+     - The stage reads hold with both corners in one session, a few ps better
+       than the sign-off (7.4 against 3.5 ps on the base layout, 7.4 against
+       3.0 on the lane trial), and never fails on slack, so a new short path
+       near zero would read positive in its record.
+     - low
+     - The record names every changed pin under the flow's 8 ps hold margin,
+       and the integration notes say that the ECO's sign-off run judges hold,
+       and that spare buffers and inverter pairs give hold delay.
+     - Both trials' stage runs (no pin under the margin; the lowest is 18.8 ps
+       at a spare flip-flop's D) and their sign-off runs (runs r50 and r51).
+   * - DR-37
+     - A claimed flip-flop could keep its clock on the tie net while its D and
+       QN were used, and the clock check would count it as a free spare. The
+       reference script refused the documented ``use`` line, and it wrote a
+       clock leaf's net (``clknet_leaf_97__004024_``), which the synthesized
+       netlist lacks, as a new undriven net.
+     - low
+     - The stage refuses a claimed flip-flop whose clock stays tied, the
+       reference script takes ``use`` lines and refuses nets that the
+       synthesized netlist lacks, and the notes tell to take a register's own
+       clock net (``net:REG/CLK``) for a spare flip-flop.
+     - The refusal test's third file (refused), both trials through the stage
+       again, and the reference script on a file with an unknown net (refused)
+       and on one with a ``use`` line.
+   * - DR-38
+     - The requirements ask that every cell serve the function, and the 1,066
+       spare cells serve none until an ECO uses them.
+     - low
+     - The requirement is read as one of the RTL, whose cells all serve the
+       function. The spares are layout cells that the job asks for, with
+       their outputs open and their inputs tied low.
+     - The spare report (every spare free, run r47) and the structure check,
+       which passed with the spares (run r48).

@@ -437,7 +437,9 @@ gives the largest distance from a logic cell to a spare of each type (89.6 um,
 from a scan input buffer in the north-east corner). The gates and tie cells are
 dont_touch in the database. The spare flip-flops are not, but their clock is
 tied low, so they belong to no clock tree and no scan chain. One that an ECO
-uses takes the clock of a nearby leaf net and is not scanned.
+uses takes the clock net of a register behind the same clock gate
+(``net:REG/CLK`` in the change file), and it is not scanned, so the ECO's record
+must list it among the registers that scan does not reach.
 
 A fix is written as a change file for ``make metal-eco`` (``eco/README.rst``
 gives the format). The stage claims the nearest free spare of each type asked
@@ -447,17 +449,25 @@ move or resize a cell or use a cell that is not a free spare, and it checks
 that every cell, fill included, and every shape of the power grid is as it
 was. Its record gives each connection, the distance from each spare to its
 drivers and loads, the rerouted nets and the slack at both corners before and
-after.
+after. It reads hold with both corners in one session, a few picoseconds better
+than the sign-off (7.4 against 3.5 ps on the release layout), so it names every
+changed pin under the flow's 8 ps hold margin, and the sign-off run judges it.
+Where a new short path needs delay, a spare buffer or a pair of spare inverters
+gives it.
 
 The changed layout is then signed off with a configuration of its own, like
 ``signoff/cinclodes_tsdf_eco_lane.toml``: the block's settings, ``files.synth``
 from the changed RTL's synthesis, the ECO's DEF and GDS, and a ``[frozen]``
 table whose start is the routed DEF that the change was applied to, keeping
 ``base_layers``, ``pins``, ``pin_order`` and ``outline``, and ``clock_tree``
-too unless a spare flip-flop joins a clock. The equivalence checks then prove
-the ECO's netlist against the changed RTL. The power and IR checks run the
+too unless a spare flip-flop joins a clock. The configuration also holds the
+block's goals. The equivalence check proves the layout against its reference,
+and the rtl check proves it against the changed RTL, except for points that it
+rests on random cycles (``points.txt`` in its folder). No register that the
+change file touches, or that the new cells feed, may be among those points, or
+the fix rests on random cycles alone. The power and IR checks run the
 bench's workload, so they can judge a fix only once the bench expects the fixed
-behaviour. After an ECO the parent level needs a new GDS, netlist, SPEF and
+behaviour, and the bench then runs on the changed netlist as well. After an ECO the parent level needs a new GDS, netlist, SPEF and
 timing models. The abstract and the pins stay as they were.
 
 Two deliberate trial changes, which are never released, show the procedure

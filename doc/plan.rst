@@ -802,8 +802,8 @@ needs a register, so every group has two. NAND and AND count together, as do
 NOR and OR, the AND-OR and OR-AND cells, and the XOR, XNOR, majority and adder
 cells.
 
-Every unit gets a group for each 1.4% of its cells, at least one: 17 in each
-lane, 5 in the transform, 3 in the APB block, 2 in the dispatcher, 2 in the merge
+Every unit gets 1.4% of its cells as spares, in groups of 13 and at least one
+group: 17 groups in each lane, 5 in the transform, 3 in the APB block, 2 in the dispatcher, 2 in the merge
 and 1 for the frame control, the depth input and the resets. A gate that keeps
 no unit's name after synthesis joins the unit of the named cell nearest to it,
 counted in nets. The groups of a unit stand at the centres of its cells (twenty
@@ -826,8 +826,9 @@ uses, sizes or removes them. The flip-flops are not, because the tree builder
 stops on a dont_touch flip-flop. Their clock and data are tied low like every
 other input, so none of them is a sink of a clock tree or a cell of a scan
 chain, and neither plan changes. A spare flip-flop that an ECO uses takes the
-clock of a leaf buffer next to it, and it is not scanned afterwards, which the
-ECO's own record must state. The project's clock check counts the free spare
+clock net of a register behind the same clock gate, and it is not scanned
+afterwards, which the ECO's own record must state (see the design review,
+DR-33). The project's clock check counts the free spare
 flip-flops apart and times every spare flip-flop whose clock pin is on any other
 net like any register.
 

@@ -102,7 +102,8 @@ with an error and writes the line
 * connects a design pin that is still on a net.
 
 It also refuses a file that would leave an input pin without a net or a net
-with loads but no driver, and a file that changes no pin.
+with loads but no driver, a claimed flip-flop whose clock stays on its tie net,
+and a file that changes no pin.
 
 Routing and checks
 ------------------
@@ -120,7 +121,9 @@ shape of the special nets.
 The record gives each pin change, each claimed spare with its place and its
 distance to every driver and load it now meets, the rerouted nets, the router's
 results, the worst setup and hold slack at both corners before (from the input's
-SPEF) and after (from a new extraction), and the slack at every changed pin.
+SPEF) and after (from a new extraction), and the slack at every changed pin, with a line
+for each pin whose hold slack lies under the flow's 8 ps margin, because the
+stage reads hold a few picoseconds better than the sign-off does.
 A rerouted clock net is named on a line of its own, because the clock tree's
 latency and skew then move and the clock check should be run again. The record
 also counts the other nets whose wires the router changed while it cleared
@@ -130,8 +133,9 @@ Refusal test
 ------------
 
 ``tests/faults/metal_eco_refusal.sh`` runs the stage on the change files of
-``eco/refusal/`` against the routed layout as it stands, one with an ``add``
-line and one that claims a working register. It passes only when each run
+``eco/refusal/`` against the routed layout as it stands: one with an ``add``
+line, one that claims a working register, and one whose claimed flip-flop keeps
+its clock tied. It passes only when each run
 exits with an error, gives its expected ``REFUSED`` line, leaves the input
 database byte for byte as it was, and writes no database. Other pairs of change
 file and reason can be given as arguments, and a file that the stage accepts

@@ -120,7 +120,32 @@ cells_removed, cells_resized and cells_moved 0 and nets_rerouted 5. The rtl
 check rests 593 of 55,962 points on random cycles. Setup at SS is +10.9 ps and
 hold at FF +3.5 ps, as in the base layout.
 
+After both sign-off runs, the scan simulation ran by hand on the lane trial's
+routed netlist (written from its database) with the base layout's chain list,
+and shifted all 17 chains through (``scan simulation: pass``), so the ECO left
+the chains intact; its four new registers are outside them (design review
+DR-33). Both trials' report folders lay inside their scratch copies, and the
+next copy of each trial, made to try the stage's later refusal rule, removed
+them; the lines above were copied from the runs' console output before that.
+The script now writes the report into the checkout's own build folder.
+
 Neither trial failed a check that was run, so the spare plan is unchanged. The
 checks not run on a trial (the bench and its simulations, power and IR) are
 listed above with the reason, and the fix's own register in the lane trial is
 not scanned.
+
+Unproved points of the rtl check (r54)
+--------------------------------------
+
+The design review of the spare plan (DR-32) asked whether a trial's change
+rests on the rtl check's random cycles. In the lane trial's check of run r49
+none of ``word_cleared``, ``merge_valid`` or the spare flip-flops is among the
+490 unproved points. The APB trial's report folder was gone (see above), so
+its rtl check ran again on the same layout (commit 0ecdb87, ``--only rtl``, 12
+minutes)::
+
+    PASS  rtl          7 of 7 items passed, 700 s
+            note: not a full proof: 593 of 55962 compare points rest on 20000 random cycles (g_lane[0].u_lane.u_project.excess[0], ...)
+
+None of the 593 points lies in ``u_apb``, so ``apb_prdata[0]`` and
+``snap_valid`` are proved against the trial's RTL.

@@ -574,3 +574,14 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r53_release.rst
+   * - r54
+     - 0ecdb87
+     - rtl check of the APB trial again, for its unproved points: none in
+       ``u_apb``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,048
+     - r49_trials.rst
