@@ -34,3 +34,6 @@ c3330dc, in a clean clone with an empty ``HOME`` and no other environment than
 the tools' paths, passed all 26 steps of ``make check`` in 906 s of steps, the
 spare report, the APB trial through the metal-only ECO stage (47 s) and the
 refusal test (3 s) among them.
+A second CI trial, of commit c372583 after the design review's fixes, passed
+the same 26 steps in 923 s of steps, the refusal test with its three files
+among them.
