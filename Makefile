@@ -5,6 +5,8 @@ BUILD := build
 DESIGN := cinclodes_tsdf
 THREADS ?= 4
 
+include flow/grade.mk
+
 include model/model.mk
 include tests/unit/unit.mk
 include tests/unit/transform.mk
@@ -28,8 +30,8 @@ check:
 # The planted fault sram_off_column runs the target check, which reads the lane's own count.
 signoff: gds views lane-size
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j 8 --out $(BUILD)/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -s signoff-scripts || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE_NAME) || status=1; \
+	$(MAKE) -s GRADE=$(GRADE) signoff-scripts || status=1; \
 	exit $$status
 
 # the checks that the sign-off command does not make
@@ -46,7 +48,7 @@ signoff-ci:
 
 # constraints and taps on the placed design
 signoff-early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/$(DESIGN)/place.def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out $(BUILD)/signoff/early_$(GRADE_NAME)
 
 # the trial changes of the metal-only ECO stage, each signed off in a scratch copy, outside CI
 trials: eco

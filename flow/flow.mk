@@ -1,9 +1,12 @@
-# Layout flow of cinclodes_tsdf from synthesis to placement, in $(BUILD)/$(DESIGN)
+# Layout flow of cinclodes_tsdf from synthesis to hand-off views, in $(BUILD)/$(GRADE_NAME) (flow/grade.mk)
 
-FLOW_OUT := $(BUILD)/$(DESIGN)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+FLOW_OUT := $(BUILD)/$(GRADE_NAME)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/common.sdc
 FLOW_SETTINGS := flow/settings.tcl
+# The layout stages read the grade's settings as well, named in the environment.
+export GRADE_SETTINGS
+LAYOUT_SETTINGS := $(FLOW_SETTINGS) $(GRADE_SETTINGS)
 
 .PHONY: synth floorplan pdn scan place timing targets
 
@@ -36,15 +39,15 @@ flow-force:
 stage_failed = { echo "failed, last lines of $(1):"; tail -n 20 $(1); exit 1; }
 
 # synthesis
-$(eval $(call stage_key,synth,,$(SYNTH_VERSION) threads=$(FLOW_THREADS) $(call synth_command,OUT,SDC,RTL,LOG),design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(FLOW_OUT)/synth.v))
+$(eval $(call stage_key,synth,,$(SYNTH_VERSION) threads=$(FLOW_THREADS) $(call synth_command,OUT,SDC,RTL,LOG),$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SDC_FILES),$(FLOW_OUT)/synth.v))
 $(FLOW_OUT)/synth.done: $(FLOW_OUT)/synth.key
 	@echo "synthesis of $(DESIGN)"
-	@$(call synth_command,$(FLOW_OUT),constraints/func.sdc,$(RTL_FILES),$(FLOW_OUT)/synth.log) || $(call stage_failed,$(FLOW_OUT)/synth.log)
+	@$(call synth_command,$(FLOW_OUT),$(SDC_FUNC),$(RTL_FILES),$(FLOW_OUT)/synth.log) || $(call stage_failed,$(FLOW_OUT)/synth.log)
 	@$(call synth_summary,$(FLOW_OUT)/synth.log)
 	@cp $< $@
 
 # floorplan
-$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/synth.v,$(FLOW_OUT)/floorplan.odb))
+$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/synth.v,$(FLOW_OUT)/floorplan.odb))
 $(FLOW_OUT)/floorplan.done: $(FLOW_OUT)/floorplan.key
 	@echo "floorplan of $(DESIGN)"
 	@$(call pnr_command,flow/floorplan.tcl,$(FLOW_OUT)/floorplan.log) || $(call stage_failed,$(FLOW_OUT)/floorplan.log)
@@ -52,14 +55,14 @@ $(FLOW_OUT)/floorplan.done: $(FLOW_OUT)/floorplan.key
 	@cp $< $@
 
 # power grid
-$(eval $(call stage_key,pdn,floorplan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/floorplan.odb,$(FLOW_OUT)/pdn.odb))
+$(eval $(call stage_key,pdn,floorplan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/pdn.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/floorplan.odb,$(FLOW_OUT)/pdn.odb))
 $(FLOW_OUT)/pdn.done: $(FLOW_OUT)/pdn.key
 	@echo "power grid of $(DESIGN)"
 	@$(call pnr_command,flow/pdn.tcl,$(FLOW_OUT)/pdn.log) || $(call stage_failed,$(FLOW_OUT)/pdn.log)
 	@cp $< $@
 
 # scan flops
-$(eval $(call stage_key,scan,pdn,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/pdn.odb,$(FLOW_OUT)/scan.odb))
+$(eval $(call stage_key,scan,pdn,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/scan_swap.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/pdn.odb,$(FLOW_OUT)/scan.odb))
 $(FLOW_OUT)/scan.done: $(FLOW_OUT)/scan.key
 	@echo "scan swap of $(DESIGN)"
 	@$(call pnr_command,flow/scan_swap.tcl,$(FLOW_OUT)/scan.log) || $(call stage_failed,$(FLOW_OUT)/scan.log)
@@ -69,7 +72,7 @@ $(FLOW_OUT)/scan.done: $(FLOW_OUT)/scan.key
 # register slices
 .PHONY: slices
 slices: $(FLOW_OUT)/slices.done
-$(eval $(call stage_key,slices,scan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/slices.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/scan.odb,$(FLOW_OUT)/slices.odb))
+$(eval $(call stage_key,slices,scan,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/slices.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/scan.odb,$(FLOW_OUT)/slices.odb))
 $(FLOW_OUT)/slices.done: $(FLOW_OUT)/slices.key
 	@echo "register slices of $(DESIGN)"
 	@$(call pnr_command,flow/slices.tcl,$(FLOW_OUT)/slices.log) || $(call stage_failed,$(FLOW_OUT)/slices.log)
@@ -77,19 +80,20 @@ $(FLOW_OUT)/slices.done: $(FLOW_OUT)/slices.key
 	@cp $< $@
 
 # placement
-$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/spares.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
+$(eval $(call stage_key,place,slices,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/place.tcl flow/lane_regions.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/slices.odb,$(FLOW_OUT)/place.def))
 $(FLOW_OUT)/place.done: $(FLOW_OUT)/place.key
 	@echo "placement of $(DESIGN)"
-	@$(call pnr_command,flow/place.tcl,$(FLOW_OUT)/place.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/place.log)
+	@$(call pnr_command,flow/place.tcl,$(FLOW_OUT)/place.log,SDC_FUNC=$(SDC_FUNC)) || $(call stage_failed,$(FLOW_OUT)/place.log)
 	@grep -E '^(Design area|worst slack|tns)' $(FLOW_OUT)/place.log
 	@cp $< $@
 
 # timing at the slow corner, both modes
-$(eval $(call stage_key,timing,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/report.tcl $(FLOW_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/timing_shift.rpt))
+$(eval $(call stage_key,timing,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/report.tcl $(LAYOUT_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/timing_shift.rpt))
 $(FLOW_OUT)/timing.done: $(FLOW_OUT)/timing.key
 	@echo "timing of $(DESIGN)"
-	@for mode in func shift; do \
-	  $(call pnr_command,flow/report.tcl,$(FLOW_OUT)/timing_$$mode.log,MODE=$$mode SDC=constraints/$$mode.sdc) || $(call stage_failed,$(FLOW_OUT)/timing_$$mode.log); \
+	@for mode in func:$(SDC_FUNC) shift:$(SDC_SHIFT); do \
+	  sdc=$${mode#*:}; mode=$${mode%%:*}; \
+	  $(call pnr_command,flow/report.tcl,$(FLOW_OUT)/timing_$$mode.log,MODE=$$mode SDC=$$sdc) || $(call stage_failed,$(FLOW_OUT)/timing_$$mode.log); \
 	  head -n 4 $(FLOW_OUT)/timing_$$mode.rpt; \
 	done
 	@cp $< $@
@@ -111,7 +115,7 @@ targets: $(FLOW_OUT)/place.done slices-check lane-size
 # placed netlist
 .PHONY: netlist
 netlist: $(FLOW_OUT)/netlist.done
-$(eval $(call stage_key,netlist,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/netlist.tcl $(FLOW_SETTINGS) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/place.v))
+$(eval $(call stage_key,netlist,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/netlist.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/place.v))
 $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 	@echo "netlist of $(DESIGN)"
 	@$(call pnr_command,flow/netlist.tcl,$(FLOW_OUT)/netlist.log) || $(call stage_failed,$(FLOW_OUT)/netlist.log)
@@ -119,7 +123,7 @@ $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 
 # clock tree, routing, ECO, GDS and hand-off views
 .PHONY: cts route eco gds views picture clock-check
-ROUTE_SETTINGS := $(FLOW_SETTINGS) flow/route_settings.tcl tools/layout_hooks.tcl
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS) flow/route_settings.tcl tools/layout_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 cts: $(FLOW_OUT)/cts.done
@@ -132,7 +136,7 @@ views: $(FLOW_OUT)/views.done
 $(eval $(call stage_key,cts,place,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/cts.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/place.odb,$(FLOW_OUT)/cts.odb))
 $(FLOW_OUT)/cts.done: $(FLOW_OUT)/cts.key
 	@echo "clock tree of $(DESIGN)"
-	@$(call pnr_command,flow/cts.tcl,$(FLOW_OUT)/cts.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/cts.log)
+	@$(call pnr_command,flow/cts.tcl,$(FLOW_OUT)/cts.log,SDC_FUNC=$(SDC_FUNC)) || $(call stage_failed,$(FLOW_OUT)/cts.log)
 	@grep -E '^cts:' $(FLOW_OUT)/cts.log
 	@cp $< $@
 
@@ -140,7 +144,7 @@ $(FLOW_OUT)/cts.done: $(FLOW_OUT)/cts.key
 $(eval $(call stage_key,route,cts,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/route.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/route.def))
 $(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
 	@echo "routing of $(DESIGN)"
-	@$(call pnr_command,flow/route.tcl,$(FLOW_OUT)/route.log,SDC_FUNC=constraints/func.sdc) || $(call stage_failed,$(FLOW_OUT)/route.log)
+	@$(call pnr_command,flow/route.tcl,$(FLOW_OUT)/route.log,SDC_FUNC=$(SDC_FUNC)) || $(call stage_failed,$(FLOW_OUT)/route.log)
 	@grep -E '^route:' $(FLOW_OUT)/route.log
 	@cp $< $@
 
@@ -148,9 +152,9 @@ $(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
 $(eval $(call stage_key,eco,route,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/route.odb,$(FLOW_OUT)/final.def))
 $(FLOW_OUT)/eco.done: $(FLOW_OUT)/eco.key
 	@echo "ECO of $(DESIGN)"
-	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco1.log,SDC_FUNC=constraints/func.sdc ECO_PASS=1) || $(call stage_failed,$(FLOW_OUT)/eco1.log)
+	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco1.log,SDC_FUNC=$(SDC_FUNC) ECO_PASS=1) || $(call stage_failed,$(FLOW_OUT)/eco1.log)
 	@grep -E '^eco( changes)?:' $(FLOW_OUT)/eco1.log
-	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco.log,SDC_FUNC=constraints/func.sdc ECO_PASS=2) || $(call stage_failed,$(FLOW_OUT)/eco.log)
+	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco.log,SDC_FUNC=$(SDC_FUNC) ECO_PASS=2) || $(call stage_failed,$(FLOW_OUT)/eco.log)
 	@grep -E '^eco( changes)?:' $(FLOW_OUT)/eco.log
 	@cp $< $@
 
@@ -172,7 +176,7 @@ $(METAL_ECO_OUT)/$(ECO_NAME).key: | $(METAL_ECO_OUT)
 $(eval $(call stage_key,metal_eco/$(ECO_NAME),eco,$(PNR_VERSION) threads=$(FLOW_THREADS) input=$(METAL_ECO_INPUT),flow/metal_eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(ECO_FILE) $(METAL_ECO_INPUT) $(basename $(METAL_ECO_INPUT)).spef,$(METAL_ECO_OUT)/$(ECO_NAME).def))
 $(METAL_ECO_OUT)/$(ECO_NAME).done: $(METAL_ECO_OUT)/$(ECO_NAME).key
 	@echo "metal ECO $(ECO_NAME) of $(DESIGN)"
-	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=constraints/func.sdc ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
+	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=$(SDC_FUNC) ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
 	  || { grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log; \
 	       grep -q -E '^metal eco: (REFUSED|FAILED)' $(METAL_ECO_OUT)/$(ECO_NAME).log || tail -n 20 $(METAL_ECO_OUT)/$(ECO_NAME).log; exit 1; }
 	@grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log
@@ -198,7 +202,7 @@ $(FLOW_OUT)/gds.done: $(FLOW_OUT)/gds.key
 # the slice map and its check, with a manifest of their sums and the commands that made them
 HANDOFF := $(FLOW_OUT)/handoff
 VIEW_SESSIONS := func shift slow fast
-views_command = $(call pnr_command,flow/views.tcl,$(FLOW_OUT)/views_$(1).log,VIEW=$(1) HANDOFF=$(HANDOFF) SDC_FUNC=constraints/func.sdc SDC_SHIFT=constraints/shift.sdc)
+views_command = $(call pnr_command,flow/views.tcl,$(FLOW_OUT)/views_$(1).log,VIEW=$(1) HANDOFF=$(HANDOFF) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT))
 view_files_func := $(DESIGN).lef $(DESIGN).v $(DESIGN).spef $(DESIGN)_func.sdc
 view_files_shift := $(DESIGN)_shift.sdc
 view_files_slow := $(DESIGN)_ss.lib
@@ -235,7 +239,7 @@ $(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
 .PHONY: view-check
 VIEW_CHECK := $(FLOW_OUT)/view_check
 CHECK_VIEWS ?= $(HANDOFF)
-view_check_environment = HANDOFF=$(CHECK_VIEWS) CHECK_DIR=$(VIEW_CHECK) SDC_FUNC=constraints/func.sdc
+view_check_environment = HANDOFF=$(CHECK_VIEWS) CHECK_DIR=$(VIEW_CHECK) SDC_FUNC=$(SDC_FUNC)
 view-check: $(FLOW_OUT)/views.done
 	@rm -rf $(VIEW_CHECK)
 	@mkdir -p $(VIEW_CHECK)
@@ -258,14 +262,14 @@ picture: $(FLOW_OUT)/eco.done
 # clock insertion delay and skew on the routed layout, or the database CLOCK_DB names; MAX_INSERTION and MAX_SKEW
 # (ps) replace the limits
 clock-check: $(FLOW_OUT)/eco.done
-	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/clock_report.txt $(if $(CLOCK_DB),CLOCK_DB=$(CLOCK_DB)) $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
+	@$(call pnr_command,scripts/clock_report.tcl,$(FLOW_OUT)/clock_report.log,SDC=$(SDC_FUNC) REPORT=$(FLOW_OUT)/clock_report.txt $(if $(CLOCK_DB),CLOCK_DB=$(CLOCK_DB)) $(if $(MAX_INSERTION),MAX_INSERTION=$(MAX_INSERTION)) $(if $(MAX_SKEW),MAX_SKEW=$(MAX_SKEW))) \
 	  || { cat $(FLOW_OUT)/clock_report.txt 2>/dev/null; grep '^clock check:' $(FLOW_OUT)/clock_report.log; exit 1; }
 	@cat $(FLOW_OUT)/clock_report.txt
 	@grep '^clock check:' $(FLOW_OUT)/clock_report.log
 
 # hold buffers of the routed layout by endpoint class, from the functional constraints unless HOLD_SDC names others
 .PHONY: hold-buffers
-HOLD_SDC ?= constraints/func.sdc
+HOLD_SDC ?= $(SDC_FUNC)
 hold-buffers: $(FLOW_OUT)/eco.done
 	@$(call pnr_command,scripts/hold_buffers.tcl,$(FLOW_OUT)/hold_buffers_cts.log,LIST_CTS=$(FLOW_OUT)/hold_buffers_cts.txt) \
 	  || { tail -n 12 $(FLOW_OUT)/hold_buffers_cts.log; exit 1; }
@@ -277,9 +281,9 @@ hold-buffers: $(FLOW_OUT)/eco.done
 # hold slack of every endpoint at the fast corner as the flow reads it, against the sign-off's table of the same
 # layout, by default that of the last whole sign-off run
 .PHONY: hold-slack
-SIGNOFF_STA ?= $(BUILD)/signoff/$(DESIGN)/timing/func/FF/sta.tsv
+SIGNOFF_STA ?= $(BUILD)/signoff/$(GRADE_NAME)/timing/func/FF/sta.tsv
 hold-slack: $(FLOW_OUT)/eco.done
-	@$(call pnr_command,scripts/hold_slack.tcl,$(FLOW_OUT)/hold_slack.log,SDC=constraints/func.sdc REPORT=$(FLOW_OUT)/hold_slack.tsv) \
+	@$(call pnr_command,scripts/hold_slack.tcl,$(FLOW_OUT)/hold_slack.log,SDC=$(SDC_FUNC) REPORT=$(FLOW_OUT)/hold_slack.tsv) \
 	  || { tail -n 5 $(FLOW_OUT)/hold_slack.log; exit 1; }
 	python3 scripts/compare_hold.py --flow $(FLOW_OUT)/hold_slack.tsv --signoff $(SIGNOFF_STA)
 

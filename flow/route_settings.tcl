@@ -101,3 +101,7 @@ proc reroute_loops {report} {
     detailed_route -output_drc $report -verbose 1
   }
 }
+
+# speed grade
+# The grade's own settings (GRADE_SETTINGS, from flow/grade.mk) replace those above. The 1.35 GHz grade has none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }

@@ -111,3 +111,7 @@ set spare_tie TIELOx1
 set spare_share 0.014
 # Shared logic gets further groups until none of it lies further than this from a group (um).
 set spare_reach 45
+
+# speed grade
+# The grade's own settings (GRADE_SETTINGS, from flow/grade.mk) replace those above. The 1.35 GHz grade has none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} { source $::env(GRADE_SETTINGS) }
