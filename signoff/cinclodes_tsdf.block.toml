@@ -1,5 +1,4 @@
-# Settings of the block's layout shared by its own sign-off and by the sign-off of a metal-only ECO on it
-design = "design.json"
+# Settings of the block's layout shared by both grades' sign-off and by the sign-off of a metal-only ECO on it
 patience = 3
 
 # SRAMs of the kit
@@ -8,15 +7,6 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram7_2048x39"
-
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
 
 # The functional port budgets also hold in shift mode, where both clocks run at
 # 10 ns, so that every port delay of the shift constraints is covered.
@@ -44,13 +34,7 @@ modes = ["shift"]
 input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.400]
 
-# scan ports: a fifth of the period outside, in both modes
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 0.1481]
-output_ns = [0.0, 0.1481]
-
+# scan ports: a fifth of the period outside, in shift mode here and in the functional mode in the grade's file
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["shift"]

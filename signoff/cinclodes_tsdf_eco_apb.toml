@@ -1,7 +1,8 @@
 # Sign-off of the apb trial of the metal-only ECO stage, run in a scratch copy of the checkout that holds the
 # trial's RTL and, in its build folder, the base layout, the ECO's result and the base synthesis with the change
 # file applied (scripts/trial_eco.sh apb)
-include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml", "signoff/cinclodes_tsdf.goals.toml"]
+include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.toml", "signoff/cinclodes_tsdf.grade.toml",
+  "signoff/cinclodes_tsdf.goals.toml"]
 name = "cinclodes_tsdf-eco-apb"
 
 [files]

@@ -1,0 +1,11 @@
+include = ["signoff/cinclodes_tsdf_1p5ghz.limits.toml", "signoff/cinclodes_tsdf.block.toml", "signoff/cinclodes_tsdf_1p5ghz.grade.toml",
+  "signoff/cinclodes_tsdf.goals.toml", "signoff/cinclodes_tsdf.faults.toml"]
+
+[vars]
+build = "build/cinclodes_tsdf_1p5ghz"
+grade = "1p5ghz"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
