@@ -311,3 +311,18 @@ spare-report: $(FLOW_OUT)/eco.done
 supply-check: $(FLOW_OUT)/eco.done
 	@$(call pnr_command,scripts/check_supply.tcl,$(FLOW_OUT)/supply_check.log) || { tail -n 12 $(FLOW_OUT)/supply_check.log; exit 1; }
 	@grep '^supply check:' $(FLOW_OUT)/supply_check.log
+
+# path classes of the worst setup ends, with the fixed loops and the ports, of the placed design with ideal clocks,
+# or of PATH_STAGE's database (cts: propagated clocks; route, final: extracted)
+.PHONY: path-classes
+PATH_STAGE ?= place
+PATH_WIRES_place := placement
+PATH_WIRES_cts := placement
+PATH_WIRES_route := extracted
+PATH_WIRES_final := extracted
+PATH_CLOCKS_place := ideal
+path-classes: $(FLOW_OUT)/place.done
+	@test -n "$(PATH_WIRES_$(PATH_STAGE))" || { echo "path classes: PATH_STAGE is none of place, cts, route, final"; exit 1; }
+	@$(call pnr_command,scripts/path_classes.tcl,$(FLOW_OUT)/path_classes_$(PATH_STAGE).log,SDC=$(SDC_FUNC) DB=$(FLOW_OUT)/$(PATH_STAGE).odb WIRES=$(PATH_WIRES_$(PATH_STAGE)) CLOCKS=$(or $(PATH_CLOCKS_$(PATH_STAGE)),propagated) REPORT=$(FLOW_OUT)/path_classes_$(PATH_STAGE).tsv) \
+	  || { tail -n 5 $(FLOW_OUT)/path_classes_$(PATH_STAGE).log; exit 1; }
+	python3 scripts/path_classes.py --paths $(FLOW_OUT)/path_classes_$(PATH_STAGE).tsv | tee $(FLOW_OUT)/path_classes_$(PATH_STAGE).txt
