@@ -39,3 +39,8 @@ proc loop_nets {} {
   }
   return $nets
 }
+
+# setup repair's exchange of cell area for period, in percent of area for 1% of the period
+proc repair_area_for_period {ratio} {
+  set_opt_config -area_per_period $ratio
+}
