@@ -13,6 +13,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
 keep_port_buffers
+price_area
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -232,6 +233,7 @@ flow_summary cts "tree built"
 # Hold is left to the ECO stage, which repairs it once on extracted wires. Repaired here on the estimated tree, it
 # took 2,787 buffers where the routed layout needed about 2,100 (run r39).
 repair_timing -setup -setup_margin $setup_margin
+if {$slvt_flops} { puts "cts: [swap_late_flops $setup_margin] flops of late paths to SLVT" }
 detailed_placement
 check_placement -verbose
 

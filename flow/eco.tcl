@@ -17,6 +17,7 @@ use_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_port_buffers
+price_area
 set block [ord::get_db_block]
 
 # worst slack in ps of both sides at both corners
@@ -164,6 +165,7 @@ remove_fillers
 global_route -start_incremental
 
 # timing repair
+if {$slvt_flops} { puts "eco: [swap_late_flops $setup_margin] flops of late paths to SLVT" }
 set setup_worst [expr {min([worst_slack slow max], [worst_slack fast max])}]
 if {$setup_worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap

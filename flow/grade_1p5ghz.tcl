@@ -1,3 +1,14 @@
 # Layout settings of the 1.5 GHz grade, which replace those of flow/settings.tcl and flow/route_settings.tcl
 # (both source this file at their end). The outline, macros, pins, grid, slices and spares are the 1.35 GHz
 # grade's and are not set here.
+
+# timing repair
+# Scan flops are barred from repair, and in the unchanged flow (run r56) the worst paths were SLVT between LVT
+# flops. The flops at both ends of the paths under the setup margin take their SLVT twin. Giving the repair a
+# higher price of area instead (area_per_period 10, run r57) met setup at 65 um2 more than the area goal allows.
+set slvt_flops 1
+
+# spares
+# Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger
+# netlist of this grade took 90 (run r57).
+set spare_groups {lane0 17 dispatch 3 transform 5 merge 2 apb 3 frame 1}

@@ -14,6 +14,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # Repairs may otherwise replace a port's buffer by a larger gate, and every port must keep its own.
 keep_port_buffers
+price_area
 
 proc report_slack {title} {
   puts "$title"

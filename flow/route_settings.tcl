@@ -21,6 +21,34 @@ set hold_margin 8.0
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# repair's price of area for period, where a grade sets one (empty: the router's own)
+set area_per_period ""
+proc price_area {} {
+  if {$::area_per_period ne ""} { repair_area_for_period $::area_per_period }
+}
+
+# flops of late paths
+# Scan flops are barred from repair, so the flops at both ends of the paths under the setup margin stay LVT. A grade
+# that sets slvt_flops gives them their SLVT twin, which has the same footprint and pins.
+set slvt_flops 0
+proc swap_late_flops {margin} {
+  set swapped {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      if {[sta::Pin_is_top_level_port $pin]} { continue }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {![$master isSequential] || [$inst isDoNotTouch]} { continue }
+      if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> base]} { continue }
+      set twin [[ord::get_db] findMaster ${base}SL]
+      if {$twin eq "NULL"} { continue }
+      replace_cell [sta::db_inst_to_sta $inst] ${base}SL
+      lappend swapped [$inst getName]
+    }
+  }
+  return [llength [lsort -unique $swapped]]
+}
+
 # fill
 # The filler placer matches each gap's threshold implant, so every flavor in the rows needs its own cells.
 set fill_cells {}

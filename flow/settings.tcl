@@ -111,6 +111,8 @@ set spare_tie TIELOx1
 set spare_share 0.014
 # Shared logic gets further groups until none of it lies further than this from a group (um).
 set spare_reach 45
+# Where a unit's count is given here (lane0 for every lane), it takes that many groups and the reach rule adds none.
+set spare_groups {}
 
 # speed grade
 # The grade's own settings (GRADE_SETTINGS, from flow/grade.mk) replace those above. The 1.35 GHz grade has none.

@@ -99,7 +99,11 @@ set group_cells [expr {[llength $group_masters] + 1}]
 # Lanes share lane 0's count and places.
 array set unit_groups {}
 foreach {unit pattern} $unit_patterns {
-  set unit_groups($unit) [expr {max(1, round($spare_share * $unit_cells($unit) / $group_cells))}]
+  if {[dict exists $spare_groups $unit]} {
+    set unit_groups($unit) [dict get $spare_groups $unit]
+  } else {
+    set unit_groups($unit) [expr {max(1, round($spare_share * $unit_cells($unit) / $group_cells))}]
+  }
 }
 foreach unit {lane1 lane2 lane3} { set unit_groups($unit) $unit_groups(lane0) }
 
@@ -369,7 +373,7 @@ set squares [lsort -integer -decreasing -index 1 [lmap key [array names square] 
 set reach_groups 0
 foreach entry $squares {
   lassign $entry key cells
-  if {$cells < 40} { break }
+  if {$cells < 40 || [dict size $spare_groups]} { break }
   set sum_x 0.0
   set sum_y 0.0
   set units [dict create]
