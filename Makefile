@@ -28,14 +28,17 @@ check:
 
 # whole sign-off run and the project's own scripts, outside CI
 # The planted fault sram_off_column runs the target check, which reads the lane's own count.
-signoff: gds views lane-size
+# A grade that takes its footprint from the grade of record has that grade's views built too, for the footprint
+# check and its planted fault.
+signoff: gds views lane-size $(if $(PINS_FROM),record-views)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE_NAME) || status=1; \
 	$(MAKE) -s GRADE=$(GRADE) signoff-scripts || status=1; \
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers spare-report
+signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers spare-report \
+  $(if $(PINS_FROM),footprint-check)
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 

@@ -200,15 +200,37 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set x [expr {$x + $brick_pin_step * $track_pitch}]
   }
 }
-set_io_pin_constraint -region top:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
-  -pin_names [concat m_breq_valid m_breq_ready [bits m_breq_lane 2] [bits m_breq_index 12] m_breq_flush]
-set_io_pin_constraint -region bottom:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
-  -pin_names [concat s_vis_tvalid s_vis_tready [bits s_vis_tdata 64] s_vis_tlast]
-set_io_pin_constraint -region bottom:$x0-[expr {$x0 + $lanes * $lane_pitch}] \
-  -pin_names [concat pclk presetn apb_psel apb_penable apb_pwrite [bits apb_paddr 12] [bits apb_pwdata 32] \
-    [bits apb_prdata 32] apb_pready apb_pslverr apb_irq]
-set_io_pin_constraint -region right:* -pin_names [concat scan_en test_mode [bits scan_in 17] [bits scan_out 17]]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_avoidance
+# The other pins go where the placer puts them by the netlist, or where the grade of record has them, so that
+# both grades share one footprint.
+if {$pins_from eq ""} {
+  set_io_pin_constraint -region top:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
+    -pin_names [concat m_breq_valid m_breq_ready [bits m_breq_lane 2] [bits m_breq_index 12] m_breq_flush]
+  set_io_pin_constraint -region bottom:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
+    -pin_names [concat s_vis_tvalid s_vis_tready [bits s_vis_tdata 64] s_vis_tlast]
+  set_io_pin_constraint -region bottom:$x0-[expr {$x0 + $lanes * $lane_pitch}] \
+    -pin_names [concat pclk presetn apb_psel apb_penable apb_pwrite [bits apb_paddr 12] [bits apb_pwdata 32] \
+      [bits apb_prdata 32] apb_pready apb_pslverr apb_irq]
+  set_io_pin_constraint -region right:* -pin_names [concat scan_en test_mode [bits scan_in 17] [bits scan_out 17]]
+  place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_avoidance
+} else {
+  set channel [open $pins_from]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "no PINS section in $pins_from" }
+  regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_dbu
+  set copied 0
+  foreach {-> name layer left bottom right top x y} [regexp -all -inline \
+    {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pins] {
+    if {[$block findBTerm $name] eq "NULL"} { error "pin $name of $pins_from is not a port" }
+    set centre [list [expr {($x + ($left + $right) / 2.0) / $def_dbu}] [expr {($y + ($bottom + $top) / 2.0) / $def_dbu}]]
+    place_pin -pin_name $name -layer $layer -location $centre -force_to_die_boundary
+    incr copied
+  }
+  if {$copied != [llength [$block getBTerms]]} {
+    error "$pins_from places $copied pins, not the [llength [$block getBTerms]] ports"
+  }
+  puts "floorplan: $copied pins as in $pins_from"
+}
 
 # record
 puts [format "floorplan: %d lanes, cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.4f" \

@@ -47,7 +47,15 @@ $(FLOW_OUT)/synth.done: $(FLOW_OUT)/synth.key
 	@cp $< $@
 
 # floorplan
-$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/synth.v,$(FLOW_OUT)/floorplan.odb))
+# A grade that takes its pins from the grade of record has that floorplan made first.
+export PINS_FROM
+$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/synth.v $(PINS_FROM),$(FLOW_OUT)/floorplan.odb))
+ifneq ($(PINS_FROM),)
+.PHONY: pins-from
+$(FLOW_OUT)/floorplan.key: pins-from
+pins-from:
+	@$(MAKE) -s GRADE=1p35ghz floorplan
+endif
 $(FLOW_OUT)/floorplan.done: $(FLOW_OUT)/floorplan.key
 	@echo "floorplan of $(DESIGN)"
 	@$(call pnr_command,flow/floorplan.tcl,$(FLOW_OUT)/floorplan.log) || $(call stage_failed,$(FLOW_OUT)/floorplan.log)
@@ -326,3 +334,14 @@ path-classes: $(FLOW_OUT)/place.done
 	@$(call pnr_command,scripts/path_classes.tcl,$(FLOW_OUT)/path_classes_$(PATH_STAGE).log,SDC=$(SDC_FUNC) DB=$(FLOW_OUT)/$(PATH_STAGE).odb WIRES=$(PATH_WIRES_$(PATH_STAGE)) CLOCKS=$(or $(PATH_CLOCKS_$(PATH_STAGE)),propagated) REPORT=$(FLOW_OUT)/path_classes_$(PATH_STAGE).tsv) \
 	  || { tail -n 5 $(FLOW_OUT)/path_classes_$(PATH_STAGE).log; exit 1; }
 	python3 scripts/path_classes.py --paths $(FLOW_OUT)/path_classes_$(PATH_STAGE).tsv | tee $(FLOW_OUT)/path_classes_$(PATH_STAGE).txt
+
+# footprint of a grade against the grade of record: the abstract's outline, pins and obstructions, and the SRAMs'
+# places in the routed layout
+.PHONY: footprint-check record-views
+RECORD_OUT := $(BUILD)/$(DESIGN)
+record-views:
+	@$(MAKE) -s GRADE=1p35ghz views
+footprint-check: $(FLOW_OUT)/views.done record-views
+	@test -n "$(PINS_FROM)" || { echo "footprint: the grade of record has no other grade to match"; exit 1; }
+	python3 scripts/compare_footprint.py --lef $(HANDOFF)/$(DESIGN).lef --reference-lef $(RECORD_OUT)/handoff/$(DESIGN).lef \
+	  --def $(FLOW_OUT)/final.def --reference-def $(RECORD_OUT)/final.def

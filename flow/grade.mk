@@ -11,11 +11,14 @@ GRADE_NAME := $(DESIGN)
 DESIGN_FILE := design.json
 SDC_FUNC := constraints/func.sdc
 GRADE_SETTINGS :=
+PINS_FROM :=
 else ifeq ($(GRADE),1p5ghz)
 GRADE_NAME := $(DESIGN)_1p5ghz
 DESIGN_FILE := design_1p5ghz.json
 SDC_FUNC := constraints/func_1p5ghz.sdc
 GRADE_SETTINGS := flow/grade_1p5ghz.tcl
+# The pins stand where the grade of record's floorplan has them.
+PINS_FROM := $(BUILD)/$(DESIGN)/floorplan.def
 else
 $(error GRADE '$(GRADE)' is none of $(GRADES))
 endif

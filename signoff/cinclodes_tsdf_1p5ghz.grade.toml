@@ -25,3 +25,12 @@ max = 108.5
 [[goal]]
 figure = "cell_area_um2"
 max = 14530
+
+# The footprint check holds the abstract and the SRAM places to the grade of record's, whose views the grade's
+# make signoff builds first.
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/move_lef_pin.py $build/handoff/cinclodes_tsdf.lef apb_irq 0.192"
+command = "python3 scripts/compare_footprint.py --lef $build/handoff/cinclodes_tsdf.lef --reference-lef build/cinclodes_tsdf/handoff/cinclodes_tsdf.lef --def $build/final.def --reference-def build/cinclodes_tsdf/final.def"
+needs = ["$build/handoff/cinclodes_tsdf.lef", "$build/final.def", "build/cinclodes_tsdf/handoff/cinclodes_tsdf.lef", "build/cinclodes_tsdf/final.def"]
+says = "footprint: 1 pins different: apb_irq"
