@@ -219,7 +219,7 @@ if {$pins_from eq ""} {
   if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} { error "no PINS section in $pins_from" }
   regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> def_dbu
   set copied 0
-  foreach {-> name layer left bottom right top x y} [regexp -all -inline \
+  foreach {-> name layer left bottom right top x y} [regexp -all -inline -- \
     {- (\S+) \+ NET \S+[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $pins] {
     if {[$block findBTerm $name] eq "NULL"} { error "pin $name of $pins_from is not a port" }
     set centre [list [expr {($x + ($left + $right) / 2.0) / $def_dbu}] [expr {($y + ($bottom + $top) / 2.0) / $def_dbu}]]

@@ -40,7 +40,8 @@ if {$view eq "func"} {
   # The abstract's own obstructions follow the block's shapes, which leaves gaps on M1 to M7 that a parent's
   # router would take. We rewrite them so that every routing layer up to the top signal layer is covered over the
   # whole die, while the grid layers above keep the obstruction written over their straps. Each pin then gets a
-  # cut-out of one track pitch around it on its own layer. Implant layers are kept as written.
+  # cut-out of one track pitch around it on its own layer. The implant layers are left out: they follow each
+  # grade's thresholds cell by cell, which would give the two grades different abstracts, and no router reads them.
   set tech [ord::get_db_tech]
   set top_level [tcl::mathfunc::max {*}[lmap range [list $signal_layers $clock_layers] {
     [$tech findLayer [lindex [split $range -] end]] getRoutingLevel
@@ -84,7 +85,7 @@ if {$view eq "func"} {
     set layer_name [$layer getName]
     if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
       set cover $outline
-    } elseif {[dict exists $written $layer_name]} {
+    } elseif {[dict exists $written $layer_name] && [$layer getType] ne "IMPLANT"} {
       set cover [odb::orSets [lmap rect [dict get $written $layer_name] { odb::newSetFromRect {*}$rect }]]
     } else {
       continue

@@ -54,6 +54,8 @@ step supply-check make -s supply-check
 step spare-report make -s spare-report
 step metal-eco-trial bash scripts/trial_eco.sh apb
 step metal-eco-refusal bash tests/faults/metal_eco_refusal.sh
+step footprint-fault bash tests/faults/footprint_check.sh
+step grade-configs bash -c 'for config in signoff/cinclodes_tsdf.toml signoff/cinclodes_tsdf_1p5ghz.toml; do signoff validate $config || exit 1; done; make -s -n GRADE=1p5ghz views > build/ci/grade_1p5ghz_plan.txt'
 step equivalence make -s equivalence
 
 echo "$passed passed, $failed failed"
