@@ -26,13 +26,13 @@ all: place
 check:
 	bash scripts/ci_check.sh
 
-# whole sign-off run and the project's own scripts, outside CI
+# whole sign-off run and the project's own scripts, outside CI; SIGNOFF_FLAGS adds options such as --record
 # The planted fault sram_off_column runs the target check, which reads the lane's own count.
 # A grade that takes its footprint from the grade of record has that grade's views built too, for the footprint
 # check and its planted fault.
 signoff: gds views lane-size $(if $(PINS_FROM),record-views)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(GRADE_NAME) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(GRADE_NAME) || status=1; \
 	$(MAKE) -s GRADE=$(GRADE) signoff-scripts || status=1; \
 	exit $$status
 

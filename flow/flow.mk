@@ -117,7 +117,7 @@ slices-check: $(FLOW_OUT)/place.done
 # floorplan targets and Vt mix of the placed design
 targets: $(FLOW_OUT)/place.done slices-check lane-size
 	python3 scripts/check_targets.py --floorplan $(FLOW_OUT)/floorplan.def --placed $(FLOW_OUT)/place.def --settings $(FLOW_SETTINGS) \
-	  --lane-cells $(BUILD)/lane_size/lane_cells.txt
+	  --lane-cells $(BUILD)/lane_size/lane_cells.txt $(if $(PINS_FROM),--outline-of $(PINS_FROM))
 	python3 scripts/count_slvt.py $(FLOW_OUT)/synth.v $(FLOW_OUT)/place.def
 
 # placed netlist

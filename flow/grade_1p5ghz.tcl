@@ -5,8 +5,12 @@
 # timing repair
 # Scan flops are barred from repair, and in the unchanged flow (run r56) the worst paths were SLVT between LVT
 # flops. The flops at both ends of the paths under the setup margin take their SLVT twin. Giving the repair a
-# higher price of area instead (area_per_period 10, run r57) met setup at 65 um2 more than the area goal allows.
+# higher price of area instead (area_per_period 10, run r57) met setup with the cell area 54 um2 over its goal.
 set slvt_flops 1
+# Repair aims at 6 ps of setup rather than 10. The sign-off read 2.1 ps more than the flow at SS (run r57), and
+# at this period each picosecond of the margin costs cell area: with 10 ps the layout was 14.9 um2 over the area
+# goal (run r59), with 6 ps 53 um2 under it (run r60).
+set setup_margin 6.0
 
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger

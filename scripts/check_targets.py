@@ -101,6 +101,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--lane-cells", required=True, help="counts of make lane-size")
+    parser.add_argument("--outline-of", help="floorplan DEF of the grade of record, whose outline this grade keeps")
     args = parser.parse_args()
     settings = read_settings(args.settings)
     number = lambda name: float(settings[name])
@@ -121,7 +122,17 @@ def main():
                if not c["master"].startswith(settings["tap_cell"]))
     utilization = area / ((x1 - x0) * (y1 - y0))
     print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, utilization at the floorplan {utilization:.4f}")
-    check(abs(utilization - number("core_utilization")) <= 0.005, f"utilization {utilization:.4f} is off {settings['core_utilization']}")
+    if args.outline_of:
+        # The starting utilization sized the grade of record's outline, which a faster grade keeps whatever its
+        # netlist, so it is held to that outline instead.
+        record = read_def(args.outline_of, number("row_height"))
+        record_core = (min(row[0] for row in record["rows"]), min(row[1] for row in record["rows"]),
+                       max(row[2] for row in record["rows"]), max(row[3] for row in record["rows"]))
+        same = record_core == (x0, y0, x1, y1) and record.get("die") == floorplan.get("die")
+        print(f"outline of the grade of record ({args.outline_of}): {'kept' if same else 'NOT kept'}")
+        check(same, f"core or die differs from the grade of record's {args.outline_of}")
+    else:
+        check(abs(utilization - number("core_utilization")) <= 0.005, f"utilization {utilization:.4f} is off {settings['core_utilization']}")
 
     # A miss stands only while signoff/pending lists it under its key, and the row must go once the target is met.
     pending = pending_keys(args.pending)

@@ -4,8 +4,8 @@
 [[fault]]
 name = "sram_off_column"
 build = "python3 tests/faults/move_component.py $build/place.def 'g_lane[1].u_lane.u_buf_a.u_ram' 0 2.16"
-command = "python3 scripts/check_targets.py --floorplan $build/floorplan.def --placed $build/place.def --settings flow/settings.tcl --lane-cells build/lane_size/lane_cells.txt"
-needs = ["$build/floorplan.def", "$build/place.def", "build/lane_size/lane_cells.txt"]
+command = "python3 scripts/check_targets.py --floorplan $build/floorplan.def --placed $build/place.def --settings flow/settings.tcl --lane-cells build/lane_size/lane_cells.txt $target_options"
+needs = ["$build/floorplan.def", "$build/place.def", "build/lane_size/lane_cells.txt", "build/cinclodes_tsdf/floorplan.def"]
 says = "lane 1 u_buf_a is not lane 0's moved by the pitch"
 
 # The make targets name scan.done as old, so that only the slices stage runs again in the copy.

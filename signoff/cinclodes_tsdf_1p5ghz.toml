@@ -3,6 +3,8 @@ include = ["signoff/cinclodes_tsdf_1p5ghz.limits.toml", "signoff/cinclodes_tsdf.
 
 [vars]
 build = "build/cinclodes_tsdf_1p5ghz"
+# options of the target check: a grade that keeps the grade of record's outline is held to it
+target_options = "--outline-of build/cinclodes_tsdf/floorplan.def"
 grade = "1p5ghz"
 
 [files]
