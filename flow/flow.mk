@@ -232,6 +232,7 @@ $(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
 	  test -s $(HANDOFF)/$$file || { echo "views: $(HANDOFF)/$$file is missing or empty"; exit 1; }; \
 	done
 	@{ echo "# hand-off views of $(DESIGN) from $(FLOW_OUT)/final.odb, sources at $$(git --no-optional-locks describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  echo "# speed grade $(GRADE), core clock period $(GRADE_PERIOD_NS) ns"; \
 	  echo "# sha256, file, command"; \
 	  cd $(HANDOFF); \
 	  $(foreach session,$(VIEW_SESSIONS),$(foreach file,$(view_files_$(session)),echo "$$(sha256sum $(file) | cut -d ' ' -f 1)  $(file)  $(call views_command,$(session))";)) \
@@ -239,7 +240,7 @@ $(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
 	  echo "$$(sha256sum slices.map | cut -d ' ' -f 1)  slices.map  $(FLOW_OUT)/slices.map with a header line, made by $(slices_command)"; \
 	  echo "$$(sha256sum check_slices.py | cut -d ' ' -f 1)  check_slices.py  cp scripts/check_slices.py (source)"; \
 	} > $(HANDOFF)/manifest.txt
-	@echo "views: $$(($$(wc -l < $(HANDOFF)/manifest.txt) - 2)) files in $(HANDOFF)"
+	@echo "views: $$(grep -c -v '^#' $(HANDOFF)/manifest.txt) files in $(HANDOFF)"
 	@cp $< $@
 
 # views against the block: pins, area, obstructions and port slack of a one-instance parent, against the flat block,

@@ -12,6 +12,15 @@ set slvt_flops 1
 # goal (run r59), with 6 ps 53 um2 under it (run r60).
 set setup_margin 6.0
 
+# hold repair
+# At the ends that input ports start, the flow read hold up to 12.3 ps better than the sign-off (run r63 against
+# make hold-slack): the two timers take other registers near the mean clock arrival as the port budgets'
+# reference (7.1 ps apart at FF), and the sign-off reads the capture clock 4 ps later. Those ends are repaired to
+# 20 ps, 8 ps over that difference, and a hold buffer already in place takes a larger twin first, which keeps the
+# count of hold buffers within its goal.
+set port_hold_margin 20.0
+set hold_upsize 1
+
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger
 # netlist of this grade took 90 (run r57).

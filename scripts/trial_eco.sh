@@ -1,16 +1,27 @@
 #!/usr/bin/env bash
 # Trial of the metal-only ECO stage: the trial's RTL patch in a scratch copy of the checkout, its synthesis,
 # the change file applied to the block's routed layout, the spare report of the result, and with --signoff
-# the sign-off of the trial's configuration over the logic, timing, layout and decks groups.
+# the sign-off of the trial's configuration over the logic, timing, layout and decks groups. GRADE=1p5ghz takes the
+# 1.5 GHz grade's layout, which has no trial configuration to sign off.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 trial=${1:?usage: scripts/trial_eco.sh TRIAL [--signoff]}
 run_signoff=${2:-}
+grade=${GRADE:-1p35ghz}
+case $grade in
+  1p35ghz) name=cinclodes_tsdf ;;
+  1p5ghz) name=cinclodes_tsdf_1p5ghz ;;
+  *) echo "trial $trial: GRADE '$grade' is none of 1p35ghz 1p5ghz"; exit 1 ;;
+esac
+if [ "$run_signoff" = "--signoff" ] && [ "$grade" != 1p35ghz ]; then
+  echo "trial $trial: only the 1.35 GHz grade has trial configurations to sign off"
+  exit 1
+fi
 case_dir=tests/cases/eco_trial_$trial
-base=build/cinclodes_tsdf
-copy=build/trials/$trial
-out=$copy/build/cinclodes_tsdf
+base=build/$name
+copy=build/trials/$trial$([ "$grade" = 1p35ghz ] || echo "_$grade")
+out=$copy/build/$name
 
 for file in "$case_dir/trial.patch" "$case_dir/change.eco" "signoff/cinclodes_tsdf_eco_$trial.toml" \
   "$base/eco.done" "$base/final.odb" "$base/final.def" "$base/final.spef" "$base/slices.map"; do
@@ -35,13 +46,13 @@ mv "$out/synth.v" "$out/synth_base.v"
 # The trial's own synthesis remaps far more than the change, and sign-off's equivalence check left two multiplier
 # registers undecided against it (run r49). The reference of that check is therefore the base synthesis with the
 # change file applied, and the rtl check holds the layout to the trial's RTL.
-make -C "$copy" -s synth
-make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" metal-eco ECO_FILE="$case_dir/change.eco" ECO_NAME="trial_$trial"
+make -C "$copy" -s GRADE=$grade synth
+make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" metal-eco ECO_FILE="$case_dir/change.eco" ECO_NAME="trial_$trial"
 python3 scripts/patch_netlist.py --netlist "$out/synth_base.v" --change "$case_dir/change.eco" --settings flow/settings.tcl \
   --out "$out/synth_eco.v"
-make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" spare-report SPARE_DEF="build/cinclodes_tsdf/metal_eco/trial_$trial.def" \
+make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" spare-report SPARE_DEF="build/$name/metal_eco/trial_$trial.def" \
   SPARE_OPTIONS=--allow-used
-make -C "$copy" -s -o "build/cinclodes_tsdf/eco.done" clock-check CLOCK_DB="build/cinclodes_tsdf/metal_eco/trial_$trial.odb" \
+make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" clock-check CLOCK_DB="build/$name/metal_eco/trial_$trial.odb" \
   | grep -v '^    '
 test "${PIPESTATUS[0]}" -eq 0
 
