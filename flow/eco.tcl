@@ -105,31 +105,27 @@ proc cell_slack {inst} {
 }
 
 # endpoints under the hold margin at either corner, by name, with the pin and its shortfall; ends that an input port
-# starts are held to port_margin
-proc hold_ends {margin {port_margin ""}} {
-  if {$port_margin eq ""} { set port_margin $margin }
+# starts are held to input_margin and output ports to output_margin
+proc hold_ends {margin {input_margin ""} {output_margin ""}} {
+  if {$input_margin eq ""} { set input_margin $margin }
+  if {$output_margin eq ""} { set output_margin $margin }
   set ends [dict create]
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $port_margin)}] -group_path_count 100000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $input_margin, $output_margin)}] \
+    -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
-    set limit [expr {[sta::Pin_is_top_level_port [get_property $path_end startpoint]] ? $port_margin : $margin}]
+    if {[sta::Pin_is_top_level_port $pin]} {
+      set limit $output_margin
+    } elseif {[sta::Pin_is_top_level_port [get_property $path_end startpoint]]} {
+      set limit $input_margin
+    } else {
+      set limit $margin
+    }
     set short [expr {$limit - [get_property $path_end slack]}]
     if {$short < 0} { continue }
     if {![dict exists $ends $name] || $short > [lindex [dict get $ends $name] 1]} { dict set ends $name [list $pin $short] }
   }
   return $ends
-}
-
-# the hold buffer that drives an end's pin and the index of its cell in the hold cells, or nothing
-proc hold_driver {pin} {
-  global hold_cells
-  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] != 1} { return {} }
-  set cell [get_cells -of_objects $driver]
-  if {![string match hold* [get_full_name $cell]]} { return {} }
-  set index [lsearch -exact $hold_cells [get_property $cell ref_name]]
-  if {$index < 0} { return {} }
-  list $cell $index
 }
 
 # threshold swaps of {instance slack twin original}, taken back where the slack falls under the margin
@@ -191,37 +187,18 @@ if {$setup_worst < $setup_margin} {
 # Each end under the hold margin gets one delay cell in front of it in a round, in up to four rounds, and keeps it
 # only where setup stays above its margin. The cell is the smallest whose delay at FF with a light load (about 12,
 # 19, 26 and 33 ps for HB1 to HB4) covers the end's shortfall, else HB4. repair_timing -hold also pads the ends
-# that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here. Where a grade sets
-# hold_upsize, an end whose pin a smaller hold buffer already drives gets that buffer's larger twin first.
-set hold_delays {12.0 19.0 26.0 33.0}
+# that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here.
+set hold_delays {12.0 19.0 26.0}
 set refused [dict create]
 unset_dont_use [get_lib_cells $hold_cells]
 for {set round 0} {$round < 4} {incr round} {
-  set ends [hold_ends $hold_margin $port_hold_margin]
+  set ends [hold_ends $hold_margin $input_hold_margin $output_hold_margin]
   foreach name [dict keys $refused] { dict unset ends $name }
   if {![dict size $ends]} { break }
   dict for {name end} $ends {
     lassign $end pin short
-    if {$hold_upsize && [llength [set driver [hold_driver $pin]]]} {
-      lassign $driver cell index
-      set target -1
-      for {set next [expr {$index + 1}]} {$next < [llength $hold_cells]} {incr next} {
-        if {[lindex $hold_delays $next] >= [lindex $hold_delays $index] + $short} {
-          set target $next
-          break
-        }
-      }
-      if {$target > 0} {
-        replace_cell $cell [lindex $hold_cells $target]
-        if {[get_property $pin slack_max] < $setup_margin} {
-          replace_cell $cell [lindex $hold_cells $index]
-          dict set refused $name 1
-        }
-        continue
-      }
-    }
     set cell [lindex $hold_cells end]
-    foreach candidate [lrange $hold_cells 0 end-1] delay [lrange $hold_delays 0 end-1] {
+    foreach candidate [lrange $hold_cells 0 end-1] delay $hold_delays {
       if {$short <= $delay} {
         set cell $candidate
         break
@@ -236,7 +213,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 set_dont_use [get_lib_cells $hold_cells]
-puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin $port_hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
+puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin $input_hold_margin $output_hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
 puts "eco slack after repair: [format_slacks [corner_slacks]] (ps)"
 set repairs [cell_changes $cells_before [cell_states]]
 

@@ -13,15 +13,12 @@ set slvt_flops 1
 set setup_margin 6.0
 
 # hold repair
-# At the ends that input ports start, the flow read hold up to 12.3 ps better than the sign-off (run r63 against
-# make hold-slack): the two timers take other registers near the mean clock arrival as the port budgets'
-# reference (7.1 ps apart at FF), and the sign-off reads the capture clock 4 ps later. Those ends are repaired to
-# 20 ps, 8 ps over that difference, and a hold buffer already in place takes a larger twin first, which keeps the
-# count of hold buffers within its goal.
-set port_hold_margin 20.0
-set hold_upsize 1
-
-# spares
-# Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger
-# netlist of this grade took 90 (run r57).
-set spare_groups {lane0 17 dispatch 3 transform 5 merge 2 apb 3 frame 1}
+# Against the sign-off (run r63, make hold-slack), the flow read the ends that input ports start up to 12.3 ps
+# better, because the two timers take other registers near the mean clock arrival as the port budgets' reference
+# (7.1 ps apart at FF) and the sign-off reads the capture clock 4 ps later. It read the output ports of clk 26.5
+# to 34.9 ps worse, and those of pclk 4.0 to 8.2 ps worse, so 344 hold buffers stood at outputs that the sign-off
+# reads with 37 ps or more to spare. Input ends are repaired to 14 ps, which leaves 1.7 ps at the sign-off, and
+# output ports to 8 - 26.5 = -18.5 ps, which leaves 8 ps at the sign-off on clk; the pclk outputs read 2,000 ps
+# budgets and stay far from either margin.
+set input_hold_margin 14.0
+set output_hold_margin -18.5

@@ -18,10 +18,10 @@ set setup_margin 10.0
 # at sign-off (run r46), so hold is repaired to 8 ps over the constraints' uncertainty, which keeps release
 # 2.1's 2.3 ps at sign-off with a picosecond to spare.
 set hold_margin 8.0
-# Ends that input ports start are held to this margin where a grade sets one (empty: hold_margin), and with
-# hold_upsize a hold buffer already in place takes a larger twin before another is added.
-set port_hold_margin ""
-set hold_upsize 0
+# Ends that input ports start, and output ports, are held to these margins where a grade sets them (empty:
+# hold_margin).
+set input_hold_margin ""
+set output_hold_margin ""
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
