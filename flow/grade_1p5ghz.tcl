@@ -22,3 +22,8 @@ set setup_margin 6.0
 # budgets and stay far from either margin.
 set input_hold_margin 14.0
 set output_hold_margin -18.5
+
+# spares
+# Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger
+# netlist of this grade took 90 (run r57).
+set spare_groups {lane0 17 dispatch 3 transform 5 merge 2 apb 3 frame 1}
