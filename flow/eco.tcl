@@ -185,10 +185,11 @@ if {$setup_worst < $setup_margin} {
 
 # hold repair
 # Each end under the hold margin gets one delay cell in front of it in a round, in up to four rounds, and keeps it
-# only where setup stays above its margin. The cell is the smallest whose delay at FF with a light load (about 12,
+# only where setup stays above its margin (or the floor that a grade sets). The cell is the smallest whose delay at FF with a light load (about 12,
 # 19, 26 and 33 ps for HB1 to HB4) covers the end's shortfall, else HB4. repair_timing -hold also pads the ends
 # that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here.
 set hold_delays {12.0 19.0 26.0}
+set hold_floor [expr {$hold_setup_floor eq "" ? $setup_margin : $hold_setup_floor}]
 set refused [dict create]
 unset_dont_use [get_lib_cells $hold_cells]
 for {set round 0} {$round < 4} {incr round} {
@@ -206,7 +207,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold -net_name hold_net]
     if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
-    if {[get_property $pin slack_max] < $setup_margin} {
+    if {[get_property $pin slack_max] < $hold_floor} {
       remove_buffers $buffer
       dict set refused $name 1
     }

@@ -22,6 +22,10 @@ set setup_margin 6.0
 # budgets and stay far from either margin.
 set input_hold_margin 14.0
 set output_hold_margin -18.5
+# Twelve input-port ends, such as m_brick_tlast from m_brick_tready, have 24 to 36 ps of setup at the sign-off,
+# and a delay cell took them under the 6 ps margin, so their hold stayed short (run r66). Hold buffers may use
+# setup down to 0 ps in the flow, which the sign-off reads about 1 to 2 ps better (runs r57 and r63).
+set hold_setup_floor 0.0
 
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger

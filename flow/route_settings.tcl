@@ -22,6 +22,8 @@ set hold_margin 8.0
 # hold_margin).
 set input_hold_margin ""
 set output_hold_margin ""
+# A hold buffer stays where setup keeps this much slack (empty: setup_margin).
+set hold_setup_floor ""
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
