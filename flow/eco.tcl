@@ -187,7 +187,8 @@ if {$setup_worst < $setup_margin} {
 # Each end under the hold margin gets one delay cell in front of it in a round, in up to four rounds, and keeps it
 # only where setup stays above its margin (or the floor that a grade sets). The cell is the smallest whose delay at FF with a light load (about 12,
 # 19, 26 and 33 ps for HB1 to HB4) covers the end's shortfall, else HB4. repair_timing -hold also pads the ends
-# that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here.
+# that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here. Where the cell would take
+# setup under the floor, the cells that a grade lists as fallbacks are tried in turn.
 set hold_delays {12.0 19.0 26.0}
 set hold_floor [expr {$hold_setup_floor eq "" ? $setup_margin : $hold_setup_floor}]
 set refused [dict create]
@@ -209,7 +210,15 @@ for {set round 0} {$round < 4} {incr round} {
     if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
     if {[get_property $pin slack_max] < $hold_floor} {
       remove_buffers $buffer
-      dict set refused $name 1
+      set buffer ""
+      foreach fallback $hold_fallback_cells {
+        set buffer [insert_buffer -buffer_cell $fallback -load_pins $pin -buffer_name hold -net_name hold_net]
+        if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
+        if {[get_property $pin slack_max] >= $hold_floor} { break }
+        remove_buffers $buffer
+        set buffer ""
+      }
+      if {$buffer eq ""} { dict set refused $name 1 }
     }
   }
 }

@@ -24,8 +24,11 @@ set input_hold_margin 14.0
 set output_hold_margin -18.5
 # Twelve input-port ends, such as m_brick_tlast from m_brick_tready, have 24 to 36 ps of setup at the sign-off,
 # and a delay cell took them under the 6 ps margin, so their hold stayed short (run r66). Hold buffers may use
-# setup down to 0 ps in the flow, which the sign-off reads about 1 to 2 ps better (runs r57 and r63).
+# setup down to 0 ps in the flow, which the sign-off read 2.1 and 4.5 ps better (runs r57 and r63).
 set hold_setup_floor 0.0
+# The smallest delay cell costs about three times its fast-corner delay at SS, more than m_brick_tlast of lane 3
+# had (34.9 ps, run r67). A BUFx2 costs about twice its delay there, so it is tried before such an end is left.
+set hold_fallback_cells {BUFx2_ASAP7_75t_L}
 
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger

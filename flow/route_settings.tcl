@@ -24,6 +24,8 @@ set input_hold_margin ""
 set output_hold_margin ""
 # A hold buffer stays where setup keeps this much slack (empty: setup_margin).
 set hold_setup_floor ""
+# cells tried in turn where a delay cell takes setup under the floor, as hold buffers too
+set hold_fallback_cells {}
 # The kit's delay cells, freed for hold repair alone
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
