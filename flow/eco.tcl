@@ -115,15 +115,18 @@ proc hold_ends {margin {input_margin ""} {output_margin ""}} {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
     if {[sta::Pin_is_top_level_port $pin]} {
+      set kind output
       set limit $output_margin
     } elseif {[sta::Pin_is_top_level_port [get_property $path_end startpoint]]} {
+      set kind input
       set limit $input_margin
     } else {
+      set kind internal
       set limit $margin
     }
     set short [expr {$limit - [get_property $path_end slack]}]
     if {$short < 0} { continue }
-    if {![dict exists $ends $name] || $short > [lindex [dict get $ends $name] 1]} { dict set ends $name [list $pin $short] }
+    if {![dict exists $ends $name] || $short > [lindex [dict get $ends $name] 1]} { dict set ends $name [list $pin $short $kind] }
   }
   return $ends
 }
@@ -198,7 +201,8 @@ for {set round 0} {$round < 4} {incr round} {
   foreach name [dict keys $refused] { dict unset ends $name }
   if {![dict size $ends]} { break }
   dict for {name end} $ends {
-    lassign $end pin short
+    lassign $end pin short kind
+    set floor [expr {$kind eq "input" && $input_hold_setup_floor ne "" ? $input_hold_setup_floor : $hold_floor}]
     set cell [lindex $hold_cells end]
     foreach candidate [lrange $hold_cells 0 end-1] delay $hold_delays {
       if {$short <= $delay} {
@@ -208,13 +212,13 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold -net_name hold_net]
     if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
-    if {[get_property $pin slack_max] < $hold_floor} {
+    if {[get_property $pin slack_max] < $floor} {
       remove_buffers $buffer
       set buffer ""
       foreach fallback $hold_fallback_cells {
         set buffer [insert_buffer -buffer_cell $fallback -load_pins $pin -buffer_name hold -net_name hold_net]
         if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
-        if {[get_property $pin slack_max] >= $hold_floor} { break }
+        if {[get_property $pin slack_max] >= $floor} { break }
         remove_buffers $buffer
         set buffer ""
       }

@@ -29,6 +29,11 @@ set hold_setup_floor 0.0
 # The smallest delay cell costs about three times its fast-corner delay at SS, more than m_brick_tlast of lane 3
 # had (34.9 ps, run r67). A BUFx2 costs about twice its delay there, so it is tried before such an end is left.
 set hold_fallback_cells {BUFx2_ASAP7_75t_L}
+# The stage's session of both corners takes yet another reference register, and there it read the setup of
+# lane 3's m_brick_tlast at 16.7 ps, against 34.9 ps in a session of the slow corner alone and 32.4 ps at the
+# sign-off (runs r68 and r63). At the ends that input ports start, hold buffers may take the stage's reading of
+# setup down to -10 ps.
+set input_hold_setup_floor -10.0
 
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger

@@ -24,6 +24,8 @@ set input_hold_margin ""
 set output_hold_margin ""
 # A hold buffer stays where setup keeps this much slack (empty: setup_margin).
 set hold_setup_floor ""
+# the same floor for the ends that input ports start (empty: as the others)
+set input_hold_setup_floor ""
 # cells tried in turn where a delay cell takes setup under the floor, as hold buffers too
 set hold_fallback_cells {}
 # The kit's delay cells, freed for hold repair alone
