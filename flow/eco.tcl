@@ -202,7 +202,9 @@ for {set round 0} {$round < 4} {incr round} {
   if {![dict size $ends]} { break }
   dict for {name end} $ends {
     lassign $end pin short kind
-    set floor [expr {$kind eq "input" && $input_hold_setup_floor ne "" ? $input_hold_setup_floor : $hold_floor}]
+    # The input ends' own floor serves in the last pass alone, after its setup repair, which would otherwise chase
+    # the setup that the floor gave away.
+    set floor [expr {$kind eq "input" && $input_hold_setup_floor ne "" && $pass == 2 ? $input_hold_setup_floor : $hold_floor}]
     set cell [lindex $hold_cells end]
     foreach candidate [lrange $hold_cells 0 end-1] delay $hold_delays {
       if {$short <= $delay} {

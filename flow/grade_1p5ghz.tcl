@@ -32,7 +32,8 @@ set hold_fallback_cells {BUFx2_ASAP7_75t_L}
 # The stage's session of both corners takes yet another reference register, and there it read the setup of
 # lane 3's m_brick_tlast at 16.7 ps, against 34.9 ps in a session of the slow corner alone and 32.4 ps at the
 # sign-off (runs r68 and r63). At the ends that input ports start, hold buffers may take the stage's reading of
-# setup down to -10 ps.
+# setup down to -10 ps, in the second pass alone: in the first, the second pass's setup repair then chased that
+# reading and left -3.6 ps inside the lanes (run r69).
 set input_hold_setup_floor -10.0
 
 # spares
