@@ -224,12 +224,19 @@ for {set round 0} {$round < 4} {incr round} {
         remove_buffers $buffer
         set buffer ""
       }
-      if {$buffer eq ""} { dict set refused $name 1 }
+      if {$buffer eq ""} {
+        dict set refused $name 1
+        puts [format "eco hold end refused: %s (%s), %s would leave setup under %.1f ps" $name $kind $cell $floor]
+      }
     }
   }
 }
 set_dont_use [get_lib_cells $hold_cells]
 puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin $input_hold_margin $output_hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
+dict for {name end} [hold_ends $hold_margin $input_hold_margin $output_hold_margin] {
+  lassign $end pin short kind
+  puts [format "eco hold end under the margin: %s (%s), %.1f ps short, setup %.1f ps" $name $kind $short [get_property $pin slack_max]]
+}
 puts "eco slack after repair: [format_slacks [corner_slacks]] (ps)"
 set repairs [cell_changes $cells_before [cell_states]]
 

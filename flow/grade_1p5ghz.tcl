@@ -17,10 +17,11 @@ set setup_margin 6.0
 # better, because the two timers take other registers near the mean clock arrival as the port budgets' reference
 # (7.1 ps apart at FF) and the sign-off reads the capture clock 4 ps later. It read the output ports of clk 26.5
 # to 34.9 ps worse, and those of pclk 4.0 to 8.2 ps worse, so 344 hold buffers stood at outputs that the sign-off
-# reads with 37 ps or more to spare. Input ends are repaired to 14 ps, which leaves 1.7 ps at the sign-off, and
+# reads with 37 ps or more to spare. Input ends are repaired to 12.5 ps, over the largest difference measured, and
 # output ports to 8 - 26.5 = -18.5 ps, which leaves 8 ps at the sign-off on clk; the pclk outputs read 2,000 ps
-# budgets and stay far from either margin.
-set input_hold_margin 14.0
+# budgets and stay far from either margin. At 14 ps, a hold buffer that lane 1's s_brick_tready needed for 1.2 ps
+# cost it 19 ps of setup, which left -1.5 ps at the sign-off (run r71).
+set input_hold_margin 12.5
 set output_hold_margin -18.5
 # Twelve input-port ends, such as m_brick_tlast from m_brick_tready, have 24 to 36 ps of setup at the sign-off,
 # and a delay cell took them under the 6 ps margin, so their hold stayed short (run r66). Hold buffers may use
@@ -31,10 +32,11 @@ set hold_setup_floor 0.0
 set hold_fallback_cells {BUFx2_ASAP7_75t_L}
 # The stage's session of both corners takes yet another reference register, and there it read the setup of
 # lane 3's m_brick_tlast at 16.7 ps, against 34.9 ps in a session of the slow corner alone and 32.4 ps at the
-# sign-off (runs r68 and r63). At the ends that input ports start, hold buffers may take the stage's reading of
-# setup down to -10 ps, in the second pass alone: in the first, the second pass's setup repair then chased that
-# reading and left -3.6 ps inside the lanes (run r69).
-set input_hold_setup_floor -10.0
+# sign-off (runs r68 and r63). With a hold buffer in place the stage read -10 to -15 ps there, where a slow-corner
+# session reads about 14 ps (run r70). At the ends that input ports start, hold buffers may take the stage's
+# reading of setup down to -25 ps, in the second pass alone: in the first, the second pass's setup repair then
+# chased that reading and left -3.6 ps inside the lanes (run r69).
+set input_hold_setup_floor -25.0
 
 # spares
 # Release 2.2's group counts (run r47), so that both grades carry the same 82 groups. By the share rule the larger
