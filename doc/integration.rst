@@ -2,11 +2,12 @@ Integration notes
 =================
 
 ``cinclodes_tsdf`` is a flat hard macro on ASAP7 with one supply, two clocks
-(``clk`` at 740.7 ps and ``pclk`` at 5 ns, asynchronous to each other) and
-registered stream, fabric and APB ports. This page gives the parent level what
+(``clk`` at 740.7 ps, or 666.6 ps in the 1.5 GHz grade, and ``pclk`` at 5 ns,
+asynchronous to each other) and registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures are those of release 2.2 and come from its routed layout (run r47) and
-its sign-off runs unless they name another run. The floorplan, the pins and the
+figures are those of the 1.35 GHz grade of release 2.3, whose layout is release
+2.2's (run r47), and come from its sign-off runs unless they name another run.
+`Speed grades`_ gives the 1.5 GHz grade. The floorplan, the pins and the
 grid are release 2.1's, so the tables that name run r41 hold for release 2.2
 unchanged (the view check of run r47 read the same die, pins and obstructions). Each one stands in one table
 below, so that a later layout changes only the tables.
@@ -48,6 +49,57 @@ floorplan, and the copy in the hand-off folder carries a first line that names
 its generator. It is not kept in the repository, because it changes with every
 synthesis and a committed copy could describe another layout than the GDS
 beside it. The manifest ties the map to the layout by their sums.
+
+Speed grades
+------------
+
+The block comes in two speed grades of one footprint, built from the same RTL
+by the same flow. The 1.35 GHz grade is the grade of record. The 1.5 GHz grade
+(``make GRADE=1p5ghz``) differs only in its core clock and in the netlist and
+layout that follow from it. A parent can place either grade in the same slot,
+with the same pins, obstructions, supply straps and SRAM places, and must then
+take every view from that grade's own hand-off folder. The cell is called
+``cinclodes_tsdf`` in both, and the files have the same names, so the folder and
+the second line of its ``manifest.txt`` (``# speed grade 1p5ghz, core clock
+period 0.6666 ns``) tell the grades apart.
+
+========  ==========  ===================================  ======================================
+grade     ``clk``     hand-off views                       sign-off configuration
+========  ==========  ===================================  ======================================
+1.35 GHz  740.7 ps    ``build/cinclodes_tsdf/handoff``     ``signoff/cinclodes_tsdf.toml``
+1.5 GHz   666.6 ps    ``build/cinclodes_tsdf_1p5ghz/``     ``signoff/cinclodes_tsdf_1p5ghz.toml``
+                      ``handoff``
+========  ==========  ===================================  ======================================
+
+The abstract (``cinclodes_tsdf.lef``) of the two grades is the same in outline,
+pins and obstructions, which ``make GRADE=1p5ghz footprint-check`` holds, and the
+SRAMs stand in the same places. The GDS, the netlist, the SPEF, both timing
+models and the constraints differ. The port budgets are the same time outside
+the block in both grades (330, 300, 400 and 2,000 ps), while the scan ports keep
+a fifth of the period (148.1 and 133.3 ps). The APB clock and scan shift are the
+same in both.
+
+The timing of the two grades comes from their sign-off runs (r48 for 1.35 GHz,
+r72's timing checks for 1.5 GHz) and the project's clock check on each routed
+layout (runs r47 and r72):
+
+=========================================  ==================  ==================
+figure                                     1.35 GHz            1.5 GHz
+=========================================  ==================  ==================
+worst setup slack at SS (ps)               +10.9               +0.4
+worst hold slack at FF (ps)                +3.5                +2.6
+``clk`` mean arrival at SS (ps)            301.0               307.3
+``clk`` mean arrival at FF (ps)            193.8               199.4
+``clk`` skew at SS and FF (ps)             40.2, 28.8          46.9, 29.5
+SLVT share of the cells                    10.7%               14.4%
+=========================================  ==================  ==================
+
+The parent delivers ``clk`` to the block's pin earlier than to its own
+registers by the mean arrival of the grade it places, since the budgets count
+from it. The 1.5 GHz grade's setup slack at SS is thin (0.4 ps, at lane 3's
+``m_brick_tlast`` from ``m_brick_tready``), so a parent that closes the brick
+fabric's ready signals on the models should keep the grade's full 400 ps budget
+outside the block.
 
 Placement and pins
 ------------------

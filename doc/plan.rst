@@ -872,6 +872,37 @@ lane pitch, which the target check holds. The pin placer then places the rest.
 At three
 lanes the edge would hold 839 pins and at two lanes 565.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in two speed grades of one footprint: the 1.35 GHz grade of
+record, whose floorplan this section derives, and a 1.5 GHz grade (``make
+GRADE=1p5ghz``). Both are built from the same RTL with the same flow. The faster
+grade is synthesized at 666.6 ps, which gives 73,454 cells of 11,584.6 um²
+(64.0% of the core at the floorplan), because its adders are built of XOR and
+majority cells where the 1.35 GHz netlist uses full adders. Its floorplan keeps
+the outline, the SRAM places and the grid, and it takes every pin from the 1.35
+GHz grade's floorplan, which make builds first, instead of placing the pins by
+its own netlist, which put 246 of them elsewhere (run r57). Its spare groups keep
+release 2.2's counts (17 a lane, 5, 3, 3, 2 and 1), since the share rule on its
+larger netlist would give 90 groups. ``make GRADE=1p5ghz footprint-check``
+holds its abstract (outline, pins, obstructions) and its SRAM places to the
+1.35 GHz grade's. The target check holds its outline to that grade's in place
+of the starting utilization.
+
+.. figure:: layout_1p5ghz.png
+   :width: 100%
+
+   The routed 1.5 GHz grade (run r72). Cells are coloured by unit as the legend
+   beside the die gives, with clock tree, repair, hold and port buffers in grey
+   and the spare cells in black. The SRAMs are drawn as named outlines and the
+   register slice columns as framed strips beside each lane's SRAM column.
+
+The grade's own layout settings are in ``flow/grade_1p5ghz.tcl``. Repair aims
+at 6 ps of setup instead of 10, and the flops at both ends of the paths still
+under that margin take their SLVT twin, since scan flops are barred from repair
+(``runs/r55_grade_1p5ghz.rst``).
+
 Register slices
 ---------------
 

@@ -585,3 +585,183 @@ area without SRAMs, in um².
      - -
      - 11,048
      - r49_trials.rst
+   * - r55
+     - 47f08f6
+     - 1.5 GHz grade placed, path classes
+     - -61.4 (ideal)
+     - -4,309.8
+     - -
+     - -
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r56
+     - 47f08f6
+     - 1.5 GHz grade routed, unchanged flow
+     - -0.1
+     - -
+     - +6.9
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r57
+     - 5409f92 with repair's price of area 10 and SLVT flops (not committed)
+     - 1.5 GHz grade routed; sign-off timing checks (``--only``)
+     - +9.0 (sign-off +11.1)
+     - -
+     - +7.1 (sign-off +3.0)
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r58
+     - 0163852
+     - 1.5 GHz grade routed, SLVT flops, 82 spare groups
+     - +8.6
+     - -
+     - -7.2
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r59
+     - 7d9c049 with the pin pattern of 8089c23
+     - 1.5 GHz grade routed with the 1.35 GHz pins
+     - +9.5
+     - -
+     - +6.4
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r60
+     - 70c56a6 (8089c23 with a setup margin of 6 ps)
+     - 1.5 GHz grade routed, the grade's layout
+     - +3.0
+     - -
+     - +5.2
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r61
+     - 8089c23 with the 1.35 GHz synthesis (not committed)
+     - 1.5 GHz grade, first ECO pass (stopped)
+     - -17.2
+     - -
+     - -
+     - 0
+     - -
+     - 11,048
+     - r55_grade_1p5ghz.rst
+   * - r62
+     - 8089c23 with synthesis aimed at 1.03 periods (not committed)
+     - 1.5 GHz grade routed
+     - +9.9
+     - -
+     - -11.0
+     - 0
+     - -
+     - 11,406
+     - r55_grade_1p5ghz.rst
+   * - r63
+     - 70c56a6 (r60's layout)
+     - 1.5 GHz grade, whole sign-off with ``--record``: FAIL, hold at input ports
+     - +7.5 (sign-off)
+     - -
+     - -2.4 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r64
+     - e690dbc
+     - 1.5 GHz grade routed, input ends 20 ps, upsizing
+     - -30.7
+     - -
+     - -5.1
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r65
+     - eefa0aa
+     - 1.5 GHz grade (spare counts lost, stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r66
+     - 30ee5ba
+     - 1.5 GHz grade routed, input 14 ps, outputs -18.5 ps
+     - +3.2
+     - -
+     - -5.2
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r67
+     - 901f5c8
+     - 1.5 GHz grade routed
+     - +3.1
+     - -
+     - -1.3
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r68
+     - 51bcc7c
+     - 1.5 GHz grade routed
+     - +3.1
+     - -
+     - -1.2
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r69
+     - acf63a1
+     - 1.5 GHz grade routed
+     - -3.6
+     - -
+     - -1.1
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r70
+     - fd5589a
+     - 1.5 GHz grade routed
+     - +1.8
+     - -
+     - -1.2
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r71
+     - fd5589a with the input floor at -25 ps (in 67e5afa)
+     - 1.5 GHz grade routed; sign-off timing checks
+     - -18.2 (sign-off -1.5)
+     - -
+     - -1.2 (sign-off +3.7)
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
+   * - r72
+     - 67e5afa (the same flow as ba98271)
+     - 1.5 GHz grade routed, the grade's layout; sign-off timing checks
+     - -14.2 (sign-off +0.4)
+     - -
+     - -1.1 (sign-off +2.6)
+     - 0
+     - -
+     - 11,585
+     - r55_grade_1p5ghz.rst
