@@ -79,8 +79,8 @@ the block in both grades (330, 300, 400 and 2,000 ps), while the scan ports keep
 a fifth of the period (148.1 and 133.3 ps). The APB clock and scan shift are the
 same in both.
 
-The timing of the two grades comes from their sign-off runs (r48 for 1.35 GHz,
-r72's timing checks for 1.5 GHz) and the project's clock check on each routed
+The timing and power of the two grades come from their recorded sign-off runs
+(r48 for 1.35 GHz, r77 for 1.5 GHz) and the project's clock check on each routed
 layout (runs r47 and r72):
 
 =========================================  ==================  ==================
@@ -91,12 +91,16 @@ worst hold slack at FF (ps)                +3.5                +2.6
 ``clk`` mean arrival at SS (ps)            301.0               307.3
 ``clk`` mean arrival at FF (ps)            193.8               199.4
 ``clk`` skew at SS and FF (ps)             40.2, 28.8          46.9, 29.5
+power on the workload at TT (mW)           92.8                101.5
+energy a core cycle (pJ)                   68.7                67.7
+static IR drop on VDD                      1.16%               1.35%
 SLVT share of the cells                    10.7%               14.4%
 =========================================  ==================  ==================
 
 The parent delivers ``clk`` to the block's pin earlier than to its own
 registers by the mean arrival of the grade it places, since the budgets count
-from it. The 1.5 GHz grade's setup slack at SS is thin (0.4 ps, at lane 3's
+from it. The 1.5 GHz grade draws 9% more power for an 11% faster clock, so it
+spends 1.5% less energy a cycle. Its setup slack at SS is thin (0.4 ps, at lane 3's
 ``m_brick_tlast`` from ``m_brick_tready``), so a parent that closes the brick
 fabric's ready signals on the models should keep the grade's full 400 ps budget
 outside the block.

@@ -1205,6 +1205,13 @@ At the first placement (slow corner, ideal clocks) the compare into
 ``u_probe.hit`` has 124.4 ps of slack, and the address and data paths into the
 hash SRAMs 340.9 ps.
 
+In the 1.5 GHz grade the same cycle leaves 666.6 - 20.0 - 239.8 - 30.5 = 376.3
+ps for the compare and its wires. Its first placement used 296.3 ps, with 86.8
+ps of slack into ``u_probe.hit_index`` (run r55), because synthesis at that
+period builds a faster compare. The z-test's read-modify-write loop had 92.7 ps
+of slack from ``compare_word`` to ``write_word`` and 141.5 ps around the
+forward path there.
+
 SRAM hold
 ~~~~~~~~~
 

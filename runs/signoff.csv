@@ -22,16 +22,16 @@ cinclodes_tsdf_1p5ghz,bench_pass_gap_cycles,259
 cinclodes_tsdf_1p5ghz,bench_wall_i_cycles,512
 cinclodes_tsdf_1p5ghz,bench_wall_j_cycles,512
 cinclodes_tsdf_1p5ghz,bench_wall_k_cycles,512
-cinclodes_tsdf_1p5ghz,cell_area_um2,14477.2
+cinclodes_tsdf_1p5ghz,cell_area_um2,14465.4
 cinclodes_tsdf_1p5ghz,core_area_um2,46262.9
 cinclodes_tsdf_1p5ghz,die_area_um2,48164.2
 cinclodes_tsdf_1p5ghz,excepted_endpoints,2652
 cinclodes_tsdf_1p5ghz,exceptions,10
-cinclodes_tsdf_1p5ghz,hold_slack_ns,-0.002362
+cinclodes_tsdf_1p5ghz,hold_slack_ns,0.002552
 cinclodes_tsdf_1p5ghz,max_delays_ns,15.6666
 cinclodes_tsdf_1p5ghz,period_ns,0.6666
-cinclodes_tsdf_1p5ghz,power_mw,101.538
-cinclodes_tsdf_1p5ghz,setup_slack_ns,0.007495
+cinclodes_tsdf_1p5ghz,power_mw,101.536
+cinclodes_tsdf_1p5ghz,setup_slack_ns,0.000385
 cinclodes_tsdf_1p5ghz,synth_cells,73436
 cinclodes_tsdf_1p5ghz,timed_endpoints,79760
-cinclodes_tsdf_1p5ghz,wire_length_um,673486
+cinclodes_tsdf_1p5ghz,wire_length_um,671770
