@@ -765,3 +765,53 @@ area without SRAMs, in um².
      - -
      - 11,585
      - r55_grade_1p5ghz.rst
+   * - r73
+     - f533d54
+     - clean clone, ``make signoff``, 1.35 GHz: SIGNOFF PASS
+     - +10.9 (sign-off)
+     - -
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r73_release.rst
+   * - r74
+     - f533d54
+     - clean clone, ``make signoff GRADE=1p5ghz`` with ``--record``: SIGNOFF FAIL (faults)
+     - +0.4 (sign-off)
+     - -
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r73_release.rst
+   * - r77
+     - d5ad99a
+     - clean clone, ``make signoff GRADE=1p5ghz`` with ``--record``: SIGNOFF PASS
+     - +0.4 (sign-off)
+     - -
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r73_release.rst
+   * - r78
+     - d5ad99a
+     - ``signoff run --release``, 1.35 GHz: SIGNOFF PASS
+     - +10.9 (sign-off)
+     - -
+     - +3.5 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r73_release.rst
+   * - r79
+     - d5ad99a
+     - ``signoff run --release``, 1.5 GHz: SIGNOFF PASS
+     - +0.4 (sign-off)
+     - -
+     - +2.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r73_release.rst
