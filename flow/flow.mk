@@ -296,6 +296,35 @@ hold-slack: $(FLOW_OUT)/eco.done
 	  || { tail -n 5 $(FLOW_OUT)/hold_slack.log; exit 1; }
 	python3 scripts/compare_hold.py --flow $(FLOW_OUT)/hold_slack.tsv --signoff $(SIGNOFF_STA)
 
+# the flow's setup and hold of every end, read as each stage reads it, against the sign-off's reading of the same
+# layout, by default that of the last whole sign-off run; CORRELATION_LAYOUT names a built layout folder elsewhere
+.PHONY: timing-correlation
+SIGNOFF_TIMING ?= $(BUILD)/signoff/$(GRADE_NAME)/timing
+CORRELATION_LAYOUT ?= $(FLOW_OUT)
+CORRELATION_OUT ?= $(CORRELATION_LAYOUT)/correlation
+CORRELATION_SESSIONS := eco hold tree place
+CORRELATION_SHIFT_SESSIONS := eco hold
+CORRELATION_JUDGED := eco,hold
+correlation_tables := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_OUT)/$(session).tsv) \
+  $(foreach session,$(CORRELATION_SHIFT_SESSIONS),$(CORRELATION_OUT)/$(session)_shift.tsv)
+timing-correlation: $(if $(filter $(FLOW_OUT),$(CORRELATION_LAYOUT)),$(FLOW_OUT)/eco.done)
+	@rm -rf $(CORRELATION_OUT)
+	@mkdir -p $(CORRELATION_OUT)
+	@$(MAKE) -s $(correlation_tables)
+	python3 scripts/compare_timing.py --flow $(CORRELATION_OUT) --signoff $(SIGNOFF_TIMING) \
+	  --sessions $(subst $(space),$(comma),$(CORRELATION_SESSIONS)) --judged $(CORRELATION_JUDGED) \
+	  --table $(CORRELATION_OUT)/table.txt
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+$(CORRELATION_OUT)/%_shift.tsv:
+	@$(call pnr_command,scripts/timing_slack.tcl,$(CORRELATION_OUT)/$*_shift.log,LAYOUT=$(CORRELATION_LAYOUT) SESSION=$* SDC=$(SDC_SHIFT) REPORT=$@) \
+	  || { tail -n 5 $(CORRELATION_OUT)/$*_shift.log; exit 1; }
+$(CORRELATION_OUT)/%.tsv:
+	@$(call pnr_command,scripts/timing_slack.tcl,$(CORRELATION_OUT)/$*.log,LAYOUT=$(CORRELATION_LAYOUT) SESSION=$* SDC=$(SDC_FUNC) REPORT=$@) \
+	  || { tail -n 5 $(CORRELATION_OUT)/$*.log; exit 1; }
+
 # a layout script of tests/faults on the routed database, for the fault entries of the sign-off
 .PHONY: fault-layout
 fault-layout:
