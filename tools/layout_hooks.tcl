@@ -26,10 +26,6 @@ proc wiring_faults {} {
   check_wiring
 }
 
-proc extract_for_timing {rules} {
-  extract_parasitics -ext_model_file $rules -for_timing
-}
-
 # nets on which the wiring check finds a loop, one name each
 proc loop_nets {} {
   tee -variable text -quiet { check_wiring -verbose }
@@ -43,4 +39,10 @@ proc loop_nets {} {
 # setup repair's exchange of cell area for period, in percent of area for 1% of the period
 proc repair_area_for_period {ratio} {
   set_opt_config -area_per_period $ratio
+}
+
+# The sign-off's timer takes each input arc of a gate alone, and inputs on one net by default switch together here,
+# which read some ends up to 15 ps worse (run r80).
+proc time_inputs_apart {} {
+  set_joint_inputs 0
 }
