@@ -38,9 +38,10 @@ signoff: gds views lane-size $(if $(PINS_FROM),record-views)
 
 # the checks that the sign-off command does not make
 signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers spare-report \
-  $(if $(PINS_FROM),footprint-check)
+  timing-correlation $(if $(PINS_FROM),footprint-check)
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
+	bash tests/faults/correlation_offset.sh $(FLOW_OUT)/correlation $(BUILD)/signoff/$(GRADE_NAME)/timing
 
 signoff-quick:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/quick

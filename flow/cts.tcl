@@ -224,6 +224,8 @@ foreach net $roots {
 detailed_placement
 
 # constraints of the built tree
+# The wires are estimated first, since the port budgets take their reference from the clock arrivals.
+estimate_parasitics -placement
 read_constraints $::env(SDC_FUNC) 1
 estimate_parasitics -placement
 report_tree

@@ -11,9 +11,8 @@ set output [expr {$pass == 1 ? "eco1" : "final"}]
 
 read_db $out/$input.odb
 read_corners
-read_constraints $::env(SDC_FUNC) 1
 source $platform_dir/setRC.tcl
-use_extraction_rules $platform_dir/rcx_patterns.rules
+read_timing $::env(SDC_FUNC) $out/$input.spef
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 keep_port_buffers
@@ -45,16 +44,6 @@ proc leakage {file} {
     error "no total leakage in $file"
   }
   expr {$watts * 1e3}
-}
-
-# extracted wires at both corners
-# The kit has one rules file, so both corners read the same SPEF.
-proc read_extraction {spef} {
-  global platform_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
 }
 
 # master, location, orientation and signal nets of every cell but fill
@@ -104,25 +93,22 @@ proc cell_slack {inst} {
   return $worst
 }
 
-# endpoints under the hold margin at either corner, by name, with the pin and its shortfall; ends that an input port
-# starts are held to input_margin and output ports to output_margin
-proc hold_ends {margin {input_margin ""} {output_margin ""}} {
-  if {$input_margin eq ""} { set input_margin $margin }
-  if {$output_margin eq ""} { set output_margin $margin }
+# endpoints under the hold margin at either corner, by name, with the pin, its shortfall and its kind; output
+# ports are held to output_margin
+proc hold_ends {margin output_margin} {
   set ends [dict create]
-  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $input_margin, $output_margin)}] \
+  foreach path_end [find_timing_paths -path_delay min -slack_max [expr {max($margin, $output_margin)}] \
     -group_path_count 100000 -endpoint_path_count 1] {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
+    set limit $margin
     if {[sta::Pin_is_top_level_port $pin]} {
       set kind output
       set limit $output_margin
     } elseif {[sta::Pin_is_top_level_port [get_property $path_end startpoint]]} {
       set kind input
-      set limit $input_margin
     } else {
       set kind internal
-      set limit $margin
     }
     set short [expr {$limit - [get_property $path_end slack]}]
     if {$short < 0} { continue }
@@ -169,7 +155,6 @@ proc cell_changes {before after} {
 }
 
 # routed state
-read_extraction $out/$input.spef
 set slacks_before [corner_slacks]
 set leakage_before [leakage $out/eco${pass}_power_before.json]
 puts "eco slack before: [format_slacks $slacks_before] (ps)"
@@ -188,23 +173,20 @@ if {$setup_worst < $setup_margin} {
 
 # hold repair
 # Each end under the hold margin gets one delay cell in front of it in a round, in up to four rounds, and keeps it
-# only where setup stays above its margin (or the floor that a grade sets). The cell is the smallest whose delay at FF with a light load (about 12,
+# only where setup stays above its margin, or the floor that a grade sets. The cell is the smallest whose delay at FF with a light load (about 12,
 # 19, 26 and 33 ps for HB1 to HB4) covers the end's shortfall, else HB4. repair_timing -hold also pads the ends
 # that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here. Where the cell would take
-# setup under the floor, the cells that a grade lists as fallbacks are tried in turn.
+# setup under that, the cells that a grade lists as fallbacks are tried in turn.
 set hold_delays {12.0 19.0 26.0}
 set hold_floor [expr {$hold_setup_floor eq "" ? $setup_margin : $hold_setup_floor}]
 set refused [dict create]
 unset_dont_use [get_lib_cells $hold_cells]
 for {set round 0} {$round < 4} {incr round} {
-  set ends [hold_ends $hold_margin $input_hold_margin $output_hold_margin]
+  set ends [hold_ends $hold_margin $output_hold_margin]
   foreach name [dict keys $refused] { dict unset ends $name }
   if {![dict size $ends]} { break }
   dict for {name end} $ends {
     lassign $end pin short kind
-    # The input ends' own floor serves in the last pass alone, after its setup repair, which would otherwise chase
-    # the setup that the floor gave away.
-    set floor [expr {$kind eq "input" && $input_hold_setup_floor ne "" && $pass == 2 ? $input_hold_setup_floor : $hold_floor}]
     set cell [lindex $hold_cells end]
     foreach candidate [lrange $hold_cells 0 end-1] delay $hold_delays {
       if {$short <= $delay} {
@@ -214,26 +196,26 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold -net_name hold_net]
     if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
-    if {[get_property $pin slack_max] < $floor} {
+    if {[get_property $pin slack_max] < $hold_floor} {
       remove_buffers $buffer
       set buffer ""
       foreach fallback $hold_fallback_cells {
         set buffer [insert_buffer -buffer_cell $fallback -load_pins $pin -buffer_name hold -net_name hold_net]
         if {$buffer eq ""} { error "no hold buffer was inserted at $name" }
-        if {[get_property $pin slack_max] >= $floor} { break }
+        if {[get_property $pin slack_max] >= $hold_floor} { break }
         remove_buffers $buffer
         set buffer ""
       }
       if {$buffer eq ""} {
         dict set refused $name 1
-        puts [format "eco hold end refused: %s (%s), %s would leave setup under %.1f ps" $name $kind $cell $floor]
+        puts [format "eco hold end refused: %s (%s), %s would leave setup under %.1f ps" $name $kind $cell $hold_floor]
       }
     }
   }
 }
 set_dont_use [get_lib_cells $hold_cells]
-puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin $input_hold_margin $output_hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
-dict for {name end} [hold_ends $hold_margin $input_hold_margin $output_hold_margin] {
+puts "eco hold ends: [llength [dict keys [hold_ends $hold_margin $output_hold_margin]]] under the margin after repair, [dict size $refused] left for setup"
+dict for {name end} [hold_ends $hold_margin $output_hold_margin] {
   lassign $end pin short kind
   puts [format "eco hold end under the margin: %s (%s), %.1f ps short, setup %.1f ps" $name $kind $short [get_property $pin slack_max]]
 }
@@ -397,7 +379,8 @@ if {$violations || $antennas || $faults} {
 }
 
 # timing on extracted wires
-read_extraction $out/$output.spef
+extract_layout $out/$output.def $out/$output.spef
+read_parasitics $out/$output.spef
 set slacks_after [corner_slacks]
 set leakage_after [leakage $out/eco${pass}_power_after.json]
 report_design_area
@@ -405,3 +388,4 @@ puts "eco slack after: [format_slacks $slacks_after] (ps)"
 puts [format "eco leakage: %.3f mW before, %.3f mW after (slow corner)" $leakage_before $leakage_after]
 flow_summary eco [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+write_end_slacks $out/${output}_slacks.tsv "the ECO stage's final reading (pass $pass)"

@@ -131,8 +131,10 @@ $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 
 # clock tree, routing, ECO, GDS and hand-off views
 .PHONY: cts route eco gds views picture clock-check
-ROUTE_SETTINGS := $(LAYOUT_SETTINGS) flow/route_settings.tcl tools/layout_hooks.tcl
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/timing_residuals.tsv tools/layout_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+# OpenROAD's extractor, which the layout stages call for the parasitics that they time
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
 
 cts: $(FLOW_OUT)/cts.done
 route: $(FLOW_OUT)/route.done
@@ -149,7 +151,7 @@ $(FLOW_OUT)/cts.done: $(FLOW_OUT)/cts.key
 	@cp $< $@
 
 # global and detailed routing, fill and checks
-$(eval $(call stage_key,route,cts,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/route.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/route.def))
+$(eval $(call stage_key,route,cts,$(PNR_VERSION) $(OPENROAD_VERSION) threads=$(FLOW_THREADS),flow/route.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/cts.odb,$(FLOW_OUT)/route.def))
 $(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
 	@echo "routing of $(DESIGN)"
 	@$(call pnr_command,flow/route.tcl,$(FLOW_OUT)/route.log,SDC_FUNC=$(SDC_FUNC)) || $(call stage_failed,$(FLOW_OUT)/route.log)
@@ -157,7 +159,7 @@ $(FLOW_OUT)/route.done: $(FLOW_OUT)/route.key
 	@cp $< $@
 
 # timing repair, threshold swaps and incremental route on the routed database, in two passes
-$(eval $(call stage_key,eco,route,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/route.odb,$(FLOW_OUT)/final.def))
+$(eval $(call stage_key,eco,route,$(PNR_VERSION) $(OPENROAD_VERSION) threads=$(FLOW_THREADS),flow/eco.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/route.odb $(FLOW_OUT)/route.spef,$(FLOW_OUT)/final.def))
 $(FLOW_OUT)/eco.done: $(FLOW_OUT)/eco.key
 	@echo "ECO of $(DESIGN)"
 	@$(call pnr_command,flow/eco.tcl,$(FLOW_OUT)/eco1.log,SDC_FUNC=$(SDC_FUNC) ECO_PASS=1) || $(call stage_failed,$(FLOW_OUT)/eco1.log)
@@ -181,7 +183,7 @@ metal-eco: $(METAL_ECO_OUT)/$(ECO_NAME).done
 $(METAL_ECO_OUT):
 	mkdir -p $@
 $(METAL_ECO_OUT)/$(ECO_NAME).key: | $(METAL_ECO_OUT)
-$(eval $(call stage_key,metal_eco/$(ECO_NAME),eco,$(PNR_VERSION) threads=$(FLOW_THREADS) input=$(METAL_ECO_INPUT),flow/metal_eco.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(ECO_FILE) $(METAL_ECO_INPUT) $(basename $(METAL_ECO_INPUT)).spef,$(METAL_ECO_OUT)/$(ECO_NAME).def))
+$(eval $(call stage_key,metal_eco/$(ECO_NAME),eco,$(PNR_VERSION) $(OPENROAD_VERSION) threads=$(FLOW_THREADS) input=$(METAL_ECO_INPUT),flow/metal_eco.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(ECO_FILE) $(METAL_ECO_INPUT) $(basename $(METAL_ECO_INPUT)).spef,$(METAL_ECO_OUT)/$(ECO_NAME).def))
 $(METAL_ECO_OUT)/$(ECO_NAME).done: $(METAL_ECO_OUT)/$(ECO_NAME).key
 	@echo "metal ECO $(ECO_NAME) of $(DESIGN)"
 	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=$(SDC_FUNC) ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
@@ -218,7 +220,7 @@ view_files_fast := $(DESIGN)_ff.lib
 gds_command = $(call klayout_command,flow/gds.py,def_file=$(FLOW_OUT)/final.def platform=$(PLATFORM_DIR) top=$(DESIGN) out=$(FLOW_OUT)/final.gds,$(FLOW_OUT)/gds.log)
 slices_command = $(call pnr_command,flow/slices.tcl,$(FLOW_OUT)/slices.log)
 
-$(eval $(call stage_key,views,eco,$(PNR_VERSION) threads=$(FLOW_THREADS) $(foreach session,$(VIEW_SESSIONS),$(call views_command,$(session))),flow/views.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds $(FLOW_OUT)/slices.map scripts/check_slices.py,$(HANDOFF)/manifest.txt))
+$(eval $(call stage_key,views,eco,$(PNR_VERSION) threads=$(FLOW_THREADS) $(foreach session,$(VIEW_SESSIONS),$(call views_command,$(session))),flow/views.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.spef $(FLOW_OUT)/final.gds $(FLOW_OUT)/slices.map scripts/check_slices.py,$(HANDOFF)/manifest.txt))
 $(FLOW_OUT)/views.key: $(FLOW_OUT)/gds.done
 $(FLOW_OUT)/views.done: $(FLOW_OUT)/views.key
 	@echo "views of $(DESIGN)"
@@ -287,39 +289,37 @@ hold-buffers: $(FLOW_OUT)/eco.done
 	@cat $(FLOW_OUT)/hold_buffers.txt
 	@grep '^hold buffers:' $(FLOW_OUT)/hold_buffers.log
 
-# hold slack of every endpoint at the fast corner as the flow reads it, against the sign-off's table of the same
-# layout, by default that of the last whole sign-off run
-.PHONY: hold-slack
-SIGNOFF_STA ?= $(BUILD)/signoff/$(GRADE_NAME)/timing/func/FF/sta.tsv
-hold-slack: $(FLOW_OUT)/eco.done
-	@$(call pnr_command,scripts/hold_slack.tcl,$(FLOW_OUT)/hold_slack.log,SDC=$(SDC_FUNC) REPORT=$(FLOW_OUT)/hold_slack.tsv) \
-	  || { tail -n 5 $(FLOW_OUT)/hold_slack.log; exit 1; }
-	python3 scripts/compare_hold.py --flow $(FLOW_OUT)/hold_slack.tsv --signoff $(SIGNOFF_STA)
-
-# the flow's setup and hold of every end, read as each stage reads it, against the sign-off's reading of the same
-# layout, by default that of the last whole sign-off run; CORRELATION_LAYOUT names a built layout folder elsewhere
-.PHONY: timing-correlation
+# the flow's setup and hold of every end, as the ECO stage read it at its end and as each stage's session reads it,
+# against the sign-off's reading of the same layout, by default that of the last whole sign-off run;
+# CORRELATION_LAYOUT names a built layout folder elsewhere
+.PHONY: timing-correlation hold-slack
 SIGNOFF_TIMING ?= $(BUILD)/signoff/$(GRADE_NAME)/timing
 CORRELATION_LAYOUT ?= $(FLOW_OUT)
 CORRELATION_OUT ?= $(CORRELATION_LAYOUT)/correlation
-CORRELATION_SESSIONS := eco hold tree place
+CORRELATION_SESSIONS ?= stage eco hold tree place
 CORRELATION_SHIFT_SESSIONS := eco hold
-CORRELATION_JUDGED := eco,hold
-correlation_tables := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_OUT)/$(session).tsv) \
+CORRELATION_JUDGED ?= stage,eco,hold
+correlation_tables = $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_OUT)/$(session).tsv) \
   $(foreach session,$(CORRELATION_SHIFT_SESSIONS),$(CORRELATION_OUT)/$(session)_shift.tsv)
 timing-correlation: $(if $(filter $(FLOW_OUT),$(CORRELATION_LAYOUT)),$(FLOW_OUT)/eco.done)
 	@rm -rf $(CORRELATION_OUT)
 	@mkdir -p $(CORRELATION_OUT)
 	@$(MAKE) -s $(correlation_tables)
 	python3 scripts/compare_timing.py --flow $(CORRELATION_OUT) --signoff $(SIGNOFF_TIMING) \
-	  --sessions $(subst $(space),$(comma),$(CORRELATION_SESSIONS)) --judged $(CORRELATION_JUDGED) \
-	  --table $(CORRELATION_OUT)/table.txt
+	  --sessions $(subst $(space),$(comma),$(CORRELATION_SESSIONS)) \
+	  --shift-sessions $(subst $(space),$(comma),$(CORRELATION_SHIFT_SESSIONS)) --judged $(CORRELATION_JUDGED) \
+	  --residuals flow/timing_residuals.tsv --table $(CORRELATION_OUT)/table.txt
+# the hold reading of the fast corner alone, which the correlation makes with the others
+hold-slack: timing-correlation
 
 empty :=
 space := $(empty) $(empty)
 comma := ,
+$(CORRELATION_OUT)/stage.tsv:
+	@test -f $(CORRELATION_LAYOUT)/final_slacks.tsv || { echo "timing correlation: $(CORRELATION_LAYOUT)/final_slacks.tsv is missing"; exit 1; }
+	@cp $(CORRELATION_LAYOUT)/final_slacks.tsv $@
 $(CORRELATION_OUT)/%_shift.tsv:
-	@$(call pnr_command,scripts/timing_slack.tcl,$(CORRELATION_OUT)/$*_shift.log,LAYOUT=$(CORRELATION_LAYOUT) SESSION=$* SDC=$(SDC_SHIFT) REPORT=$@) \
+	@$(call pnr_command,scripts/timing_slack.tcl,$(CORRELATION_OUT)/$*_shift.log,LAYOUT=$(CORRELATION_LAYOUT) SESSION=$* SDC=$(SDC_SHIFT) TEST_INPUTS=mode REPORT=$@) \
 	  || { tail -n 5 $(CORRELATION_OUT)/$*_shift.log; exit 1; }
 $(CORRELATION_OUT)/%.tsv:
 	@$(call pnr_command,scripts/timing_slack.tcl,$(CORRELATION_OUT)/$*.log,LAYOUT=$(CORRELATION_LAYOUT) SESSION=$* SDC=$(SDC_FUNC) REPORT=$@) \

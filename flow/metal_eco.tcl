@@ -384,12 +384,9 @@ set wires_before [wire_sums]
 # timing of the start database
 if {![file exists $input_spef]} { stop "no parasitics $input_spef beside the input database" }
 read_corners
-read_constraints $::env(SDC_FUNC) 1
 source $platform_dir/setRC.tcl
-use_extraction_rules $platform_dir/rcx_patterns.rules
+read_timing $::env(SDC_FUNC) $input_spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef -corner slow $input_spef
-read_spef -corner fast $input_spef
 
 proc corner_slacks {} {
   set slacks {}
@@ -574,14 +571,12 @@ write_db $prefix.odb
 write_def $prefix.def
 
 # timing on extracted wires
-if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+if {[catch {extract_layout $prefix.def $prefix.spef} message]} {
   file rename -force $prefix.odb $prefix.failed.odb
   file rename -force $prefix.def $prefix.failed.def
   stop "extraction refused the layout ($message), written to $prefix.failed.odb"
 }
-write_spef $prefix.spef
-read_spef -corner slow $prefix.spef
-read_spef -corner fast $prefix.spef
+read_parasitics $prefix.spef
 note "slack before: $slacks_before (ps)"
 note "slack after: [corner_slacks] (ps)"
 foreach iterm $touched_pins {
@@ -591,7 +586,7 @@ foreach iterm $touched_pins {
   lassign [dict get $pin_slacks_before $iterm] setup hold
   set hold_after [pin_slack $iterm min]
   note "  $pin setup $setup to [pin_slack $iterm max], hold $hold to $hold_after (ps, worse corner)"
-  # The stage reads hold a few ps better than the sign-off does, so a pin under the flow's margin is named.
+  # A pin under the flow's margin is named, since the sign-off judges it.
   if {[string is double -strict $hold_after] && $hold_after < $hold_margin} {
     note "  $pin is under the hold margin of $hold_margin ps, which the sign-off run must judge"
   }

@@ -5,6 +5,7 @@ set out $::env(FLOW_OUT)
 
 read_db $out/slices.odb
 foreach lib $slow_libs { read_liberty $lib }
+time_inputs_apart
 read_sdc $::env(SDC_FUNC)
 # The test inputs stay free in the flow, so that their nets get buffer trees like any other. Each sign-off
 # mode holds them by case analysis.

@@ -7,6 +7,7 @@ set report $out/timing_$mode.rpt
 
 read_db $out/place.odb
 foreach lib $slow_libs { read_liberty $lib }
+time_inputs_apart
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement

@@ -6,8 +6,9 @@ set out $::env(FLOW_OUT)
 
 read_db $out/cts.odb
 read_corners
-read_constraints $::env(SDC_FUNC) 1
 source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+read_constraints $::env(SDC_FUNC) 1
 use_extraction_rules $platform_dir/rcx_patterns.rules
 set_dont_use $dont_use_cells
 # Signals stop at M7, so M8 and M9 carry the grid alone.
@@ -94,8 +95,15 @@ puts "wiring faults: $faults"
 write_db $out/route.odb
 write_def $out/route.def
 
+# Extraction refuses a layout with shorts or opens, so the stage stops here on any fault.
+if {$violations || $antennas || $faults} {
+  error "the route ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
+}
+
 # timing on extracted wires
-extract_for_timing $platform_dir/rcx_patterns.rules
+# The ECO stage starts from this SPEF.
+extract_layout $out/route.def $out/route.spef
+read_parasitics $out/route.spef
 report_design_area
 report_slack "routed, extracted"
 flow_summary route [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
@@ -104,6 +112,3 @@ foreach corner {slow fast} {
   report_clock_latency -scenes $corner -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-if {$violations || $antennas || $faults} {
-  error "the route ends with $violations router violations, $antennas antenna violations and $faults wiring faults"
-}

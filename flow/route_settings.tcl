@@ -13,19 +13,25 @@ set tree_skew 25.0
 
 # timing repair (ps)
 set setup_margin 10.0
-# The flow's extraction read hold at most 4.4 ps better than the sign-off at the fast corner, on the endpoints
-# within 30 ps of a miss (run r38). On the layout with spares the ECO stage's worst hold of 5.0 ps was 0.2 ps
-# at sign-off (run r46), so hold is repaired to 8 ps over the constraints' uncertainty, which keeps release
-# 2.1's 2.3 ps at sign-off with a picosecond to spare.
-set hold_margin 8.0
-# Ends that input ports start, and output ports, are held to these margins where a grade sets them (empty:
-# hold_margin).
-set input_hold_margin ""
-set output_hold_margin ""
+# The flow reads hold within a picosecond of the sign-off at every class of end but the output ports (run r81),
+# and rerouting after the repair moves hold by about a picosecond (run r39). Hold is repaired to 5 ps over the
+# constraints' uncertainty in both grades, which keeps release 2.3's 3.5 ps at sign-off with a picosecond to spare.
+set hold_margin 5.0
+# Output ports are read apart by the router's timer, by the figure that flow/timing_residuals.tsv lists for them,
+# so their margin is the hold margin moved by that figure.
+proc listed_residual {class check} {
+  set channel [open [file join [file dirname [file normalize [info script]]] timing_residuals.tsv]]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    set fields [split $line \t]
+    if {[lrange $fields 0 1] eq [list $class $check]} { return [lindex $fields 2] }
+  }
+  error "flow/timing_residuals.tsv lists no $class $check residual"
+}
+set output_hold_margin [expr {$hold_margin + [listed_residual "output port" hold]}]
 # A hold buffer stays where setup keeps this much slack (empty: setup_margin).
 set hold_setup_floor ""
-# the same floor for the ends that input ports start (empty: as the others)
-set input_hold_setup_floor ""
 # cells tried in turn where a delay cell takes setup under the floor, as hold buffers too
 set hold_fallback_cells {}
 # The kit's delay cells, freed for hold repair alone
@@ -85,27 +91,84 @@ proc read_corners {} {
   define_corners slow fast
   foreach lib $slow_libs { read_liberty -corner slow $lib }
   foreach lib $fast_libs { read_liberty -corner fast $lib }
+  time_inputs_apart
 }
 
-# one corner alone, for the timing views
+# one corner alone, for the timing views and readings
 proc read_corner {corner} {
   global slow_libs fast_libs
   set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
   foreach lib $libs { read_liberty $lib }
+  set ::session_corner $corner
+  time_inputs_apart
 }
 
 # constraints before and after the tree
 # The port budgets count from the mean clock arrival once the tree is built, so the SDC is read again then.
-proc read_constraints {sdc tree_built} {
+proc read_constraints {sdc tree_built {test_inputs free}} {
   set ::clock_tree_built $tree_built
   read_sdc $sdc
-  # The test inputs stay free in the flow, as in placement.
-  unset_case_analysis [get_ports {scan_en test_mode}]
+  # The test inputs stay free in the flow's stages, as in placement. A reading keeps the mode's values.
+  if {$test_inputs eq "free"} { unset_case_analysis [get_ports {scan_en test_mode}] }
+}
+
+# extracted wires
+# OpenROAD's extractor (flow/extract.tcl) writes the SPEF from a routed DEF, as the sign-off extracts. The router's
+# own extraction read setup up to 18 ps worse than the sign-off's (run r80).
+proc extract_layout {def spef} {
+  set log [file rootname $spef]_extract.log
+  if {[catch {exec env DEF=$def SPEF=$spef openroad -threads $::extract_threads -no_splash -exit \
+      [file join $::extract_script_dir extract.tcl] > $log 2>@1} message]} {
+    error "extraction of $def failed, see $log"
+  }
+}
+set extract_script_dir [file dirname [file normalize [info script]]]
+set extract_threads 4
+
+# one SPEF at every corner of the session
+proc read_parasitics {spef} {
+  if {[llength [sta::scenes]] > 1} {
+    foreach scene [sta::scenes] { read_spef -corner [$scene name] $spef }
+  } else {
+    read_spef $spef
+  }
+}
+
+# constraints of the built tree on extracted wires
+# The port budgets take as reference the register nearest the mean clock arrival, which only the extracted wires
+# tell, so the SPEF is read before the SDC. With the SDC read first, the ECO stage took another register and read
+# the hold of ends that input ports start up to 11 ps better than the sign-off (run r80). The SPEF is read again
+# after the SDC for the loads that it sets.
+proc read_timing {sdc spef {test_inputs free}} {
+  read_parasitics $spef
+  read_constraints $sdc 1 $test_inputs
+  read_parasitics $spef
 }
 
 # worst slack in ps at one corner, side max for setup and min for hold
 proc worst_slack {corner side} {
   sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# setup at the slow corner and hold at the fast one of every end, one line each, for make timing-correlation
+proc write_end_slacks {file title} {
+  set channel [open $file w]
+  puts $channel "# setup (slow) and hold (fast) slack in ps of every end, $title"
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  foreach {check side corner} {setup max slow hold min fast} {
+    set options [list -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
+    if {[llength $scenes] > 1} {
+      lappend options -scenes $corner
+    } elseif {$::session_corner ne $corner} {
+      continue
+    }
+    foreach path_end [find_timing_paths {*}$options] {
+      set slack [get_property $path_end slack]
+      if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} { continue }
+      puts $channel [format "%s\t%s\t%.3f" $check [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]] $slack]
+    }
+  }
+  close $channel
 }
 
 # cells with logic, without fill, decap and taps

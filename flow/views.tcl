@@ -23,15 +23,15 @@ proc edit_view {path pattern replacement} {
   close $channel
 }
 
-# ASAP7 has one set of extraction rules, so a single SPEF serves both corners. The func session writes it and
-# the others read it back, so that every view times the same wires.
+# ASAP7 has one set of extraction rules, so a single SPEF serves both corners. It is the ECO stage's, from the
+# extractor that the sign-off uses, and every view times it.
 if {$view eq "func"} {
   read_corners
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
+  file copy -force $out/final.spef $spef
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FUNC)
+  read_spef $spef
   write_sdc $handoff/${name}_func.sdc
   # The driver is written with the slow library's name, which a session of the fast corner alone lacks.
   edit_view $handoff/${name}_func.sdc {^(set_driving_cell) -library \S+} {\1}
@@ -120,6 +120,7 @@ if {$view eq "func"} {
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(SDC_SHIFT)
+  read_spef $spef
   write_sdc $handoff/${name}_shift.sdc
   edit_view $handoff/${name}_shift.sdc {^(set_driving_cell) -library \S+} {\1}
   puts [format "views: shift, setup %.1f ps (slow), hold %.1f ps (fast)" [worst_slack slow max] [worst_slack fast min]]
@@ -144,6 +145,7 @@ if {$view eq "func"} {
   }
   set ::clock_tree_built 1
   read_sdc [file join $copies [file tail $::env(SDC_FUNC)]]
+  read_spef $spef
   set library $handoff/${name}_[dict get {slow ss fast ff} $view].lib
   write_timing_model -library_name ${name}_$view -cell_name $name $library
 

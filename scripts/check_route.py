@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Fail on negative slack or router violations after routing and the ECO, unless signoff/pending lists them.
-
-With --routing-only the flow's slack is printed and not judged, for a grade whose flow reads the port paths with
-a known offset from the sign-off, which then judges its timing alone.
-"""
+"""Fail on negative slack or router violations after routing and the ECO, unless signoff/pending lists them."""
 import argparse
 import re
 import sys
@@ -30,7 +26,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--routing-only", action="store_true", help="judge router and antenna violations alone")
     args = parser.parse_args()
 
     try:
@@ -53,16 +48,16 @@ def main():
         misses.append(f"{violations} router violations")
     if antennas and "route_antennas" not in listed:
         misses.append(f"{antennas} antenna violations")
-    if setup < 0 and "route_setup" not in listed and not args.routing_only:
+    if setup < 0 and "route_setup" not in listed:
         misses.append(f"setup {setup} ps at the slow corner")
-    if hold < 0 and "route_hold" not in listed and not args.routing_only:
+    if hold < 0 and "route_hold" not in listed:
         misses.append(f"hold {hold} ps at the fast corner")
     summary = (f"{violations} router violations, {antennas} antenna violations, "
                f"setup {setup} ps, hold {hold} ps, {cells} cells")
     if misses:
         print(f"route check: FAIL, {summary}; not listed in {args.pending}: " + "; ".join(misses))
         return 1
-    print(f"route check: pass, {summary}" + (" (slack not judged)" if args.routing_only else ""))
+    print(f"route check: pass, {summary}")
     return 0
 
 

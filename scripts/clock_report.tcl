@@ -24,14 +24,15 @@ set corners {slow fast}
 foreach limit [list $max_insertion $max_skew] {
   if {![string is double -strict $limit] || $limit <= 0} { fail "limit '$limit' is not a positive number of ps" }
 }
-foreach file [list $database $::env(SDC)] {
+set spef [file rootname $database].spef
+foreach file [list $database $spef $::env(SDC)] {
   if {![file readable $file]} { fail "$file is missing" }
 }
 
 # design and parasitics
 read_db $database
 read_corners
-read_constraints $::env(SDC) 1
+read_timing $::env(SDC) $spef
 set block [ord::get_db_block]
 set wired 0
 foreach net [$block getNets] {
@@ -41,7 +42,6 @@ foreach net [$block getNets] {
   }
 }
 if {!$wired} { fail "$database is not routed" }
-extract_for_timing $platform_dir/rcx_patterns.rules
 
 # sinks
 # Every register clock pin, and the clock pin of every SRAM

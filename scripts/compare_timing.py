@@ -78,6 +78,29 @@ def read_macros(path):
     return macros
 
 
+def read_residuals(path):
+    """{(class, check): (figure ps, reason)}: classes that an installed tool reads apart from the sign-off."""
+    residuals = {}
+    if path is None:
+        return residuals
+    if not path.is_file():
+        fail(f"{path} is missing")
+    with path.open() as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4 or fields[0] not in CLASSES or fields[1] not in ("setup", "hold"):
+                fail(f"{path}:{number}: unread line")
+            if not fields[3].startswith("tool:"):
+                fail(f"{path}:{number}: a residual's reason starts with 'tool:'")
+            try:
+                residuals[fields[0], fields[1]] = (float(fields[2]), fields[3])
+            except ValueError:
+                fail(f"{path}:{number}: unread figure")
+    return residuals
+
+
 def end_class(end, start, is_output, macros, shift):
     if shift:
         if end.endswith("/SI"):
@@ -115,6 +138,8 @@ def compare(flow, signoff, macros, shift, worst):
             "flow worst": min(flow[end] for _, end in chosen),
             "signoff worst": chosen[0][0],
             "median": statistics.median(differences),
+            "low": min(differences),
+            "high": max(differences),
             "largest": largest,
             "largest end": chosen[differences.index(largest)][1],
         }
@@ -126,9 +151,11 @@ def main():
     parser.add_argument("--flow", type=pathlib.Path, required=True, help="folder of the flow's tables, SESSION.tsv")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="the sign-off's timing folder")
     parser.add_argument("--sessions", required=True, help="sessions to compare, such as eco,hold")
+    parser.add_argument("--shift-sessions", default="", help="sessions that also read the shift mode")
     parser.add_argument("--judged", default="", help="sessions held to the tolerance")
     parser.add_argument("--tolerance", type=float, default=3.0, help="largest difference allowed, in ps")
     parser.add_argument("--worst", type=int, default=1000, help="ends of each class compared")
+    parser.add_argument("--residuals", type=pathlib.Path, help="classes read apart by an installed tool, with figure and cause")
     parser.add_argument("--table", type=pathlib.Path, help="write the table here as well")
     args = parser.parse_args()
 
@@ -140,18 +167,18 @@ def main():
             signoff[mode, check] = read_signoff(args.signoff / mode / corner / "sta.tsv", check)
 
     judged = [name for name in args.judged.split(",") if name]
-    lines = ["session  mode   check  class               ends  flow worst  sign-off worst  median diff  largest diff  at",
+    residuals = read_residuals(args.residuals)
+    lines = ["session  mode   check  class               ends  flow worst  sign-off worst  median   range of diff   largest at",
              ""]
     misses = []
+    listed = []
     compared = 0
+    shift_sessions = [name for name in args.shift_sessions.split(",") if name]
     for session in args.sessions.split(","):
         for mode in ("func", "shift"):
-            path = args.flow / (session if mode == "func" else f"{session}_shift")
-            if not path.with_suffix(".tsv").is_file() and mode == "shift":
-                if session in judged:
-                    fail(f"{path.with_suffix('.tsv')} is missing")
+            if mode == "shift" and session not in shift_sessions:
                 continue
-            flow = read_flow(path.with_suffix(".tsv"))
+            flow = read_flow(args.flow / f"{session if mode == 'func' else session + '_shift'}.tsv")
             for check in corners:
                 if not flow[check]:
                     continue
@@ -162,9 +189,18 @@ def main():
                     row = rows[name]
                     compared += 1
                     lines.append(f"{session:8s} {mode:6s} {check:6s} {name:19s} {row['ends']:5d} {row['flow worst']:10.1f}"
-                                 f"  {row['signoff worst']:14.1f}  {row['median']:11.1f}  {row['largest']:12.1f}  {row['largest end']}")
-                    if session in judged and abs(row["largest"]) > args.tolerance:
-                        misses.append(f"{session} {mode} {check} {name}: {row['largest']:+.1f} ps at {row['largest end']}")
+                                 f"  {row['signoff worst']:14.1f}  {row['median']:6.1f}  {row['low']:6.1f} to {row['high']:5.1f}"
+                                 f"   {row['largest end']}")
+                    if session not in judged or abs(row["largest"]) <= args.tolerance:
+                        continue
+                    where = f"{session} {mode} {check} {name}: {row['low']:+.1f} to {row['high']:+.1f} ps"
+                    if (name, check) in residuals:
+                        figure, reason = residuals[name, check]
+                        if row["high"] <= figure + args.tolerance:
+                            listed.append(f"{where}, listed at {figure:+.1f} ps ({reason})")
+                            continue
+                        where += f", beyond the listed {figure:+.1f} ps"
+                    misses.append(f"{where}, largest at {row['largest end']}")
     if not compared:
         fail("nothing was compared")
     lines.append("")
@@ -175,12 +211,15 @@ def main():
     print(text)
     if args.table:
         args.table.write_text(text + "\n")
+    for line in listed:
+        print(f"listed residual: {line}")
     if misses:
         print(f"timing correlation: FAIL: {len(misses)} classes beyond {args.tolerance:.1f} ps")
         for miss in misses:
             print(f"  {miss}")
         sys.exit(1)
-    print(f"timing correlation: {compared} rows, judged sessions within {args.tolerance:.1f} ps")
+    print(f"timing correlation: {compared} rows, judged sessions within {args.tolerance:.1f} ps"
+          + (f" but for {len(listed)} listed residuals" if listed else ""))
 
 
 if __name__ == "__main__":

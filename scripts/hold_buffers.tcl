@@ -47,10 +47,10 @@ if {[info exists ::env(CTS_NAMES)]} {
 }
 
 # design and parasitics
+if {![file readable $out/final.spef]} { fail "$out/final.spef is missing" }
 read_db $out/final.odb
 read_corners
-read_constraints $::env(SDC) 1
-extract_for_timing $platform_dir/rcx_patterns.rules
+read_timing $::env(SDC) $out/final.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -28,17 +28,21 @@ read_corner slow
 source $platform_dir/setRC.tcl
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "ideal"}]
 if {$clocks ni {ideal propagated}} { fail "CLOCKS is '$clocks', not ideal or propagated" }
-read_constraints $::env(SDC) [expr {$clocks eq "propagated"}]
-if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+# The wires come before the constraints, whose port budgets take their reference from the clock arrivals.
 if {$wires eq "placement"} {
   estimate_parasitics -placement
 } elseif {$wires eq "global"} {
   estimate_parasitics -global_routing
 } elseif {$wires eq "extracted"} {
-  extract_for_timing $platform_dir/rcx_patterns.rules
+  set spef [file rootname $database].spef
+  if {![file readable $spef]} { fail "$spef is missing" }
+  read_parasitics $spef
 } else {
   fail "WIRES is '$wires', not placement, global or extracted"
 }
+read_constraints $::env(SDC) [expr {$clocks eq "propagated"}]
+if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
+if {$wires eq "extracted"} { read_parasitics $spef } else { estimate_parasitics -[dict get {placement placement global global_routing} $wires] }
 
 set report [open $::env(REPORT) w]
 puts $report "# worst $ends setup ends of $database at the slow corner, wires by $wires, $clocks clocks, written by scripts/path_classes.tcl"

@@ -20,72 +20,48 @@ foreach file [list $database $spef $::env(SDC)] {
   if {![file readable $file]} { fail "$file is missing" }
 }
 set session $::env(SESSION)
+# The stages leave the test inputs free, and a reading of the shift mode takes them as the mode sets them.
+set test_inputs [expr {[info exists ::env(TEST_INPUTS)] ? $::env(TEST_INPUTS) : "free"}]
 
 # sessions
-# Each one loads the corners, constraints and wires in the order of the stage that it stands for.
+# Each one loads the corners, wires and constraints as the stage that it stands for does.
 read_db $database
 switch $session {
   eco {
     # the ECO stages' final reading, both corners on the extracted wires
     read_corners
-    read_constraints $::env(SDC) 1
     source $platform_dir/setRC.tcl
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-    set checks {setup slow hold fast}
+    read_timing $::env(SDC) $spef $test_inputs
   }
   hold {
-    # make hold-slack, the fast corner alone
+    # the fast corner alone on the extracted wires, with the mode's test inputs as the constraints set them
     read_corner fast
-    read_constraints $::env(SDC) 1
     source $platform_dir/setRC.tcl
-    extract_for_timing $platform_dir/rcx_patterns.rules
-    set checks {hold ""}
-  }
-  slow {
-    # the slow corner alone on extracted wires
-    read_corner slow
-    read_constraints $::env(SDC) 1
-    source $platform_dir/setRC.tcl
-    extract_for_timing $platform_dir/rcx_patterns.rules
-    set checks {setup ""}
+    read_timing $::env(SDC) $spef mode
   }
   tree {
     # repair after the tree, both corners on estimated wires
     read_corners
-    read_constraints $::env(SDC) 1
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
-    set checks {setup slow hold fast}
+    read_constraints $::env(SDC) 1
+    estimate_parasitics -placement
   }
   place {
     # repair after placement, the slow corner with ideal clocks on estimated wires
     foreach lib $slow_libs { read_liberty $lib }
+    set session_corner slow
+    time_inputs_apart
     read_constraints $::env(SDC) 0
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
-    set checks {setup ""}
   }
-  default { fail "SESSION is '$session', none of eco, hold, slow, tree, place" }
+  default { fail "SESSION is '$session', none of eco, hold, tree, place" }
 }
 
-# ends
-# One line an end and side: the worst path's slack in ps, at the slow corner for setup and the fast one for hold.
-set report [open $::env(REPORT) w]
-puts $report "# setup (slow) and hold (fast) slack in ps of every end of $database, session $session, constraints $::env(SDC), written by scripts/timing_slack.tcl"
-set count 0
-foreach {check scene} $checks {
-  set side [dict get {setup max hold min} $check]
-  set options [list -path_delay $side -group_path_count 100000000 -endpoint_path_count 1]
-  if {$scene ne ""} { lappend options -scenes $scene }
-  foreach path_end [find_timing_paths {*}$options] {
-    set slack [get_property $path_end slack]
-    if {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20} { continue }
-    set end [string map {\\ {}} [get_full_name [get_property $path_end endpoint]]]
-    puts $report [format "%s\t%s\t%.3f" $check $end $slack]
-    incr count
-  }
-}
-close $report
+write_end_slacks $::env(REPORT) "session $session of $database, constraints $::env(SDC), written by scripts/timing_slack.tcl"
+set channel [open $::env(REPORT)]
+set count [regexp -all -line {^(setup|hold)\t} [read $channel]]
+close $channel
 if {!$count} { fail "no end has a slack" }
 puts "timing slack: $count ends of session $session in $::env(REPORT)"

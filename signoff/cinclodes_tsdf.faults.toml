@@ -53,7 +53,7 @@ says = "supply check: 1 unconnected supply pins"
 [[fault]]
 name = "router_violations"
 build = "python3 tests/faults/route_violations.py $build/eco.log"
-command = "python3 scripts/check_route.py --log $build/eco.log $route_options"
+command = "python3 scripts/check_route.py --log $build/eco.log"
 says = "not listed in signoff/pending: 12 router violations"
 
 [[fault]]

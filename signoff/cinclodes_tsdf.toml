@@ -5,7 +5,6 @@ include = ["signoff/cinclodes_tsdf.limits.toml", "signoff/cinclodes_tsdf.block.t
 build = "build/cinclodes_tsdf"
 # options of the target check: a grade that keeps the grade of record's outline is held to it
 target_options = ""
-route_options = ""
 grade = "1p35ghz"
 
 [files]
