@@ -468,7 +468,7 @@ Spare cells and metal-only ECOs
 From release 2.2 the block carries 82 groups of spare cells for fixes that
 change only metal and vias. A group stands in two rows and holds two INVx2,
 one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1, two OAI21x1, one XOR2x1, two
-DFFHQNx1 and one TIELOx1, all LVT. The tie cell holds every spare input low on
+SDFHx1 and one TIELOx1, all LVT. The tie cell holds every spare input low on
 the net ``spare_<unit>_<NN>_low``, and the spare outputs are open. The
 specification's section "Spare cells" gives the plan. In the routed layout of
 release 2.2 (run r47):
@@ -486,16 +486,29 @@ merge        2       26     with the merge's logic in the south-west
 frame        1       13     the frame control, depth input and resets
 ===========  ======  =====  ==============================================
 
-The 1,066 spare cells cover 133.9 um², 1.3% of the placed cells. Each is named
+The 1,066 spare cells cover 133.9 um² with the DFFHQNx1 flip-flops of release
+2.2 and 12.0 um² more with SDFHx1, 1.3% of the placed cells. Each is named
 ``spare_<unit>_<NN>_<type>_<k>`` (``spare_lane2_03_xor2_0``), and
 ``make spare-report`` lists them by unit and type, says which are free, and
 gives the largest distance from a logic cell to a spare of each type (89.6 um,
 from a scan input buffer in the north-east corner). The gates and tie cells are
-dont_touch in the database. The spare flip-flops are not, but their clock is
-tied low, so they belong to no clock tree and no scan chain. One that an ECO
-uses takes the clock net of a register behind the same clock gate
-(``net:REG/CLK`` in the change file), and it is not scanned, so the ECO's record
-must list it among the registers that scan does not reach.
+dont_touch in the database. The spare flip-flops are not, but their clock, D,
+SE and SI are tied low, so they belong to no clock tree and no scan chain.
+
+A spare flip-flop that an ECO uses joins a scan chain of its own clock. The
+change file connects its clock to the net of a register behind the clock gate
+that the fix needs (``net:REG/CLK``), its D and its QN, and never its SE or SI.
+The stage finds the clock (``clk`` or ``pclk``) above that net and puts the
+flip-flop in front of the nearest scan cell B on the same clock net, or of the
+nearest scan cell of the clock if none is on that net. The spare's SI takes
+B's old scan input net, B's SI takes the spare's QN, and the spare's SE joins
+B's scan enable net, all with metal alone. The chain is one flop longer and its
+parity changes. The stage writes the changed layout's chain list
+(``NAME_chains.txt``) and its netlist (``NAME.v``) beside its DEF, and its
+record gives every chain's length before and after and the hold slack of the
+new links in the shift mode. The chain list is the one to give the tester for
+the changed block. The specification's section "Spare flip-flops and scan"
+gives the reasons and the costs.
 
 A fix is written as a change file for ``make metal-eco`` (``eco/README.rst``
 gives the format). The stage claims the nearest free spare of each type asked
@@ -504,8 +517,8 @@ router, antenna or wiring fault. It refuses a file that would add, remove,
 move or resize a cell or use a cell that is not a free spare, and it checks
 that every cell, fill included, and every shape of the power grid is as it
 was. Its record gives each connection, the distance from each spare to its
-drivers and loads, the rerouted nets and the slack at both corners before and
-after. It reads hold with both corners in one session, a few picoseconds better
+drivers and loads, the rerouted nets, the scan chains and the slack at both
+corners before and after. It reads hold with both corners in one session, a few picoseconds better
 than the sign-off (7.4 against 3.5 ps on the release layout), so it names every
 changed pin under the flow's 8 ps hold margin, and the sign-off run judges it.
 Where a new short path needs delay, a spare buffer or a pair of spare inverters
@@ -523,7 +536,9 @@ rests on random cycles (``points.txt`` in its folder). No register that the
 change file touches, or that the new cells feed, may be among those points, or
 the fix rests on random cycles alone. The power and IR checks run the
 bench's workload, so they can judge a fix only once the bench expects the fixed
-behaviour, and the bench then runs on the changed netlist as well. After an ECO the parent level needs a new GDS, netlist, SPEF and
+behaviour, and the bench then runs on the changed netlist as well. The scan
+simulation shifts and captures the changed netlist with the ECO's chain list
+(``make scan-sim-eco ECO_NAME=NAME``), and a broken chain fails it. After an ECO the parent level needs a new GDS, netlist, SPEF and
 timing models. The abstract and the pins stay as they were.
 
 Two deliberate trial changes, which are never released, show the procedure
@@ -549,3 +564,6 @@ clocks at 10 ns, which the shift constraints describe. Each SDFH flop inverts,
 so the data at a chain's output is the shifted data inverted once for every flop
 in the chain. ``build/cinclodes_tsdf/scan_chains.txt`` lists each chain's flops
 in order, with its length and parity. ``test_mode`` opens every clock gate.
+After a metal-only ECO that uses spare flip-flops, the ECO's own chain list
+replaces it, because each such flip-flop lengthens a chain by one and flips its
+parity (see Spare cells and metal-only ECOs).

@@ -640,7 +640,9 @@ kind of handshake, as a snapshot.
 Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
 There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends
 on a synchronizer's first stage. The test enable of every clock gate, the
-inferred ones included, is ``test_mode``.
+inferred ones included, is ``test_mode``. The spare flip-flops are SDFH cells
+too, outside every chain until a metal-only ECO uses one, which then joins a
+chain of its own clock (see Spare flip-flops and scan).
 
 Size and lane count
 -------------------
@@ -784,7 +786,7 @@ A fix found after the base layers are made must be built from cells that are
 already on the die, so the block carries groups of spare cells for a
 metal-only ECO (see the integration notes). Each group holds thirteen cells in
 two stacked rows: two INVx2, one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1,
-two OAI21x1, one XOR2x1, two DFFHQNx1 and a TIELOx1 that holds every spare input
+two OAI21x1, one XOR2x1, two SDFHx1 and a TIELOx1 that holds every spare input
 low. Outputs are left open. The mix is one cell of each type and the other four
 by the types' shares in the control logic of the lanes (the schedule, stepper,
 z-test and the lane's own logic), the dispatcher, the merge, the transform and
@@ -815,22 +817,21 @@ other lanes get those copies, so that every lane's spares are lane 0's moved by
 the pitch. Shared logic at the edges of the die can lie far from every centre,
 so a 20 um square with at least 40 shared cells whose centroid is more than
 45 um from every group gets one more group of its largest unit. That added one
-group in the dispatcher (run r46). The total is 82 groups, 1,066 cells of
-133.9 um², 1.3% of the placed cells and 1.0% of the cell area (run r47). Each lane has a group for about every 11 um of the core's
-height.
+group in the dispatcher (run r46). The total is 82 groups and 1,066 cells,
+1.3% of the placed cells. With DFFHQNx1 flip-flops they covered 133.9 um², 1.0%
+of the cell area (run r47). The SDFHx1 is 1.350 um wide against 1.080 um, so
+the 164 flip-flops add 12.0 um² and a group is 3.348 um wide instead of
+3.078 um. Each lane has a group for about every 11 um of the core's height.
 
 The groups go in after global placement and scan stitching, at the status
 FIRM, so that legalization moves the other cells around them. Gates, tie cells
 and tie nets (``spare_<unit>_<NN>_low``) are dont_touch, so that no repair
 uses, sizes or removes them. The flip-flops are not, because the tree builder
-stops on a dont_touch flip-flop. Their clock and data are tied low like every
-other input, so none of them is a sink of a clock tree or a cell of a scan
-chain, and neither plan changes. A spare flip-flop that an ECO uses takes the
-clock net of a register behind the same clock gate, and it is not scanned
-afterwards, which the ECO's own record must state (see the design review,
-DR-33). The project's clock check counts the free spare
-flip-flops apart and times every spare flip-flop whose clock pin is on any other
-net like any register.
+stops on a dont_touch flip-flop. Their clock, data, scan enable and scan input
+are tied low like every other input, so in the base layout none of them is a
+sink of a clock tree or a cell of a scan chain, and neither plan changes. The
+project's clock check counts the free spare flip-flops apart and times every
+spare flip-flop whose clock pin is on any other net like any register.
 
 ``make spare-report`` reads the routed DEF and gives the spares by type and
 unit, whether each is free, and for each type the largest distance from any
@@ -840,6 +841,95 @@ a slice column or the dispatcher channel, or a spare is in use (unless
 ``--allow-used`` is given for an ECO's layout). The largest distance is 89.6 um
 in run r47, from a scan input buffer in the north-east corner of the die, which
 no unit's logic surrounds.
+
+Spare flip-flops and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register that a metal-only ECO builds from a spare flip-flop must be scanned
+like every other register, or the block's full scan loses it (design review,
+DR-33). The spare flip-flops are therefore the scan cell SDFHx1, LVT like the
+rest of the group. Two ways of putting them into the chains were weighed:
+
+* stitched in the base layout into a chain of their unit's clock, clocked from
+  the nearest leaf of the tree and tested with it, so that an ECO reconnects
+  only D and the functional load, or
+* tied in the base layout (clock, D, scan enable and scan input on the group's
+  tie net), with the metal-only ECO stage stitching a claimed flip-flop into a
+  chain of its clock with metal alone.
+
+We take the second. The first clocks all 164 flip-flops in every cycle of the
+workload, and the power goal leaves 0.2 mW (93.0 mW against 92.8 mW in
+release 2.3, run r73). The sign-off's power estimate charges an SDFHx1 LVT
+whose data stands still 1.26 fJ a cycle at its clock pin at the typical corner.
+That is the median of the 61 such ungated registers in the instance table of
+run r73, and the sum of the kit's TT tables for the pin, 0.63 fJ to VDD and
+0.63 fJ to VSS for a rising and a falling edge. The pin's 0.49 fF switched at
+0.7 V adds 0.24 fJ a cycle on the leaf net, before any wire. The 158 flip-flops
+of the ``clk`` units (the 6 of the APB block are in ``pclk``) would cost:
+
+==================================  ================  ===============
+cost                                stitched in base  tied, ECO stitch
+==================================  ================  ===============
+cell area, over DFFHQNx1 spares     12.0 um², leaf    12.0 um²
+                                    and hold buffers
+clock pins at 1.35 GHz              0.32 mW           none
+clock pins at 1.5 GHz               0.35 mW           none
+sinks of ``clk``                    17,284 to 17,442  17,284
+sinks of ``pclk``                   715 to 721        715
+skew                                tree built again  unchanged
+spare flip-flops tested             all, always       those in use
+==================================  ================  ===============
+
+The first way breaks the 1.35 GHz grade's goal before the leaf wires and
+buffers are counted, and it uses 0.35 mW of the 7.0 mW that the 1.5 GHz grade
+has left. Hanging the spares on gated leaves would cut the cost to about a
+third (the registers of run r73's workload are clocked in 36% of the cycles),
+but a fix generally needs the clock of the register it joins, behind that
+register's own gate (the lane trial takes ``word_cleared``'s leaf). An ECO
+would then move the clock anyway, which removes the first way's advantage.
+Its skew was not measured. The 158 sinks are 0.9% more, standing among the
+logic at 79 places, and the tree builder would balance them with the rest
+(37.9 ps of skew at SS in release 2.3, against the 60 ps limit). With the
+second way the base layout's tree, chains and power are as they were, and an
+ECO that uses a flip-flop adds one sink and one scan cell. A claimed
+flip-flop costs at most 2.0 µW at 1.35 GHz, which the ECO's own power
+check sees.
+
+The metal-only ECO stage stitches every flip-flop that a change file claims.
+The change file gives its clock net (``net:REG/CLK`` of a register behind the
+gate it needs), D and the load of QN, as before, and never SE or SI. The stage
+traces the clock net up through the tree's buffers and gates to ``clk`` or
+``pclk`` and takes the chains of that clock. It refuses a flip-flop whose clock
+stays tied or reaches neither clock, and a clock that no chain shifts in. The
+flip-flop then goes in front of a scan cell B of those chains:
+
+* B is the scan cell nearest to the spare (centre to centre) among those on the
+  spare's own clock net, so that the two links it makes see no skew between the
+  spare and B,
+* if no scan cell is on that net, B is the nearest scan cell of the clock.
+
+Three pins move with metal alone:
+
+* the spare's SI takes the net that fed B's SI, with whatever hold buffers stand
+  on it,
+* B's SI moves to the spare's QN net,
+* the spare's SE joins the scan enable net of B.
+
+Two spares of one file may take the same B, one behind the other. The chain
+grows by one flop and its parity changes, since every SDFH inverts. The stage
+writes the chain list of the changed layout beside its DEF, in the format of
+``scan_chains.txt``, and its record gives the length and parity of every chain
+before and after. That list is the one the tester is given for the changed
+block: the chains keep their numbers, ports and order, with each spare at its
+place. The shift period stays 10 ns. The balance of the base chains (16 chains
+of ``clk`` within one flop of each other) then holds to within one flop plus
+the number of spares taken.
+
+The new links are timed in the shift mode at both corners, and the record names
+every one under the flow's 8 ps hold margin. A short link can only get delay
+from spare buffers or inverter pairs, because the base layers cannot change.
+The scan simulation shifts and captures the ECO's routed netlist with its chain
+list, as it does the base netlist with the base list.
 
 Pins
 ~~~~
