@@ -107,8 +107,9 @@ set port_buffer BUFx2_ASAP7_75t_L
 # spares
 # The mix is one of each type and the rest by the types' shares in the control logic of the lanes, the
 # dispatcher, the merge, the transform and the APB block (make spare-mix). A unit gets a group for every
-# 1.4% of its cells it holds, about 1,100 spare cells over the block.
-set spare_mix {INV INVx2 2 BUF BUFx2 1 NAND2 NAND2x1 1 NOR2 NOR2x1 1 AOI21 AOI21x1 2 OAI21 OAI21x1 2 XOR2 XOR2x1 1 DFF DFFHQNx1 2}
+# 1.4% of its cells it holds, about 1,100 spare cells over the block. The flip-flops are scan cells, so that the
+# metal-only ECO stage can stitch one that a fix takes into a chain of its clock.
+set spare_mix {INV INVx2 2 BUF BUFx2 1 NAND2 NAND2x1 1 NOR2 NOR2x1 1 AOI21 AOI21x1 2 OAI21 OAI21x1 2 XOR2 XOR2x1 1 DFF SDFHx1 2}
 set spare_tie TIELOx1
 set spare_share 0.014
 # Shared logic gets further groups until none of it lies further than this from a group (um).

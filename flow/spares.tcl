@@ -3,8 +3,8 @@
 # Each group holds the spare mix in two rows, with a tie cell that holds every input low. Groups go to the
 # centres of each unit's logic, as many as the unit's share of the cells asks, and each lane's groups are lane
 # 0's moved by the lane pitch. Gates and tie cells are dont_touch, so that no repair uses or removes them. The
-# flip-flops are left free, because a dont_touch flop stops the tree builder, and with its clock tied low
-# none joins a tree or a chain.
+# flip-flops are left free, because a dont_touch flop stops the tree builder. They are scan cells with clock,
+# D, SE and SI tied low, so none joins a tree or a chain until the metal-only ECO stage stitches one in.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
