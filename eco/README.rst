@@ -26,6 +26,9 @@ file                       content
 =========================  ===================================================
 ``NAME.odb``, ``.def``     the changed layout, routed and checked
 ``NAME.spef``              its extracted wires
+``NAME.v``                 its netlist, without fill and taps
+``NAME_chains.txt``        its scan chains, in the format of
+                           ``scan_chains.txt``
 ``NAME.txt``               the record, the ``metal eco:`` lines of the log
 ``NAME_drc.rpt``           router violations, empty when clean
 ``NAME_antenna.rpt``       antenna violations, empty when clean
@@ -82,6 +85,34 @@ before it is connected again, so that a mistyped pin cannot pull a working pin
 off its net. A group's tie net may also take a design input that should be
 held low.
 
+Spare flip-flops
+----------------
+
+A spare flip-flop is an SDFHx1 scan cell. The change file connects its CLK, D
+and QN, and the stage stitches its SE and SI into a scan chain of its clock, so
+that the register is scanned like every other. The clock is given as the net of
+a register behind the clock gate that the fix needs:
+
+.. code-block:: text
+
+   spare late DFF near u_dispatch.u_probe.hit$_DFFE_PP_
+   connect late/CLK net:u_dispatch.u_probe.hit$_DFFE_PP_/CLK
+   connect late/D net:u_dispatch.u_probe.empty[1]$_DFFE_PP_/QN
+   connect late/QN new:eco_empty_late
+
+The stage follows the clock net up through the tree to ``clk`` or ``pclk`` and
+puts the flip-flop in front of a scan cell B of that clock's chains: the one
+nearest to the spare among those on the same clock net, or the nearest of the
+clock if none is on it. The spare's SI takes the net of B's SI, B's SI takes
+the spare's QN net (a new net ``<spare>_scan`` if the file leaves QN open), and
+the spare's SE joins the scan enable net of B. Each such flip-flop lengthens its
+chain by one flop and flips its parity. The record names the chain and the
+scan cells on either side, gives the length and parity of every chain before
+and after, and the setup and hold of both new links in the shift mode at the
+worse corner, with a line for each under the 8 ps hold margin or short of
+hold. ``NAME_chains.txt`` is the chain list of the changed layout, and
+``make scan-sim-eco ECO_NAME=NAME`` shifts and captures ``NAME.v`` with it.
+
 Refusals
 --------
 
@@ -103,7 +134,8 @@ with an error and writes the line
 
 It also refuses a file that would leave an input pin without a net or a net
 with loads but no driver, a claimed flip-flop whose clock stays on its tie net,
-and a file that changes no pin.
+comes from no clock port or from a clock that no scan chain shifts in, a line
+that touches a claimed flip-flop's SE or SI, and a file that changes no pin.
 
 Routing and checks
 ------------------
@@ -134,8 +166,9 @@ Refusal test
 
 ``tests/faults/metal_eco_refusal.sh`` runs the stage on the change files of
 ``eco/refusal/`` against the routed layout as it stands: one with an ``add``
-line, one that claims a working register, and one whose claimed flip-flop keeps
-its clock tied. It passes only when each run
+line, one that claims a working register, one whose claimed flip-flop keeps
+its clock tied, one that connects a flip-flop's SI itself, and one that clocks
+a flip-flop from a data net. It passes only when each run
 exits with an error, gives its expected ``REFUSED`` line, leaves the input
 database byte for byte as it was, and writes no database. Other pairs of change
 file and reason can be given as arguments, and a file that the stage accepts

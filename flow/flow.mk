@@ -186,7 +186,7 @@ $(METAL_ECO_OUT)/$(ECO_NAME).key: | $(METAL_ECO_OUT)
 $(eval $(call stage_key,metal_eco/$(ECO_NAME),eco,$(PNR_VERSION) $(OPENROAD_VERSION) threads=$(FLOW_THREADS) input=$(METAL_ECO_INPUT),flow/metal_eco.tcl flow/extract.tcl $(ROUTE_SETTINGS) $(SDC_FILES) $(ECO_FILE) $(METAL_ECO_INPUT) $(basename $(METAL_ECO_INPUT)).spef,$(METAL_ECO_OUT)/$(ECO_NAME).def))
 $(METAL_ECO_OUT)/$(ECO_NAME).done: $(METAL_ECO_OUT)/$(ECO_NAME).key
 	@echo "metal ECO $(ECO_NAME) of $(DESIGN)"
-	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=$(SDC_FUNC) ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
+	@$(call pnr_command,flow/metal_eco.tcl,$(METAL_ECO_OUT)/$(ECO_NAME).log,SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) ECO_FILE=$(ECO_FILE) ECO_NAME=$(ECO_NAME) METAL_ECO_INPUT=$(METAL_ECO_INPUT)) \
 	  || { grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log; \
 	       grep -q -E '^metal eco: (REFUSED|FAILED)' $(METAL_ECO_OUT)/$(ECO_NAME).log || tail -n 20 $(METAL_ECO_OUT)/$(ECO_NAME).log; exit 1; }
 	@grep '^metal eco:' $(METAL_ECO_OUT)/$(ECO_NAME).log

@@ -15,7 +15,7 @@ set input_spef [file rootname $input].spef
 set eco_dir $out/metal_eco
 file mkdir $eco_dir
 set prefix $eco_dir/$eco_name
-foreach suffix {.odb .def .spef .txt .failed.odb .failed.def _drc.rpt _antenna.rpt _congestion.rpt} {
+foreach suffix {.odb .def .spef .v .txt _chains.txt .failed.odb .failed.def _drc.rpt _antenna.rpt _congestion.rpt} {
   file delete -force $prefix$suffix
 }
 
@@ -184,6 +184,9 @@ proc find_pin {text line changed} {
       refuse "[plain [$inst getName]] is a spare cell that no spare or use line claimed" $line
     }
     if {[$inst isDoNotTouch] && ![dict exists $::claimed $inst]} { refuse "[plain [$inst getName]] is dont_touch" $line }
+    if {[dict exists $::claimed $inst] && [[$inst getMaster] getName] eq [dict get $::spare_cells DFF] && $pin in {SE SI}} {
+      refuse "$text is stitched into a scan chain by the stage, not by the change file" $line
+    }
   }
   return $iterm
 }
@@ -320,6 +323,166 @@ dict for {inst claim} $claimed {
   }
 }
 note "[llength $edits] pin changes and [dict size $claimed] spares from $eco_file accepted"
+
+# scan chains
+# Each chain is followed from its scan_in port through buffers and inverters to the one SI pin that its net
+# reaches, then on from that flop's QN, as the scan simulation traces it.
+proc scan_kind {master} {
+  set name [$master getName]
+  if {[regexp {^SDFH} $name]} { return flop }
+  if {[regexp {^ICG} $name]} { return gate }
+  if {[regexp {^(BUF|HB)} $name]} { return buffer }
+  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
+  return other
+}
+
+proc scan_loads {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set kind [scan_kind [$inst getMaster]]
+      if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "SI"} { lappend found [list flop $inst $inverted] }
+      if {$kind in {buffer inverter}} {
+        lappend nets [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "inverter")}]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} { lappend found [list port [$bterm getName] $inverted] }
+    }
+  }
+  return $found
+}
+
+# the clock port above a net, through the tree's buffers, inverters and clock gates
+proc clock_port {net} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    switch [scan_kind [$driver getMaster]] {
+      gate { set net [[$driver findITerm CLK] getNet] }
+      buffer - inverter { set net [[$driver getFirstInput] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+set chains [dict create]
+set chain_clock [dict create]
+set chain_parity [dict create]
+for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set parity 0
+  while {1} {
+    set reached [scan_loads $net]
+    if {[llength $reached] != 1} {
+      stop "scan chain $chain of the input reaches [llength $reached] scan pins from net [plain [$net getName]]"
+    }
+    lassign [lindex $reached 0] kind load inverted
+    set parity [expr {$parity ^ $inverted}]
+    if {$kind eq "port"} {
+      if {$load ne "scan_out\[$chain\]"} { stop "scan chain $chain of the input ends at $load" }
+      break
+    }
+    if {$load in $flops} { stop "scan chain $chain of the input loops at [plain [$load getName]]" }
+    lappend flops $load
+    set parity [expr {$parity ^ 1}]
+    set net [[$load findITerm QN] getNet]
+  }
+  if {![llength $flops]} { stop "scan chain $chain of the input holds no flop" }
+  dict set chains $chain $flops
+  dict set chain_clock $chain [clock_port [[[lindex $flops 0] findITerm CLK] getNet]]
+  dict set chain_parity $chain $parity
+}
+if {![dict size $chains]} { stop "the input has no scan_in ports" }
+set lengths_before [dict map {chain flops} $chains { llength $flops }]
+set parity_before $chain_parity
+
+# Every claimed flip-flop goes in front of the scan cell B nearest to it on its own clock net, or, if no scan
+# cell is on that net, in front of the nearest scan cell of its clock. Its SI takes B's scan input net, B's SI
+# its QN and its SE B's scan enable net, so that the chain stays in its clock and B sees no skew from it.
+set scan_links {}
+dict for {inst claim} $claimed {
+  if {[[$inst getMaster] getName] ne [dict get $spare_cells DFF]} { continue }
+  lassign $claim handle line
+  set clock_pin [$inst findITerm CLK]
+  set clock_net [net_now $clock_pin]
+  set clock_line [dict get $pin_line $clock_pin]
+  set port [expr {[find_net $clock_net] eq "NULL" ? "" : [clock_port [find_net $clock_net]]}]
+  if {$port eq ""} { refuse "the clock of flip-flop $handle, net $clock_net, comes from no clock port" $clock_line }
+  set domain [dict keys [dict filter $chain_clock value $port]]
+  if {![llength $domain]} { refuse "flip-flop $handle is clocked by $port, in which no scan chain shifts" $clock_line }
+
+  lassign [centre [$inst getBBox]] x y
+  set best {}
+  foreach chain $domain {
+    set index 0
+    foreach flop [dict get $chains $chain] {
+      lassign [centre [$flop getBBox]] fx fy
+      set same [expr {[net_now [$flop findITerm CLK]] eq $clock_net ? 0 : 1}]
+      set distance [expr {hypot($fx - $x, $fy - $y)}]
+      if {![llength $best] || $same < [lindex $best 0] || ($same == [lindex $best 0] && $distance < [lindex $best 1])} {
+        set best [list $same $distance $chain $index $flop]
+      }
+      incr index
+    }
+  }
+  lassign $best same distance chain index after
+  set before [expr {$index ? [plain [[lindex [dict get $chains $chain] [expr {$index - 1}]] getName]] : "scan_in\[$chain\]"}]
+
+  set scan_in [$after findITerm SI]
+  set scan_in_net [net_now $scan_in]
+  if {$scan_in_net eq ""} { refuse "[plain [$after getName]]/SI, where flip-flop $handle would join its chain, is left without a net" $line }
+  set enable_net [net_now [$after findITerm SE]]
+  set output [$inst findITerm QN]
+  set output_net [net_now $output]
+  if {$output_net eq ""} {
+    set output_net "[plain [$inst getName]]_scan"
+    if {[find_net $output_net] ne "NULL" || [dict exists $new_nets $output_net]} {
+      refuse "net $output_net for the scan output of flip-flop $handle already exists" $line
+    }
+    dict set new_nets $output_net 1
+    lappend edits [list $line connect $output "" $output_net]
+    dict set pin_state $output $output_net
+  }
+  set tie [tie_net_of $inst]
+  foreach {pin net} [list SI $scan_in_net SE $enable_net] {
+    set iterm [$inst findITerm $pin]
+    lappend edits [list $line connect $iterm $tie $net]
+    dict set pin_state $iterm $net
+  }
+  lappend edits [list $line connect $scan_in $scan_in_net $output_net]
+  dict set pin_state $scan_in $output_net
+
+  dict set chains $chain [linsert [dict get $chains $chain] $index $inst]
+  dict set chain_parity $chain [expr {[dict get $chain_parity $chain] ^ 1}]
+  lappend scan_links [list $handle $inst $after]
+  note [format "%s stitched into scan chain %d (%s) between %s and %s, %s um away%s, scan enable %s" $handle \
+    $chain $port $before [plain [$after getName]] [um $distance] \
+    [expr {$same ? ", no scan cell on its clock net" : " on its clock net"}] [plain $enable_net]]
+}
+dict for {chain flops} $chains {
+  note [format "scan chain %d (%s): %d flops, parity %d, before %d flops, parity %d" $chain \
+    [dict get $chain_clock $chain] [llength $flops] [dict get $chain_parity $chain] \
+    [dict get $lengths_before $chain] [dict get $parity_before $chain]]
+}
 
 # base layers
 # Every cell by name with its master, place, orientation and status, fill and taps included, and the shapes
@@ -569,6 +732,16 @@ if {[llength $problems]} {
 }
 write_db $prefix.odb
 write_def $prefix.def
+write_verilog -remove_cells $physical_cells $prefix.v
+
+# chain list of the changed layout, for the scan simulation and the tester
+set channel [open ${prefix}_chains.txt w]
+puts $channel "# chain clock length parity, then the flops from scan_in to scan_out, of $prefix.def"
+dict for {chain flops} $chains {
+  puts $channel "chain $chain [dict get $chain_clock $chain] [llength $flops] [dict get $chain_parity $chain]"
+  foreach flop $flops { puts $channel [plain [$flop getName]] }
+}
+close $channel
 
 # timing on extracted wires
 if {[catch {extract_layout $prefix.def $prefix.spef} message]} {
@@ -589,6 +762,29 @@ foreach iterm $touched_pins {
   # A pin under the flow's margin is named, since the sign-off judges it.
   if {[string is double -strict $hold_after] && $hold_after < $hold_margin} {
     note "  $pin is under the hold margin of $hold_margin ps, which the sign-off run must judge"
+  }
+}
+
+# new scan links in the shift mode
+# The shift constraints replace the functional ones from here on.
+if {[llength $scan_links]} {
+  read_sdc -mode shift $::env(SDC_SHIFT)
+  note "shift mode: [corner_slacks] (ps)"
+  foreach link $scan_links {
+    lassign $link handle inst after
+    foreach iterm [list [$inst findITerm SI] [$after findITerm SI]] {
+      set pin [pin_name $iterm]
+      if {[dict exists $claimed [$iterm getInst]]} { set pin "[lindex [dict get $claimed [$iterm getInst]] 0] ($pin)" }
+      set hold [pin_slack $iterm min]
+      note "  scan link to $pin in the shift mode: setup [pin_slack $iterm max], hold $hold (ps, worse corner)"
+      if {![string is double -strict $hold]} {
+        note "  $pin is not timed in the shift mode"
+      } elseif {$hold < 0} {
+        note "  $pin is SHORT of hold by [format %.1f [expr {-$hold}]] ps in the shift mode"
+      } elseif {$hold < $hold_margin} {
+        note "  $pin is under the hold margin of $hold_margin ps in the shift mode"
+      }
+    }
   }
 }
 note "done in [expr {[clock seconds] - $started}] s"

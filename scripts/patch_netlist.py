@@ -2,7 +2,9 @@
 """Apply a metal-only ECO's change file to the synthesized netlist, as the reference of the ECO's equivalence check.
 
 Each spare that the change file claims becomes a new cell of its type, named eco_HANDLE, with the inputs that no
-line connects tied low as on the die. Pins and nets follow the file's lines as the ECO stage applies them.
+line connects tied low as on the die. Pins and nets follow the file's lines as the ECO stage applies them. A
+flip-flop's SE and SI, which the stage stitches into a scan chain, stay low here, as scan_en is in the
+functional mode.
 """
 import argparse
 import os

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Trial of the metal-only ECO stage: the trial's RTL patch in a scratch copy of the checkout, its synthesis,
-# the change file applied to the block's routed layout, the spare report of the result, and with --signoff
+# the change file applied to the block's routed layout, the spare report, clock check and scan simulation of
+# the result, and with --signoff
 # the sign-off of the trial's configuration over the logic, timing, layout and decks groups. GRADE=1p5ghz takes the
 # 1.5 GHz grade's layout, which has no trial configuration to sign off.
 set -euo pipefail
@@ -54,6 +55,9 @@ make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" spare-report SPARE_DEF
   SPARE_OPTIONS=--allow-used
 make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" clock-check CLOCK_DB="build/$name/metal_eco/trial_$trial.odb" \
   | grep -v '^    '
+test "${PIPESTATUS[0]}" -eq 0
+make -C "$copy" -s GRADE=$grade -o "build/$name/eco.done" scan-sim-eco ECO_NAME="trial_$trial" \
+  | grep -v -E '^(chain|capture chain) '
 test "${PIPESTATUS[0]}" -eq 0
 
 # The logic, timing, layout and decks groups without power and ir, which run the locked bench's workload on the

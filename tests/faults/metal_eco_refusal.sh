@@ -15,6 +15,8 @@ cases=(
   eco/refusal/add_cell.eco "keyword add is not one of spare, use, disconnect and connect (line 4)"
   eco/refusal/use_design_cell.eco 'u_dispatch.u_probe.hit$_DFFE_PP_ is not a free spare (line 2)'
   eco/refusal/dff_clock_tied.eco "flip-flop late keeps its clock tied low (line 2)"
+  eco/refusal/dff_scan_input.eco "late/SI is stitched into a scan chain by the stage, not by the change file (line 4)"
+  eco/refusal/dff_clock_on_data.eco "the clock of flip-flop late, net _000810_, comes from no clock port (line 3)"
 )
 if [ $# -gt 0 ]; then
   cases=("$@")

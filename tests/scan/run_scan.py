@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan chains of the placed netlist: trace them, then shift them in simulation."""
+"""Scan chains of a netlist: trace them, then shift and capture them in simulation."""
 
 import argparse
 import collections
@@ -11,6 +11,7 @@ import sys
 
 CLOCKS = ["clk"] * 16 + ["pclk"]
 SYNC_FIRST_STAGE = re.compile(r"^u_\w+_(sync|reset)\.stage1")
+SPARE_FLOP = re.compile(r"^spare_(\w+)_(\d\d)_dff_\d+$")
 KIT_MODELS = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "asap7sc7p5t_AO_RVT_TT_201020.v",
@@ -101,6 +102,15 @@ def clock_of(net, cells, drivers):
     return net
 
 
+def free_spare(name, master, pins):
+    """A spare flip-flop with every input on its group's tie net, which no chain holds."""
+    match = SPARE_FLOP.match(name)
+    if kind(master) != "flop" or not match:
+        return False
+    tie = f"spare_{match.group(1)}_{match.group(2)}_low"
+    return all(pins.get(pin) == tie for pin in ("CLK", "D", "SE", "SI"))
+
+
 def check_structure(chains, cells, loads):
     """Every fault found in the chains, traced from each scan_in in the netlist."""
     faults = []
@@ -109,7 +119,11 @@ def check_structure(chains, cells, loads):
         for pin, net in pins.items():
             if pin in ("Y", "QN", "GCLK", "CON", "SN"):
                 drivers[net] = (name, pin)
-    flops = {name for name, (master, _) in cells.items() if kind(master) == "flop"}
+    spares = {name for name, (master, pins) in cells.items() if free_spare(name, master, pins)}
+    flops = {name for name, (master, _) in cells.items() if kind(master) == "flop"} - spares
+    # A metal-only ECO adds each spare flip-flop that it uses to one chain, so a clock's chains may then differ
+    # by one more flop for each of them.
+    stitched = sum(bool(SPARE_FLOP.match(name)) for name in flops)
 
     if sorted(chains) != list(range(len(CLOCKS))):
         faults.append(f"chains {sorted(chains)} in the chain list, expected 0 to {len(CLOCKS) - 1}")
@@ -119,7 +133,7 @@ def check_structure(chains, cells, loads):
         faults.append(f"the chain list holds {len(set(listed))} flops of {len(flops)}, {len(listed) - len(set(listed))} twice")
     for clock in set(CLOCKS):
         lengths = [chain["length"] for number, chain in chains.items() if CLOCKS[number] == clock]
-        if max(lengths) - min(lengths) > 1:
+        if max(lengths) - min(lengths) > 1 + stitched:
             faults.append(f"{clock} chains from {min(lengths)} to {max(lengths)} flops")
 
     # The enable tree holds inverter pairs, so each net keeps its polarity.
@@ -176,7 +190,24 @@ def check_structure(chains, cells, loads):
             if clock != CLOCKS[number]:
                 faults.append(f"chain {number}: {name} is clocked by {clock}")
                 break
-    return faults
+    return faults, len(spares), stitched
+
+
+def capture_probes(chains, path):
+    """The testbench's reads of every flop's D pin by chain and place, a task for each clock."""
+    longest = max(chain["length"] for chain in chains.values())
+    lines = [f"localparam int CAPTURE_LONGEST = {longest};", "logic capture_d [CHAINS][CAPTURE_LONGEST];", ""]
+    lines.append("task automatic read_capture(int domain);")
+    for domain, clock in enumerate(("clk", "pclk")):
+        lines.append(f"  if (domain == {domain}) begin")
+        for number, chain in sorted(chains.items()):
+            if chain["clock"] != clock:
+                continue
+            for position, flop in enumerate(chain["flops"]):
+                lines.append(f"    capture_d[{number}][{position}] = dut.\\{flop} .D;")
+        lines.append("  end")
+    lines.append("endtask")
+    path.write_text("\n".join(lines) + "\n")
 
 
 def simulation_netlist(source, target):
@@ -207,9 +238,10 @@ def main():
     # structure
     chains = read_chains(args.chains)
     cells, loads = read_netlist(args.netlist)
-    faults = check_structure(chains, cells, loads)
+    faults, free, stitched = check_structure(chains, cells, loads)
     for number, chain in sorted(chains.items()):
         print(f"chain {number:2d}: {chain['clock']:4s} {chain['length']:5d} flops, parity {chain['parity']}")
+    print(f"scan structure: {free} free spare flip-flops outside the chains, {stitched} spare flip-flops in them")
     for fault in faults[:20]:
         print(f"scan structure: {fault}")
     print(f"scan structure: {'pass' if not faults else f'FAIL, {len(faults)} faults'}")
@@ -218,7 +250,8 @@ def main():
     netlist = args.work / "netlist.v"
     simulation_netlist(args.netlist, netlist)
     lanes = int(re.search(r"^\s*input\s*\[(\d+):0\]\s*s_brick_tvalid;", netlist.read_text(), re.M).group(1)) + 1
-    files = [f"+define+SCAN_LANES={lanes}", TESTS / "scan_tb.sv"]
+    capture_probes(chains, args.work / "capture_probes.svh")
+    files = [f"+define+SCAN_LANES={lanes}", f"+incdir+{args.work}", TESTS / "scan_tb.sv"]
     files += [args.kit / model for model in KIT_MODELS] + [args.rams / f"{ram}.v" for ram in RAMS] + [netlist]
     file_list = args.work / "files.f"
     file_list.write_text("".join(f"{name}\n" for name in files))
@@ -240,7 +273,7 @@ def main():
     ram_warnings = sum(line.startswith("warning: ce_in=1") for line in lines)
     lines = [line for line in lines if not line.startswith("warning: ce_in=1")]
     for line in lines:
-        if line.startswith(("SCAN", "control")) or "checked" in line:
+        if line.startswith(("SCAN", "control", "capture")) or "checked" in line:
             print(line)
     print(f"{ram_warnings} fakeram warnings of an unknown address or write enable")
     errors = [line for line in lines if re.match(r"(ERROR|%Error|Error)|.*: error:", line)]

@@ -1,4 +1,4 @@
-// Scan shift and shift exit of the placed cinclodes_tsdf netlist
+// Scan shift, capture and shift exit of a cinclodes_tsdf netlist
 `timescale 1ns/1ps
 
 `ifndef SCAN_LANES
@@ -108,7 +108,12 @@ module scan_tb;
   int  longest [2];
   int  seed = 1;
   int  checked [CHAINS];
+  int  captured [CHAINS];
+  int  unknown [CHAINS];
   int  failures = 0;
+
+  // D pin reads of every flop, written by run_scan.py from the chain list
+  `include "capture_probes.svh"
 
   function automatic void read_chains(string path);
     int    file;
@@ -193,6 +198,48 @@ module scan_tb;
     end
   endtask
 
+  // capture
+  // One edge of each clock with scan_en low and test_mode high, so that every clock gate is open. Each flop's
+  // D is read a little before its clock's edge, clk at 4 ns and pclk at 7 ns after a falling edge of clk,
+  // and scan_en rises again before either clock's next edge.
+  task automatic capture();
+    @(negedge clk);
+    scan_en = 1'b0;
+    fork
+      begin #4.0; read_capture(0); end
+      begin #7.0; read_capture(1); end
+      begin #9.0; scan_en = 1'b1; end
+    join
+  endtask
+
+  // After the capture the last flop of a chain shows its own D inverted, and each shift brings the next flop
+  // forward, inverted once more for every flop it has passed.
+  task automatic unload(int domain);
+    for (int cycle = 0; cycle < longest[domain]; cycle++) begin
+      if (domain) @(negedge pclk);
+      else @(negedge clk);
+      #(PERIOD / 4);
+      for (int c = 0; c < CHAINS; c++) begin
+        logic expected;
+        if (chain_clock[c] != domain || cycle >= chain_length[c]) continue;
+        expected = ~capture_d[c][chain_length[c] - 1 - cycle] ^ 1'(cycle % 2) ^ 1'(chain_parity[c] ^ chain_length[c] % 2);
+        // A flop whose D is unknown, such as one fed by an SRAM's unread output, proves nothing.
+        if ($isunknown(expected)) begin
+          unknown[c]++;
+          continue;
+        end
+        captured[c]++;
+        if (scan_out[c] !== expected) begin
+          failures++;
+          if (failures <= 20) begin
+            $display("SCAN FAIL: capture, chain %0d, flop %0d from scan_in: scan_out %b, expected %b", c,
+                     chain_length[c] - 1 - cycle, scan_out[c], expected);
+          end
+        end
+      end
+    end
+  endtask
+
   // shift exit
   // Every flop now holds random data. Each reset is held for at least four edges of its clock, and
   // from the fourth edge on every control output has to be known and at its reset value.
@@ -252,6 +299,26 @@ module scan_tb;
     join
     for (int c = 0; c < CHAINS; c++) begin
       $display("chain %0d: %0d bits checked at scan_out", c, checked[c]);
+    end
+
+    capture();
+    fork
+      unload(0);
+      unload(1);
+    join
+    begin
+      int flops = 0;
+      int known = 0;
+      for (int c = 0; c < CHAINS; c++) begin
+        $display("capture chain %0d: %0d flops checked, %0d with an unknown D", c, captured[c], unknown[c]);
+        flops += chain_length[c];
+        known += captured[c];
+      end
+      // A capture that can check few flops must not pass for one that checked them all.
+      if (known * 10 < flops * 9) begin
+        failures++;
+        $display("SCAN FAIL: capture checked %0d of %0d flops, fewer than nine in ten", known, flops);
+      end
     end
 
     $display("control outputs after the shift: core %b, APB %b", control_outputs(0), control_outputs(1));
