@@ -878,6 +878,25 @@ low fails the shift exit, and a chain list with two neighbouring flops of chain
 3 swapped fails the trace. The simulation reads only the chains' lengths and
 parities, so the trace alone checks the order.
 
+Between the shift and the shift exit the bench captures once. With the chains
+loaded, ``scan_en`` falls for one edge of each clock while ``test_mode`` holds
+every clock gate open, and the bench reads every flop's D pin just before its
+clock's edge. The chains are then shifted out, and each flop's bit must leave
+``scan_out`` as its D inverted, and inverted once more for every flop it passes.
+A flop whose D was unknown, such as one behind an SRAM output, is counted apart,
+and the capture fails unless nine in ten flops were checked. The spare
+flip-flops whose every input is on their group's tie net are outside the chains
+and counted apart, and a spare flip-flop in a chain is traced like any flop.
+
+``make scan-sim-eco ECO_NAME=NAME`` runs the same trace and simulation on the
+routed netlist of a metal-only ECO with the chain list that the stage wrote, and
+each trial runs it (``scripts/trial_eco.sh``). The clock's chains may then
+differ in length by one flop more for each spare flip-flop in them.
+``tests/faults/scan_faults.sh`` plants two faults in a copy of an ECO's netlist
+and expects both to fail: a link that skips the first spare flip-flop of the
+chain list (the trace and the shift fail), and a chain whose scan enables are
+tied high (the trace and the capture fail). CI runs it on the lane trial.
+
 ``make equivalence`` proves the synthesized and the routed netlists equal to
 the RTL, with ``scan_en`` and ``test_mode`` held at 0. It leaves the crossings
 between the clocks, the test logic and the inside of the SRAMs unproven; the
