@@ -546,10 +546,10 @@ Two deliberate trial changes, which are never released, show the procedure
 lane trial delays ``merge_valid`` in a spare flip-flop on ``word_cleared``'s
 clock leaf and XORs it into ``word_cleared`` in every lane, with that lane's own
 spares. The stage puts each of the four flip-flops into the chain in front of
-that lane's ``word_cleared``, the nearest scan cell on the same leaf. Each
-trial runs the spare report, the clock check and the scan simulation on its
-changed layout. The APB trial XORs ``snap_valid`` into bit 0 of ``apb_prdata`` with a
-spare inverter and XOR2. On the layout of release 2.2 the stage took 16 s and
+that lane's ``word_cleared``, the nearest scan cell on the same leaf. The APB
+trial XORs ``snap_valid`` into bit 0 of ``apb_prdata`` with a spare inverter and
+XOR2. Each trial runs the spare report, the clock check and the scan simulation
+on its changed layout. On the layout of release 2.2 the stage took 16 s and
 14 s and rerouted 24 and 5 nets, and both trials' sign-off runs passed every
 check that was run, with cells_added, cells_removed, cells_resized and
 cells_moved at 0 (runs r50 and r51). Their equivalence reference is the base
