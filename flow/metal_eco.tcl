@@ -769,6 +769,7 @@ foreach iterm $touched_pins {
 # The shift constraints replace the functional ones from here on.
 if {[llength $scan_links]} {
   read_sdc -mode shift $::env(SDC_SHIFT)
+  read_parasitics $prefix.spef
   note "shift mode: [corner_slacks] (ps)"
   foreach link $scan_links {
     lassign $link handle inst after
