@@ -518,9 +518,13 @@ move or resize a cell or use a cell that is not a free spare, and it checks
 that every cell, fill included, and every shape of the power grid is as it
 was. Its record gives each connection, the distance from each spare to its
 drivers and loads, the rerouted nets, the scan chains and the slack at both
-corners before and after. It reads hold with both corners in one session, a few picoseconds better
-than the sign-off (7.4 against 3.5 ps on the release layout), so it names every
-changed pin under the flow's 8 ps hold margin, and the sign-off run judges it.
+corners before and after. It reads the parasitics of the sign-off's extractor and
+times as the sign-off does: on layouts of release 2.3's netlist the flow read
+every class of end within 1.7 ps of the sign-off, and the ECO stage's last
+line gave the worst setup and hold within 0.5 ps (specification, "Flow timing
+against the sign-off", run r81). Output ports are the exception, which the
+flow reads 5 to 43 ps worse than the sign-off. The record names every changed
+pin under the flow's 5 ps hold margin, and the sign-off run judges it.
 Where a new short path needs delay, a spare buffer or a pair of spare inverters
 gives it.
 

@@ -926,7 +926,7 @@ of ``clk`` within one flop of each other) then holds to within one flop plus
 the number of spares taken.
 
 The new links are timed in the shift mode at both corners, and the record names
-every one under the flow's 8 ps hold margin. A short link can only get delay
+every one under the flow's 5 ps hold margin. A short link can only get delay
 from spare buffers or inverter pairs, because the base layers cannot change.
 The scan simulation shifts and captures the ECO's routed netlist with its chain
 list, as it does the base netlist with the base list.
@@ -1363,8 +1363,9 @@ sign-off (run r38), so hold was then repaired to 5 ps over the 8 ps uncertainty.
 On the layout with spare cells of release 2.2 the ECO stage read 5.0 ps at the
 worst end and the sign-off 0.2 ps, both at input ports (run r46). The stage
 reads both corners in one session and was more optimistic there than the
-one-corner measurement, which was within 0.4 ps. The margin is now 8 ps, which
-gave 3.5 ps at sign-off (run r47).
+one-corner measurement, which was within 0.4 ps. The margin was then 8 ps, which
+gave 3.5 ps at sign-off (run r47). Release 2.4's flow reads hold as the sign-off
+does and repairs to 5 ps (see "Flow timing against the sign-off" below).
 
 Release 2.0 repaired hold twice, on the estimated tree after clock tree
 synthesis and on the global routes, and both repairs padded ends that the
@@ -1393,6 +1394,63 @@ total         5,187         1,996                                2,275
 The fourth column gives the ends with buffers in release 2.1 and their median
 slack without them, against the 5 ps margin. Release 2.2 (run r47) pads more
 scan shift and functional ends that meet hold by less than the 8 ps margin.
+
+Flow timing against the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every repair decision of the flow rests on its own timer, so the flow must read
+what the sign-off reads. ``make timing-correlation`` compares, end by end, the
+setup at SS and hold at FF of a layout as the ECO stage read it at its end, as a
+fresh session of both corners and as the fast corner alone read it, with the
+sign-off's tables of the same layout. It sorts the worst 1,000 ends of each
+class (internal registers, SRAM inputs, ends that input ports start, output
+ports, clock-gate enables, and scan ends and outputs in the shift mode) and fails
+when a class differs by more than 3 ps, unless ``flow/timing_residuals.tsv``
+lists it with its figure and a reason that starts with "tool:".
+
+Release 2.3's flow read setup up to 35 ps worse and the hold of input-port ends
+up to 11 ps better than the sign-off (run r80). Each cause was removed in the
+flow:
+
+===================================  ==========================================  =========================================
+cause                                effect in release 2.3 (run r80)             fix
+===================================  ==========================================  =========================================
+SDC read before the wires            port budgets against another reference      every session reads the SPEF, then the
+                                     register; input-port hold up to 11 ps        SDC, then the SPEF again for its loads
+                                     better
+the router's own extraction          about 18% more capacitance; setup up to     ``flow/extract.tcl``: OpenROAD's
+                                     18 ps worse                                 extractor with the platform's via
+                                                                                 resistances, as the sign-off extracts
+inputs of one net timed together     some ends up to 15 ps apart                 each input arc timed alone
+===================================  ==========================================  =========================================
+
+A session of both corners takes a reference register near both means and reads
+within 0.8 ps of sessions of one corner each, so the ECO stage keeps its one
+session. On release 2.3's netlist laid out again (run r81) every class reads
+within 1.7 ps of the sign-off in both grades, most within 0.3 ps, and the
+stage's last line gives the sign-off's worst setup and hold to within 0.5 ps:
+
+==========================  =================  =================
+figure (ps)                 1.35 GHz           1.5 GHz
+==========================  =================  =================
+ECO stage, setup and hold   8.2, 3.8           5.8, 0.8
+sign-off, setup and hold    8.231, 3.872       5.844, 0.371
+==========================  =================  =================
+
+The output ports stay apart. The router's timer reads the reference register of
+an output's budget with the derate against the check, and the sign-off does
+not. Outputs therefore read 11 to 43 ps worse in setup and 5 to 24 ps worse in
+hold. The residual file gives the least pessimism of each output class in
+either grade, and the output hold margin is derived from it: the 5 ps hold
+margin less 5.5 ps. No output then gets a hold buffer that the sign-off does
+not need.
+
+With the flow and the sign-off in step, the hold margin only covers what the
+incremental route moves after the repair, 1.2 to 2.3 ps in run r81, and it is
+5 ps in both grades. The threshold swaps spend setup down to the setup margin,
+and the route after them took up to 1.7 ps. A hold buffer stays where setup
+keeps the setup margin (10 ps at 1.35 GHz, 6 ps at 1.5 GHz) or, in the 1.5 GHz
+grade, 2 ps, since a delay cell there costs about 14 ps of setup at SS.
 
 Four lanes: broadcasts, feed and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -109,7 +109,7 @@ the spare's SE joins the scan enable net of B. Each such flip-flop lengthens its
 chain by one flop and flips its parity. The record names the chain and the
 scan cells on either side, gives the length and parity of every chain before
 and after, and the setup and hold of both new links in the shift mode at the
-worse corner, with a line for each under the 8 ps hold margin or short of
+worse corner, with a line for each under the 5 ps hold margin or short of
 hold. ``NAME_chains.txt`` is the chain list of the changed layout, and
 ``make scan-sim-eco ECO_NAME=NAME`` shifts and captures ``NAME.v`` with it.
 
@@ -154,8 +154,8 @@ The record gives each pin change, each claimed spare with its place and its
 distance to every driver and load it now meets, the rerouted nets, the router's
 results, the worst setup and hold slack at both corners before (from the input's
 SPEF) and after (from a new extraction), and the slack at every changed pin, with a line
-for each pin whose hold slack lies under the flow's 8 ps margin, because the
-stage reads hold a few picoseconds better than the sign-off does.
+for each pin whose hold slack lies under the flow's 5 ps margin, which the
+sign-off run then judges.
 A rerouted clock net is named on a line of its own, because the clock tree's
 latency and skew then move and the clock check should be run again. The record
 also counts the other nets whose wires the router changed while it cleared

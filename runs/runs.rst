@@ -815,3 +815,33 @@ area without SRAMs, in um².
      - 0
      - 11,585
      - r73_release.rst
+   * - r80
+     - a199fdd
+     - timing correlation of release 2.3's layouts (r73, r77) against their sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r80_correlation.rst
+   * - r81
+     - 2a315f7
+     - 1.35 GHz laid out again with the correlated flow, ``signoff run --only slack``
+     - +8.2 (sign-off)
+     - -
+     - +3.9 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r80_correlation.rst
+   * - r81
+     - 2a315f7
+     - 1.5 GHz laid out again with the correlated flow, ``signoff run --only slack``
+     - +5.8 (sign-off)
+     - -
+     - +0.4 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r80_correlation.rst
