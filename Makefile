@@ -56,5 +56,5 @@ signoff-early: place
 
 # the trial changes of the metal-only ECO stage, each signed off in a scratch copy, outside CI
 trials: eco
-	bash scripts/trial_eco.sh lane --signoff
-	bash scripts/trial_eco.sh apb --signoff
+	GRADE=$(GRADE) bash scripts/trial_eco.sh lane --signoff
+	GRADE=$(GRADE) bash scripts/trial_eco.sh apb --signoff

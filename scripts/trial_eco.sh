@@ -1,9 +1,8 @@
 #!/usr/bin/env bash
 # Trial of the metal-only ECO stage: the trial's RTL patch in a scratch copy of the checkout, its synthesis,
 # the change file applied to the block's routed layout, the spare report, clock check and scan simulation of
-# the result, and with --signoff
-# the sign-off of the trial's configuration over the logic, timing, layout and decks groups. GRADE=1p5ghz takes the
-# 1.5 GHz grade's layout, which has no trial configuration to sign off.
+# the result, and with --signoff the sign-off of the trial's configuration over the logic, timing, layout and decks
+# groups. GRADE=1p5ghz takes the 1.5 GHz grade's layout and its own trial configurations.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -15,16 +14,13 @@ case $grade in
   1p5ghz) name=cinclodes_tsdf_1p5ghz ;;
   *) echo "trial $trial: GRADE '$grade' is none of 1p35ghz 1p5ghz"; exit 1 ;;
 esac
-if [ "$run_signoff" = "--signoff" ] && [ "$grade" != 1p35ghz ]; then
-  echo "trial $trial: only the 1.35 GHz grade has trial configurations to sign off"
-  exit 1
-fi
 case_dir=tests/cases/eco_trial_$trial
 base=build/$name
 copy=build/trials/$trial$([ "$grade" = 1p35ghz ] || echo "_$grade")
 out=$copy/build/$name
 
-for file in "$case_dir/trial.patch" "$case_dir/change.eco" "signoff/cinclodes_tsdf_eco_$trial.toml" \
+config=signoff/${name}_eco_$trial.toml
+for file in "$case_dir/trial.patch" "$case_dir/change.eco" "$config" \
   "$base/eco.done" "$base/final.odb" "$base/final.def" "$base/final.spef" "$base/slices.map"; do
   test -f "$file" || { echo "trial $trial: $file is missing"; exit 1; }
 done
@@ -66,7 +62,7 @@ checks=equiv,rtl,structure,crossings,frozen,corners,parasitics,slack,clocks,elec
 checks=$checks,placement,size,macros,grid,routing,antenna,drc,lvs
 # The report goes to the checkout's own build folder, so that the next copy of the trial does not remove it.
 if [ "$run_signoff" = "--signoff" ]; then
-  report=$(pwd)/build/signoff/eco_$trial
+  report=$(pwd)/build/signoff/eco_$trial$([ "$grade" = 1p35ghz ] || echo "_$grade")
   cd "$copy"
-  signoff run "signoff/cinclodes_tsdf_eco_$trial.toml" --only "$checks" -j 8 --out "$report"
+  signoff run "$config" --only "$checks" -j 8 --out "$report"
 fi
