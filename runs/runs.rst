@@ -845,3 +845,23 @@ area without SRAMs, in um².
      - 0
      - 11,585
      - r80_correlation.rst
+   * - r82
+     - 0930c9a
+     - 1.35 GHz on SDFHx1 spares, correlated flow, ``--only slack,power``
+     - +9.4 (sign-off)
+     - -
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r82_scan_spares.rst
+   * - r82
+     - 0930c9a
+     - 1.5 GHz on SDFHx1 spares, correlated flow, ``--only slack,power``
+     - +4.1 (sign-off)
+     - -
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r82_scan_spares.rst
