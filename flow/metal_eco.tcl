@@ -84,6 +84,20 @@ set spare_pattern [format {^spare_(%s)_([0-9]{2})_(%s)_([0-9]+)$} [join $spare_u
 set tie_pattern [format {^spare_(%s)_([0-9]{2})_tie$} [join $spare_units |]]
 set low_pattern [format {^spare_(%s)_([0-9]{2})_low$} [join $spare_units |]]
 
+# The layouts of releases 2.2 and 2.3 carry DFFHQNx1 spare flip-flops, which have no scan input. The flip-flop
+# type takes the master that the database gives its spares, and such a flop is claimed unscanned.
+set flop_pattern [format {^spare_(%s)_([0-9]{2})_dff_[0-9]+$} [join $spare_units |]]
+set flop_masters [lsort -unique [lmap inst [$block getInsts] {
+  if {![regexp $flop_pattern [$inst getName]]} { continue }
+  [$inst getMaster] getName
+}]]
+if {[llength $flop_masters] > 1} { stop "the spare flip-flops have more than one master: [join $flop_masters {, }]" }
+if {[llength $flop_masters]} { dict set spare_cells DFF [lindex $flop_masters 0] }
+
+proc scan_cell {master} {
+  expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}
+}
+
 proc spare_cell {inst} {
   set name [$inst getName]
   expr {[regexp $::spare_pattern $name] || [regexp $::tie_pattern $name]}
@@ -383,6 +397,75 @@ proc clock_port {net} {
   return ""
 }
 
+# the clock gate nearest above a net, or none
+proc last_gate {net} {
+  set seen [dict create]
+  while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    switch [scan_kind [$driver getMaster]] {
+      gate { return $driver }
+      buffer - inverter { set net [[$driver getFirstInput] getNet] }
+      default { return "" }
+    }
+  }
+  return ""
+}
+
+proc register_master {master} {
+  regexp {^(SDF|DFF|ASYNC_DFF|DHL|DLL)} [$master getName]
+}
+
+# registers whose clock pin stays on a net, claimed spares left out
+proc clock_registers {name} {
+  set registers {}
+  set net [find_net $name]
+  if {$net eq "NULL"} { return {} }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $::claimed $inst] || [dict exists $::pin_state $iterm]} { continue }
+    if {[register_master [$inst getMaster]] && [[$iterm getMTerm] getName] eq "CLK"} { lappend registers $inst }
+  }
+  return $registers
+}
+
+# whether the logic cone in front of a net, cut at registers, macros and clock gates, holds an output of target
+proc cone_holds {net target} {
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {$inst eq $target} { return 1 }
+      set master [$inst getMaster]
+      if {[register_master $master] || [$master isBlock] || [scan_kind $master] eq "gate"} { continue }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend pending [$input getNet] }
+      }
+    }
+  }
+  return 0
+}
+
+# reset synchronizer of each clock, by its RTL name
+set sync_names {u_core_reset.stage2 clk u_apb_reset.stage2 pclk}
+set reset_sync [dict create]
+foreach inst [$block getInsts] {
+  set name [regsub {\$.*$} [$inst getName] {}]
+  if {[dict exists $sync_names $name]} { dict set reset_sync [dict get $sync_names $name] $inst }
+}
+foreach {name port} $sync_names {
+  if {![dict exists $reset_sync $port]} { stop "the input has no reset synchronizer $name" }
+}
+
 set chains [dict create]
 set chain_clock [dict create]
 set chain_parity [dict create]
@@ -415,10 +498,13 @@ if {![dict size $chains]} { stop "the input has no scan_in ports" }
 set lengths_before [dict map {chain flops} $chains { llength $flops }]
 set parity_before $chain_parity
 
-# Every claimed flip-flop goes in front of the scan cell B nearest to it on its own clock net, or, if no scan
-# cell is on that net, in front of the nearest scan cell of its clock. Its SI takes B's scan input net, B's SI
-# its QN and its SE B's scan enable net, so that the chain stays in its clock and B sees no skew from it.
+# claimed flip-flops
+# A flip-flop's clock must be a leaf, a net that holds the clock pin of a register. Gate outputs, tree and trunk
+# nets and the SRAM leaves would take its load onto a net that the tree did not balance for it.
+# Every flip-flop goes in front of the scan cell B nearest to it on that net. Its SI takes B's scan input net, B's
+# SI its QN and its SE B's scan enable net, so that the chain stays in its clock and B sees no skew from it.
 set scan_links {}
+set unscanned {}
 dict for {inst claim} $claimed {
   if {[[$inst getMaster] getName] ne [dict get $spare_cells DFF]} { continue }
   lassign $claim handle line
@@ -427,6 +513,36 @@ dict for {inst claim} $claimed {
   set clock_line [dict get $pin_line $clock_pin]
   set port [expr {[find_net $clock_net] eq "NULL" ? "" : [clock_port [find_net $clock_net]]}]
   if {$port eq ""} { refuse "the clock of flip-flop $handle, net $clock_net, comes from no clock port" $clock_line }
+  set registers [clock_registers $clock_net]
+  if {![llength $registers]} {
+    set loads {}
+    foreach iterm [[find_net $clock_net] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [pin_name $iterm] }
+    }
+    set more [expr {[llength $loads] > 5 ? " and [expr {[llength $loads] - 5}] more" : ""}]
+    note "the clock net [plain $clock_net] of $handle ends at [join [lrange $loads 0 4] {, }]$more"
+    refuse "the clock net of flip-flop $handle holds no register clock pin" $clock_line
+  }
+
+  # A spare that holds control state takes its reset through D, so its clock must run while the reset is
+  # asserted: on an ungated leaf, or behind a gate whose enable holds the domain's reset synchronizer.
+  set gate [last_gate [find_net $clock_net]]
+  set sync [dict get $reset_sync $port]
+  set sync_name [regsub {\$.*$} [$sync getName] {}]
+  if {$gate eq ""} {
+    note "$handle ($port) is on an ungated leaf: ungated"
+  } else {
+    set holds [cone_holds [[$gate findITerm ENA] getNet] $sync]
+    note "$handle ($port) is behind clock gate [plain [$gate getName]], whose enable cone holds $sync_name:\
+      [expr {$holds ? "yes" : "no"}]"
+  }
+
+  if {![scan_cell [$inst getMaster]]} {
+    note "$handle ([plain [$inst getName]], [[$inst getMaster] getName]) has no scan input and stays out of\
+      every chain: unscanned"
+    lappend unscanned $handle
+    continue
+  }
   set domain [dict keys [dict filter $chain_clock value $port]]
   if {![llength $domain]} { refuse "flip-flop $handle is clocked by $port, in which no scan chain shifts" $clock_line }
 
@@ -435,16 +551,16 @@ dict for {inst claim} $claimed {
   foreach chain $domain {
     set index 0
     foreach flop [dict get $chains $chain] {
-      lassign [centre [$flop getBBox]] fx fy
-      set same [expr {[net_now [$flop findITerm CLK]] eq $clock_net ? 0 : 1}]
-      set distance [expr {hypot($fx - $x, $fy - $y)}]
-      if {![llength $best] || $same < [lindex $best 0] || ($same == [lindex $best 0] && $distance < [lindex $best 1])} {
-        set best [list $same $distance $chain $index $flop]
+      if {$flop in $registers} {
+        lassign [centre [$flop getBBox]] fx fy
+        set distance [expr {hypot($fx - $x, $fy - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $chain $index $flop] }
       }
       incr index
     }
   }
-  lassign $best same distance chain index after
+  if {![llength $best]} { stop "no scan cell of a $port chain stands on the clock net [plain $clock_net] of $handle" }
+  lassign $best distance chain index after
   set before [expr {$index ? [plain [[lindex [dict get $chains $chain] [expr {$index - 1}]] getName]] : "scan_in\[$chain\]"}]
 
   set scan_in [$after findITerm SI]
@@ -474,10 +590,10 @@ dict for {inst claim} $claimed {
   dict set chains $chain [linsert [dict get $chains $chain] $index $inst]
   dict set chain_parity $chain [expr {[dict get $chain_parity $chain] ^ 1}]
   lappend scan_links [list $handle $inst $after]
-  note [format "%s stitched into scan chain %d (%s) between %s and %s, %s um away%s, scan enable %s" $handle \
-    $chain $port $before [plain [$after getName]] [um $distance] \
-    [expr {$same ? ", no scan cell on its clock net" : " on its clock net"}] [plain $enable_net]]
+  note [format "%s stitched into scan chain %d (%s) between %s and %s, %s um away on its clock net, scan enable %s" \
+    $handle $chain $port $before [plain [$after getName]] [um $distance] [plain $enable_net]]
 }
+if {[llength $unscanned]} { note "unscanned registers: [join $unscanned { }]" }
 dict for {chain flops} $chains {
   note [format "scan chain %d (%s): %d flops, parity %d, before %d flops, parity %d" $chain \
     [dict get $chain_clock $chain] [llength $flops] [dict get $chain_parity $chain] \

@@ -17,6 +17,8 @@ cases=(
   eco/refusal/dff_clock_tied.eco "flip-flop late keeps its clock tied low (line 2)"
   eco/refusal/dff_scan_input.eco "late/SI is stitched into a scan chain by the stage, not by the change file (line 4)"
   eco/refusal/dff_clock_on_data.eco "the clock of flip-flop late, net _000810_, comes from no clock port (line 3)"
+  eco/refusal/dff_clock_sram_leaf.eco "the clock net of flip-flop late holds no register clock pin (line 3)"
+  eco/refusal/dff_clock_gate_output.eco "the clock net of flip-flop late holds no register clock pin (line 3)"
 )
 if [ $# -gt 0 ]; then
   cases=("$@")
