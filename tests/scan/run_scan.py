@@ -127,7 +127,7 @@ def check_structure(chains, cells, loads):
 
     if sorted(chains) != list(range(len(CLOCKS))):
         faults.append(f"chains {sorted(chains)} in the chain list, expected 0 to {len(CLOCKS) - 1}")
-        return faults
+        return faults, len(spares), stitched
     listed = [flop for chain in chains.values() for flop in chain["flops"]]
     if len(listed) != len(set(listed)) or set(listed) != flops:
         faults.append(f"the chain list holds {len(set(listed))} flops of {len(flops)}, {len(listed) - len(set(listed))} twice")
@@ -220,20 +220,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=pathlib.Path, required=True)
     parser.add_argument("--chains", type=pathlib.Path, required=True)
-    parser.add_argument("--rams", type=pathlib.Path, required=True, help="folder of the corrected fakeram models")
-    parser.add_argument("--kit", type=pathlib.Path, required=True, help="folder of the kit's cell models")
-    parser.add_argument("--work", type=pathlib.Path, required=True)
+    parser.add_argument("--trace-only", action="store_true", help="check the chains against the netlist, no simulation")
+    parser.add_argument("--rams", type=pathlib.Path, help="folder of the corrected fakeram models")
+    parser.add_argument("--kit", type=pathlib.Path, help="folder of the kit's cell models")
+    parser.add_argument("--work", type=pathlib.Path)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--simulator", required=True,
-                        help="command that compiles and runs the files of a -f list, plusargs appended")
+    parser.add_argument("--simulator", help="command that compiles and runs the files of a -f list, plusargs appended")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for the simulation")
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains] + [args.rams / f"{ram}.v" for ram in RAMS] + [args.kit / model for model in KIT_MODELS]:
+    needed = [args.netlist, args.chains]
+    if not args.trace_only:
+        if None in (args.rams, args.kit, args.work, args.simulator):
+            parser.error("a simulation needs --rams, --kit, --work and --simulator")
+        needed += [args.rams / f"{ram}.v" for ram in RAMS] + [args.kit / model for model in KIT_MODELS]
+    for path in needed:
         if not path.is_file():
             print(f"scan: FAIL, missing {path}")
             return 1
-    args.work.mkdir(parents=True, exist_ok=True)
 
     # structure
     chains = read_chains(args.chains)
@@ -245,6 +249,9 @@ def main():
     for fault in faults[:20]:
         print(f"scan structure: {fault}")
     print(f"scan structure: {'pass' if not faults else f'FAIL, {len(faults)} faults'}")
+    if args.trace_only:
+        return 0 if not faults else 1
+    args.work.mkdir(parents=True, exist_ok=True)
 
     # simulation
     netlist = args.work / "netlist.v"
