@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
-# The scan simulation of a metal-only ECO's routed netlist must fail on a broken chain link and on a chain that
-# captures its scan inputs
+# The scan simulation of a metal-only ECO's routed netlist must fail on a broken chain link, on a chain that
+# captures its scan inputs, and with the base layout's chain list in place of the ECO's
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/faults/scan_faults.sh ECO_FOLDER ECO_NAME"
+usage="usage: tests/faults/scan_faults.sh ECO_FOLDER ECO_NAME [BASE_CHAINS]"
 eco_dir=${1:?$usage}
 eco=${2:?$usage}
-for file in "$eco_dir/$eco.v" "$eco_dir/${eco}_chains.txt"; do
+base_chains=${3:-build/cinclodes_tsdf/scan_chains.txt}
+for file in "$eco_dir/$eco.v" "$eco_dir/${eco}_chains.txt" "$base_chains"; do
   test -f "$file" || { echo "FAIL  $file is missing, run the ECO first"; exit 1; }
 done
 failed=0
@@ -20,8 +21,13 @@ fault() {
   local log=$eco_dir/${name}_scan.log
   local status line
 
-  python3 tests/faults/plant_scan_fault.py --fault "$kind" --netlist "$eco_dir/$eco.v" \
-    --chains "$eco_dir/${eco}_chains.txt" --out "$eco_dir/$name.v" || { echo "FAIL  $kind: nothing planted"; failed=1; return; }
+  if [ "$kind" = base_list ]; then
+    cp "$eco_dir/$eco.v" "$eco_dir/$name.v"
+    cp "$base_chains" "$eco_dir/${name}_chains.txt"
+  else
+    python3 tests/faults/plant_scan_fault.py --fault "$kind" --netlist "$eco_dir/$eco.v" \
+      --chains "$eco_dir/${eco}_chains.txt" --out "$eco_dir/$name.v" || { echo "FAIL  $kind: nothing planted"; failed=1; return; }
+  fi
   timeout 1800 make -s scan-sim-eco SCAN_ECO_DIR="$eco_dir" ECO_NAME="$name" > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ]; then
@@ -41,4 +47,5 @@ fault() {
 
 fault link "scan structure: FAIL" "SCAN FAIL: chain" "scan simulation: FAIL"
 fault enable "SE off scan_en" "SCAN FAIL: capture" "scan simulation: FAIL"
+fault base_list "scan structure: FAIL" "SCAN FAIL: chain" "scan simulation: FAIL"
 exit $failed
