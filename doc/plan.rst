@@ -640,9 +640,10 @@ kind of handshake, as a snapshot.
 Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
 There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends
 on a synchronizer's first stage. The test enable of every clock gate, the
-inferred ones included, is ``test_mode``. The spare flip-flops are SDFH cells
-too, outside every chain until a metal-only ECO uses one, which then joins a
-chain of its own clock (see Spare flip-flops and scan).
+inferred ones included, is ``test_mode``. From the next release's layout the
+spare flip-flops are SDFH cells too, outside every chain until a metal-only ECO
+uses one, which then joins a chain of its own clock (see Spare flip-flops and
+scan).
 
 Size and lane count
 -------------------
@@ -818,10 +819,14 @@ the pitch. Shared logic at the edges of the die can lie far from every centre,
 so a 20 um square with at least 40 shared cells whose centroid is more than
 45 um from every group gets one more group of its largest unit. That added one
 group in the dispatcher (run r46). The total is 82 groups and 1,066 cells,
-1.3% of the placed cells. With DFFHQNx1 flip-flops they covered 133.9 um², 1.0%
-of the cell area (run r47). The SDFHx1 is 1.350 um wide against 1.080 um, so
-the 164 flip-flops add 12.0 um² and a group is 3.348 um wide instead of
-3.078 um. Each lane has a group for about every 11 um of the core's height.
+1.3% of the placed cells. Each lane has a group for about every 11 um of the
+core's height. The layouts of releases 2.2 and 2.3 carry DFFHQNx1 flip-flops,
+and there the spares cover 133.9 um², 1.0% of the cell area (run r47). The
+SDFHx1 is 1.350 um wide against 1.080 um, so the 164 flip-flops add 12.0 um²
+and a group is 3.348 um wide instead of 3.078 um. Because every group grows,
+the cells around it move, so SDFHx1 spares start with the next release's base
+layout, which gets a full sign-off. The spares' area, distances and clock
+figures for that layout are given from its release runs.
 
 The groups go in after global placement and scan stitching, at the status
 FIRM, so that legalization moves the other cells around them. Gates, tie cells
@@ -838,9 +843,9 @@ unit, whether each is free, and for each type the largest distance from any
 logic cell to the nearest spare of that type. It fails if a group lacks a cell
 of the mix, a lane's spare is not lane 0's moved by the pitch, a spare stands in
 a slice column or the dispatcher channel, or a spare is in use (unless
-``--allow-used`` is given for an ECO's layout). The largest distance is 89.6 um
-in run r47, from a scan input buffer in the north-east corner of the die, which
-no unit's logic surrounds.
+``--allow-used`` is given for an ECO's layout). In release 2.3's layout the
+largest distance is 89.6 um (run r47), from a scan input buffer in the
+north-east corner of the die, which no unit's logic surrounds.
 
 Spare flip-flops and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -892,23 +897,24 @@ logic at 79 places, and the tree builder would balance them with the rest
 (37.9 ps of skew at SS in release 2.3, against the 60 ps limit). With the
 second way the base layout's tree, chains and power are as they were, and an
 ECO that uses a flip-flop adds one sink and one scan cell. A claimed
-flip-flop costs at most 2.0 µW at 1.35 GHz, which the ECO's own power
-check sees.
+flip-flop costs about 2.0 µW at 1.35 GHz at its clock pin, and about 0.1 µW
+more for every um of clock wire from its leaf (0.1445 fF/um switched at
+0.7 V). The lane trial's late2 stands 14.3 um from its leaf buffer and costs
+about 3.4 µW. The ECO's own power check gives the total.
 
 The metal-only ECO stage stitches every flip-flop that a change file claims.
 The change file gives its clock net (``net:REG/CLK`` of a register behind the
-gate it needs), D and the load of QN, as before, and never SE or SI. The stage
-traces the clock net up through the tree's buffers and gates to ``clk`` or
-``pclk`` and takes the chains of that clock. It refuses a flip-flop whose clock
-stays tied or reaches neither clock, and a clock that no chain shifts in. The
-flip-flop then goes in front of a scan cell B of those chains:
-
-* B is the scan cell nearest to the spare (centre to centre) among those on the
-  spare's own clock net, so that the two links it makes see no skew between the
-  spare and B,
-* if no scan cell is on that net, B is the nearest scan cell of the clock.
-
-Three pins move with metal alone:
+gate it needs), D and the load of QN, as before, and never SE or SI. The clock
+net must be a leaf, a net that holds the clock pin of a register. The stage
+refuses a gate's output, a net of the tree or its trunk, and an SRAM's own
+leaf, because the spare's pin and wire would load a net that the tree was
+balanced without, and no scan cell there shares its clock. It traces the clock
+net up through the tree's buffers and gates to ``clk`` or ``pclk`` and takes
+the chains of that clock. It also refuses a flip-flop whose clock stays tied or
+reaches neither clock, and a clock that no chain shifts in. The flip-flop then
+goes in front of B, the scan cell nearest to the spare (centre to centre)
+among those on its clock net, so that the two links it makes see no skew
+between the spare and B. Three pins move with metal alone:
 
 * the spare's SI takes the net that fed B's SI, with whatever hold buffers stand
   on it,
@@ -919,9 +925,12 @@ Two spares of one file may take the same B, one behind the other. The chain
 grows by one flop and its parity changes, since every SDFH inverts. The stage
 writes the chain list of the changed layout beside its DEF, in the format of
 ``scan_chains.txt``, and its record gives the length and parity of every chain
-before and after. That list is the one the tester is given for the changed
-block: the chains keep their numbers, ports and order, with each spare at its
-place. The shift period stays 10 ns. The balance of the base chains (16 chains
+before and after. The chains keep their numbers, ports and order, with each
+spare at its place. The hand-off views carry the base layout's chain list
+(see the integration notes), and for the changed block the ECO's list
+replaces it. The test patterns are then made again from the ECO's netlist,
+because every pattern of the base list is one shift short on a grown chain.
+The shift period stays 10 ns. The balance of the base chains (16 chains
 of ``clk`` within one flop of each other) then holds to within one flop plus
 the number of spares taken.
 
@@ -930,6 +939,29 @@ every one under the flow's 5 ps hold margin. A short link can only get delay
 from spare buffers or inverter pairs, because the base layers cannot change.
 The scan simulation shifts and captures the ECO's routed netlist with its chain
 list, as it does the base netlist with the base list.
+
+A spare flip-flop has no reset pin. One that holds control state takes its
+synchronous reset through a spare gate on D from its own domain's synchronizer
+(``u_core_reset.stage2`` in ``clk``, ``u_apb_reset.stage2`` in ``pclk``), like
+the RTL's control registers. Its clock must then run while that reset is
+asserted. That holds on an ungated leaf, and behind a last clock gate whose
+enable holds the synchronizer, as a unit gate's does and the inferred gate of
+a register with a reset does. A gate that synthesis made for datapath registers
+opens only when they load, and a spare behind it keeps its power-up value
+through a reset. For example, ``apb_prdata[0]``'s leaf stands behind a gate
+enabled by ``apb_psel``, ``apb_penable`` and ``apb_pready`` alone, while
+``snap_valid``'s gate opens in an APB reset as well. The stage's record gives,
+for each claimed flip-flop, the last clock gate in front of it and whether
+that gate's enable cone, traced back to the registers, holds the domain's
+synchronizer: yes, no, or ungated for a leaf without a gate. A flip-flop that
+needs a reset must read yes or ungated. The scan capture cannot show the
+difference, because ``test_mode`` holds every gate open.
+
+On the layouts of releases 2.2 and 2.3 the spare flip-flops are DFFHQNx1, which
+have no scan input. The stage takes as the flip-flop type whatever master the
+database gives its spares, so a fix on those layouts can still use one, and
+its record lists each such flip-flop as unscanned. The full scan then misses
+that register (DR-33).
 
 Pins
 ~~~~
