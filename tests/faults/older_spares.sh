@@ -44,9 +44,9 @@ if grep -q ' stitched into scan chain ' "$record"; then
   failed=1
 fi
 changed=$(sed -n -E 's/^metal eco: scan chain ([0-9]+) .*: ([0-9]+) flops, parity ([01]), before ([0-9]+) flops, parity ([01])$/\1 \2 \3 \4 \5/p' "$record" \
-  | awk '$2 != $4 || $3 != $5 { print $1 }')
+  | awk '$2 != $4 || $3 != $5 { printf "%s ", $1 }')
 if [ -n "$changed" ]; then
-  echo "FAIL  chains changed: $changed"
+  echo "FAIL  chains changed: ${changed% }"
   failed=1
 fi
 [ "$failed" -eq 0 ] && echo "PASS  lane trial on $layout accepted: ${expected#metal eco: }"
