@@ -55,6 +55,8 @@ step spare-report make -s spare-report
 step metal-eco-trial bash scripts/trial_eco.sh apb
 step metal-eco-trial-lane bash scripts/trial_eco.sh lane
 step scan-faults bash tests/faults/scan_faults.sh build/trials/lane/build/cinclodes_tsdf/metal_eco trial_lane
+step metal-eco-pclk bash tests/faults/scan_pclk.sh
+step spare-reset-path bash tests/faults/spare_reset_path.sh
 step metal-eco-refusal bash tests/faults/metal_eco_refusal.sh
 step footprint-fault bash tests/faults/footprint_check.sh
 step grade-configs bash -c 'for config in signoff/cinclodes_tsdf.toml signoff/cinclodes_tsdf_1p5ghz.toml; do signoff validate $config || exit 1; done; make -s -n GRADE=1p5ghz views > build/ci/grade_1p5ghz_plan.txt'
