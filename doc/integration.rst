@@ -20,21 +20,22 @@ Hand-off views
 file with its sha256 and the command that made it, and names the commit of the
 sources.
 
-============================  =================================================
-file                          contents
-============================  =================================================
-``cinclodes_tsdf.gds``        layout, a copy of the flow's ``final.gds``
-``cinclodes_tsdf.lef``        abstract: size, pins and obstructions
-``cinclodes_tsdf.v``          routed netlist, without fill, decap and tap cells
-``cinclodes_tsdf.spef``       extracted parasitics of the routed netlist
-``cinclodes_tsdf_ss.lib``     functional timing model at SS (0.63 V, 100 C)
-``cinclodes_tsdf_ff.lib``     functional timing model at FF (0.77 V, 0 C)
-``cinclodes_tsdf_func.sdc``   constraints of the functional mode
-``cinclodes_tsdf_shift.sdc``  constraints of scan shift
-``slices.map``                places of the register slices
-``check_slices.py``           slice check, see `Register slices`_
-``manifest.txt``              sha256 and command of every file above
-============================  =================================================
+==============================  =================================================
+file                            contents
+==============================  =================================================
+``cinclodes_tsdf.gds``          layout, a copy of the flow's ``final.gds``
+``cinclodes_tsdf.lef``          abstract: size, pins and obstructions
+``cinclodes_tsdf.v``            routed netlist, without fill, decap and tap cells
+``cinclodes_tsdf.spef``         extracted parasitics of the routed netlist
+``cinclodes_tsdf_ss.lib``       functional timing model at SS (0.63 V, 100 C)
+``cinclodes_tsdf_ff.lib``       functional timing model at FF (0.77 V, 0 C)
+``cinclodes_tsdf_func.sdc``     constraints of the functional mode
+``cinclodes_tsdf_shift.sdc``    constraints of scan shift
+``cinclodes_tsdf_chains.txt``   scan chains, see `Test`_
+``slices.map``                  places of the register slices
+``check_slices.py``             slice check, see `Register slices`_
+``manifest.txt``                sha256 and command of every file above
+==============================  =================================================
 
 ASAP7 has one set of extraction rules, so one SPEF serves both corners. Each
 timing model is written in a session of its own corner, from the functional
@@ -468,7 +469,9 @@ Spare cells and metal-only ECOs
 From release 2.2 the block carries 82 groups of spare cells for fixes that
 change only metal and vias. A group stands in two rows and holds two INVx2,
 one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1, two OAI21x1, one XOR2x1, two
-SDFHx1 and one TIELOx1, all LVT. The tie cell holds every spare input low on
+flip-flops and one TIELOx1, all LVT. The flip-flops are DFFHQNx1 in the
+layouts of releases 2.2 and 2.3, and the scan cell SDFHx1 from the next
+release's layout on. The tie cell holds every spare input low on
 the net ``spare_<unit>_<NN>_low``, and the spare outputs are open. The
 specification's section "Spare cells" gives the plan. In the routed layout of
 release 2.2 (run r47):
@@ -486,28 +489,38 @@ merge        2       26     with the merge's logic in the south-west
 frame        1       13     the frame control, depth input and resets
 ===========  ======  =====  ==============================================
 
-The 1,066 spare cells cover 133.9 um² with the DFFHQNx1 flip-flops of release
-2.2 and 12.0 um² more with SDFHx1, 1.3% of the placed cells. Each is named
+The 1,066 spare cells, 1.3% of the placed cells, cover 133.9 um² with the
+DFFHQNx1 flip-flops of release 2.2. SDFHx1 flip-flops add 12.0 um², and the
+next release's runs give that layout's spare figures. Each is named
 ``spare_<unit>_<NN>_<type>_<k>`` (``spare_lane2_03_xor2_0``), and
 ``make spare-report`` lists them by unit and type, says which are free, and
 gives the largest distance from a logic cell to a spare of each type (89.6 um,
 from a scan input buffer in the north-east corner). The gates and tie cells are
-dont_touch in the database. The spare flip-flops are not, but their clock, D,
-SE and SI are tied low, so they belong to no clock tree and no scan chain.
+dont_touch in the database. The spare flip-flops are not, but every input of
+theirs is tied low, so they belong to no clock tree and no scan chain.
 
 A spare flip-flop that an ECO uses joins a scan chain of its own clock. The
 change file connects its clock to the net of a register behind the clock gate
 that the fix needs (``net:REG/CLK``), its D and its QN, and never its SE or SI.
-The stage finds the clock (``clk`` or ``pclk``) above that net and puts the
-flip-flop in front of the nearest scan cell B on the same clock net, or of the
-nearest scan cell of the clock if none is on that net. The spare's SI takes
-B's old scan input net, B's SI takes the spare's QN, and the spare's SE joins
-B's scan enable net, all with metal alone. The chain is one flop longer and its
-parity changes. The stage writes the changed layout's chain list
-(``NAME_chains.txt``) and its netlist (``NAME.v``) beside its DEF, and its
-record gives every chain's length before and after and the hold slack of the
-new links in the shift mode. The chain list is the one to give the tester for
-the changed block. The specification's section "Spare flip-flops and scan"
+The stage refuses a clock net that holds no register clock pin, such as a
+gate's output, a tree net or an SRAM's leaf. It finds the clock (``clk`` or
+``pclk``) above the net and puts the flip-flop in front of the nearest scan
+cell B on the same net. The spare's SI takes B's old scan input net, B's SI
+takes the spare's QN, and the spare's SE joins B's scan enable net, all with
+metal alone. The chain is one flop longer and its parity changes. The stage
+writes the changed layout's chain list (``NAME_chains.txt``) and its netlist
+(``NAME.v``) beside its DEF, and its record gives every chain's length before
+and after and the hold slack of the new links in the shift mode. On a layout
+of release 2.2 or 2.3 the claimed flip-flops are DFFHQNx1, which no chain can
+take, and the record lists them as unscanned.
+
+A spare flip-flop has no reset pin. If it holds control state, its reset must
+come through a spare gate on D from its domain's synchronizer
+(``u_core_reset.stage2`` or ``u_apb_reset.stage2``), and its clock must run
+during that reset. For each claimed flip-flop the record names the last clock
+gate in front of it and says whether that gate's enable holds the synchronizer
+(yes or no), or that the leaf is ungated. Only yes and ungated suit a register
+that needs a reset. The specification's section "Spare flip-flops and scan"
 gives the reasons and the costs.
 
 A fix is written as a change file for ``make metal-eco`` (``eco/README.rst``
@@ -542,8 +555,11 @@ the fix rests on random cycles alone. The power and IR checks run the
 bench's workload, so they can judge a fix only once the bench expects the fixed
 behaviour, and the bench then runs on the changed netlist as well. The scan
 simulation shifts and captures the changed netlist with the ECO's chain list
-(``make scan-sim-eco ECO_NAME=NAME``), and a broken chain fails it. After an ECO the parent level needs a new GDS, netlist, SPEF and
-timing models. The abstract and the pins stay as they were.
+(``make scan-sim-eco ECO_NAME=NAME``), and a broken chain fails it. After an
+ECO the parent level needs a new GDS, netlist, SPEF and timing models, and the
+ECO's chain list, which replaces ``cinclodes_tsdf_chains.txt``. The test
+patterns must then be made again from ``NAME.v`` and that list. The abstract
+and the pins stay as they were.
 
 Two deliberate trial changes, which are never released, show the procedure
 (``tests/cases/eco_trial_lane`` and ``eco_trial_apb``; ``make trials``). The
@@ -562,6 +578,14 @@ against the changed RTL's own synthesis, which maps the whole block again, two
 multiplier registers stayed undecided (run r49). The rtl check holds each
 layout to its changed RTL.
 
+Neither trial claims a flip-flop in ``pclk``, so CI also runs two change files
+of ``eco/`` that copy an APB register into a spare flip-flop on that
+register's own leaf. ``scan_pclk.eco`` copies ``snap_valid``, whose gate opens
+in an APB reset. Chain 16 must grow by one flop with its parity flipped, and
+the scan simulation of the changed netlist must pass. ``reset_closed_gate.eco``
+copies bit 0 of ``apb_prdata``, whose gate opens only in a transfer, and its
+record must answer no.
+
 Test
 ----
 
@@ -569,8 +593,15 @@ There are 16 scan chains in ``clk`` and one in ``pclk`` (``scan_in[16]`` to
 ``scan_out[16]``). Chains shift with ``scan_en`` and ``test_mode`` high and both
 clocks at 10 ns, which the shift constraints describe. Each SDFH flop inverts,
 so the data at a chain's output is the shifted data inverted once for every flop
-in the chain. ``build/cinclodes_tsdf/scan_chains.txt`` lists each chain's flops
-in order, with its length and parity. ``test_mode`` opens every clock gate.
-After a metal-only ECO that uses spare flip-flops, the ECO's own chain list
-replaces it, because each such flip-flop lengthens a chain by one and flips its
-parity (see Spare cells and metal-only ECOs).
+in the chain. ``test_mode`` opens every clock gate.
+
+``cinclodes_tsdf_chains.txt`` in the hand-off folder lists each chain's flops
+from ``scan_in`` to ``scan_out``, with its clock, length and parity, and the
+test patterns are made from it and the hand-off netlist. The flow writes the
+list at placement (``scan_chains.txt``), and the views stage traces it against
+the routed netlist before it copies it, with a first line that names its
+generator. After a metal-only ECO that uses spare flip-flops, the ECO's own
+chain list (``NAME_chains.txt``) replaces it, because each such flip-flop
+lengthens a chain by one and flips its parity. Patterns made for the base list
+are then one shift short on every grown chain, so they must be made again from
+the ECO's netlist (see Spare cells and metal-only ECOs).

@@ -895,7 +895,16 @@ differ in length by one flop more for each spare flip-flop in them.
 ``tests/faults/scan_faults.sh`` plants two faults in a copy of an ECO's netlist
 and expects both to fail: a link that skips the first spare flip-flop of the
 chain list (the trace and the shift fail), and a chain whose scan enables are
-tied high (the trace and the capture fail). CI runs it on the lane trial.
+tied high (the trace and the capture fail). It also runs the ECO's netlist with
+the base layout's chain list, as a tester that kept the base list would, and
+expects the trace and the shift to fail. CI runs it on the lane trial. Neither
+trial claims a flip-flop in ``pclk``, so ``tests/faults/scan_pclk.sh`` takes a
+change file of its own through the stage and the simulation, with a copy of
+``snap_valid`` stitched into chain 16.
+
+The views stage traces the chain list against the routed netlist before it
+hands the list off (``run_scan.py --trace-only``), because the list is written
+at placement.
 
 ``make equivalence`` proves the synthesized and the routed netlists equal to
 the RTL, with ``scan_en`` and ``test_mode`` held at 0. It leaves the crossings

@@ -88,10 +88,11 @@ held low.
 Spare flip-flops
 ----------------
 
-A spare flip-flop is an SDFHx1 scan cell. The change file connects its CLK, D
-and QN, and the stage stitches its SE and SI into a scan chain of its clock, so
-that the register is scanned like every other. The clock is given as the net of
-a register behind the clock gate that the fix needs:
+A spare flip-flop is an SDFHx1 scan cell from the next release's layout on. The
+change file connects its CLK, D and QN, and the stage stitches its SE and SI
+into a scan chain of its clock, so that the register is scanned like every
+other. The clock is given as the net of a register behind the clock gate that
+the fix needs:
 
 .. code-block:: text
 
@@ -100,18 +101,42 @@ a register behind the clock gate that the fix needs:
    connect late/D net:u_dispatch.u_probe.empty[1]$_DFFE_PP_/QN
    connect late/QN new:eco_empty_late
 
-The stage follows the clock net up through the tree to ``clk`` or ``pclk`` and
-puts the flip-flop in front of a scan cell B of that clock's chains: the one
-nearest to the spare among those on the same clock net, or the nearest of the
-clock if none is on it. The spare's SI takes the net of B's SI, B's SI takes
-the spare's QN net (a new net ``<spare>_scan`` if the file leaves QN open), and
-the spare's SE joins the scan enable net of B. Each such flip-flop lengthens its
+The clock net must hold the clock pin of a register, so a gate's output, a net
+of the tree and an SRAM's leaf are refused. The stage follows the net up
+through the tree to ``clk`` or ``pclk`` and puts the flip-flop in front of B,
+the scan cell of that clock's chains nearest to the spare on the same net. The
+spare's SI takes the net of B's SI, B's SI takes the spare's QN net (a new net
+``<spare>_scan`` if the file leaves QN open), and the spare's SE joins the
+scan enable net of B. Each such flip-flop lengthens its
 chain by one flop and flips its parity. The record names the chain and the
 scan cells on either side, gives the length and parity of every chain before
 and after, and the setup and hold of both new links in the shift mode at the
 worse corner, with a line for each under the 5 ps hold margin or short of
 hold. ``NAME_chains.txt`` is the chain list of the changed layout, and
 ``make scan-sim-eco ECO_NAME=NAME`` shifts and captures ``NAME.v`` with it.
+It replaces the hand-off's ``cinclodes_tsdf_chains.txt`` for the changed block,
+and the test patterns are made again from it.
+
+A spare flip-flop has no reset pin, so one that holds control state gets its
+reset through a spare gate on D from ``u_core_reset.stage2`` or
+``u_apb_reset.stage2``, and its clock must run during that reset. The record
+gives a line for each claimed flip-flop with the last clock gate above its
+leaf, traced through the tree's buffers, and whether the gate's enable cone,
+cut at registers, holds the reset synchronizer of the flip-flop's clock:
+
+.. code-block:: text
+
+   metal eco: copy (pclk) is behind clock gate clockgate$_194, whose enable cone holds u_apb_reset.stage2: yes
+   metal eco: copy (pclk) is behind clock gate clockgate$_182, whose enable cone holds u_apb_reset.stage2: no
+
+A leaf without a gate reads ``ungated``. A register that needs a reset must
+read yes or ungated.
+
+The layouts of releases 2.2 and 2.3 have DFFHQNx1 spare flip-flops. The stage
+takes the master of the database's spare flip-flops as the DFF type, so the
+same change file claims a DFFHQNx1 there. It has no scan input, and the record
+ends the flip-flop's line with ``unscanned`` and lists every such handle on a
+line ``unscanned registers:``.
 
 Refusals
 --------
@@ -134,8 +159,9 @@ with an error and writes the line
 
 It also refuses a file that would leave an input pin without a net or a net
 with loads but no driver, a claimed flip-flop whose clock stays on its tie net,
-comes from no clock port or from a clock that no scan chain shifts in, a line
-that touches a claimed flip-flop's SE or SI, and a file that changes no pin.
+comes from no clock port or from a clock that no scan chain shifts in, or is a
+net without a register clock pin, a line that touches a claimed flip-flop's SE
+or SI, and a file that changes no pin.
 
 Routing and checks
 ------------------
@@ -167,9 +193,23 @@ Refusal test
 ``tests/faults/metal_eco_refusal.sh`` runs the stage on the change files of
 ``eco/refusal/`` against the routed layout as it stands: one with an ``add``
 line, one that claims a working register, one whose claimed flip-flop keeps
-its clock tied, one that connects a flip-flop's SI itself, and one that clocks
-a flip-flop from a data net. It passes only when each run
-exits with an error, gives its expected ``REFUSED`` line, leaves the input
-database byte for byte as it was, and writes no database. Other pairs of change
-file and reason can be given as arguments, and a file that the stage accepts
-makes the test fail.
+its clock tied, one that connects a flip-flop's SI itself, and three that clock
+a flip-flop from a data net, from the model SRAM's leaf and from a lane gate's
+output. It passes only when each run exits with an error, gives its expected
+``REFUSED`` line, leaves the input database byte for byte as it was, and writes
+no database. Other pairs of change file and reason can be given as arguments,
+and a file that the stage accepts makes the test fail.
+
+CI change files
+---------------
+
+Two change files in this folder are for CI and are never released.
+``scan_pclk.eco`` copies ``snap_valid`` into an APB spare flip-flop on its own
+leaf, and ``tests/faults/scan_pclk.sh`` runs it through the stage, expects
+chain 16 one flop longer with its parity flipped and every other chain as it
+was, and runs the scan simulation of its netlist. ``reset_closed_gate.eco``
+copies bit 0 of ``apb_prdata`` on that register's leaf.
+``tests/faults/spare_reset_path.sh`` expects the record of the first to answer
+yes and of the second no. ``tests/faults/older_spares.sh LAYOUT_FOLDER`` runs
+the lane trial's change file on a copy of a release 2.3 layout and expects its
+four flip-flops listed unscanned.
