@@ -486,10 +486,17 @@ It found no fault in those cases. It reported the faults below.
        list its unscanned registers (the lane trial's four are in its record).
        SDFHx1 spares with SE and SI tied, which an ECO could stitch into a
        chain with metal alone, would cost 12.0 um² and are left to a later
-       layout.
+       layout. They are planned for the next release's base layout, which the
+       stage stitches (see Release 2.4 below).
      - The scan simulation of the lane trial's routed netlist shifted all 17
        chains and passed (run r50, by hand), so the ECO left the chains
-       intact.
+       intact. For the SDFHx1 spares it closes with the lane trial stitched on
+       the new layout, ``make scan-sim-eco`` passing with the ECO's list and
+       failing with the base list, the planted link and enable faults
+       failing, and the ``pclk`` flip-flop of DR-44. A build of the fixes of
+       DR-39 to DR-44 passes each of these, but it is not signed off. Its
+       sign-off on a signed-off layout is still open and waits for the next
+       release's runs.
    * - DR-34
      - The plan gave "a group for each 1.4% of its cells", which read
        literally is 71 groups a lane. The flow takes 1.4% of the unit's cells
@@ -542,3 +549,190 @@ It found no fault in those cases. It reported the faults below.
        their outputs open and their inputs tied low.
      - The spare report (every spare free, run r47) and the structure check,
        which passed with the spares (run r48).
+
+Release 2.4: scan-ready spare flip-flops
+----------------------------------------
+
+Release 2.4 plans SDFHx1 spare flip-flops that are tied in the base layout and
+that the metal-only ECO stage stitches into a scan chain of their own clock
+(DR-33). A reviewer who had no part in the change read the plan at commit
+9ea5d62 of that work against the requirements, the architecture and the rest
+of the specification: the specification's sections "Spare cells" and "Spare
+flip-flops and scan" and its scan paragraph under "Clocks, resets and modes",
+and the integration notes' sections "Spare cells and metal-only ECOs" and
+"Test". The plan's claims were checked on the implementation (commits 96bb791
+and 2572903) and its build, with these runs:
+
+- a trace of the routed netlist and DEF of that build for clock paths, clock
+  gates, the enable cones of the gates and the neighbours in the chains,
+- the ECO stage (4 threads) on a copy of a database that carries release 2.3's
+  DFFHQNx1 spares, with the lane trial's change file, and on a copy of the
+  build's own database with three change files written for the review (two
+  flip-flops in the APB block, one clocked from a model SRAM's leaf and one
+  from a lane gate's output),
+- the scan simulation of the lane trial's routed netlist with the base chain
+  list, and of the three review layouts with their own lists,
+- a cell-level simulation of two gated ``pclk`` leaves with the kit's SDFHx1,
+  ICGx1 and AND2x2 models, in the project's simulator and in Icarus Verilog.
+
+The power and area figures were recomputed from the kit's LEF, its TT Liberty
+(the SDFHx1 clock pin of 0.49 fF and about 0.63 fJ to each rail) and its RC
+table (0.1445 fF/um for clock wire). Nothing was run at 1.5 GHz, and the
+review made no sign-off, bench or static timing run of its own. Its hold
+figures are the stage's readings, which DR-36 puts a few picoseconds above the
+sign-off's.
+
+These cases showed no fault:
+
+- A lane flip-flop in shift and capture. The lane trial's late0 takes
+  ``word_cleared``'s leaf and goes in front of ``word_cleared``, with both
+  behind ``u_gate_lane[0].u_icg``. Chains 0, 2, 8 and 10 grow by one flop and
+  flip their parity, the others stay, the new links hold by 15.6 to 41.8 ps in
+  the shift mode, and the chains cross between clock gates as often as before.
+  The trial's scan simulation passed.
+- An APB flip-flop in shift and capture. A spare on ``snap_valid``'s leaf went
+  in front of its neighbour in chain 16, the new links held by 15.1 to 19.3 ps,
+  and the scan simulation checked every flop of the grown chain.
+- Resets in shift and capture. Both resets are synchronous and act through D,
+  and SE selects SI, so neither changes a shift (simulated with ``presetn`` low
+  during a shift through a spare). In capture ``test_mode`` holds the gate open.
+- ``scan_en`` changing. A spare's SE joins B's net of the ``scan_en`` tree with
+  the same polarity, and ``scan_en`` is a case value in both modes, so a spare
+  adds no untimed path.
+- Free spares and chain ends. Unclaimed flip-flops keep every input tied, the
+  trace and the clock check count them apart, and a spare always goes in front
+  of a flop, so no chain ends on it or on a synchronizer's first stage.
+- Costs. The 12.0 um² of the SDFHx1 spares, the group width of 3.348 um, the
+  0.32 mW and 0.36 mW that stitching the 158 ``clk`` spares in the base would
+  cost at 1.35 and 1.5 GHz, the sink counts and the power margins of runs r73
+  and r77.
+
+The fixes were run on a build of the 1.35 GHz grade made from them, which is no
+release layout and was not signed off. The tests and runs below name that
+build's results unless they name a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-39
+     - The plan did not say how a spare flip-flop, which has no reset pin, is
+       reset, from which domain, or which leaves are clocked during a reset. A
+       ``pclk`` flag that must clear at an APB reset, placed by the plan's rule
+       on ``apb_prdata[0]``'s leaf, stands behind a gate whose enable comes
+       from ``apb_psel``, ``apb_penable`` and ``apb_pready`` alone. With
+       ``presetn`` low and no transfer the flop gets no edge, and in the
+       cell-level simulation it held its power-up value through six ``pclk``
+       edges of reset, while a spare on ``snap_valid``'s leaf cleared. Most
+       inferred gates have no reset in their enable cone (1,740 of 1,837 in
+       ``clk``, 101 of 109 in ``pclk``). The scan simulation cannot show the
+       fault, because its capture opens every gate.
+     - medium
+     - The specification says that a spare holding control state takes its
+       synchronous reset through a spare gate on D from its domain's
+       synchronizer (``u_core_reset.stage2`` or ``u_apb_reset.stage2``), on an
+       ungated leaf or behind a gate whose enable holds that synchronizer. The
+       stage traces each claimed flip-flop's leaf up to its last clock gate and
+       that gate's enable cone back to the registers, and its record answers
+       yes, no or ungated.
+     - ``tests/faults/spare_reset_path.sh`` (in CI): ``eco/scan_pclk.eco``
+       reads yes behind ``clockgate$_194`` and ``eco/reset_closed_gate.eco``
+       reads no behind ``clockgate$_182``, PASS. Told to expect no for the
+       first, it fails. The lane trial's four flip-flops read yes behind their
+       lanes' unit gates. No four-state simulation of the reset was run.
+   * - DR-40
+     - The plan changed the spare master on every layout and dropped DR-33's
+       rule that an ECO's record lists the registers that scan does not reach.
+       Release 2.3's layout carries DFFHQNx1 spares, and the changed stage
+       refused the lane trial on it ("no free spare of type DFF left"), so no
+       flip-flop fix could be made on the released layout. SDFHx1 spares also
+       widen every group and so move the cells around it, which makes a new
+       base layout, while the plan still gave the spares' figures by run r47.
+     - medium
+     - The specification says that SDFHx1 spares start with the next
+       release's base layout, which gets a full sign-off, and that its spare
+       figures come from that release's runs. The stage takes the flip-flop
+       master from the database, and lists a claimed flip-flop without scan
+       input as unscanned.
+     - ``tests/faults/older_spares.sh`` on a copy of release 2.3's
+       ``final.odb``: the lane trial is accepted, and the record reads
+       "unscanned registers: late0 late1 late2 late3" with every chain as it
+       was, PASS. On the new layout it fails, since the flops are stitched.
+       The lane trial on the new layout stitches all four. The next release's
+       runs give the spare report and clock check figures.
+   * - DR-41
+     - The plan gave the ECO's chain list to the tester, but no chain list
+       left the block: the hand-off manifest had neither ``scan_chains.txt``
+       nor an ECO's list, and the integration notes' list for an ECO left it
+       out. The lane trial's routed netlist shifted with the base list fails
+       chains 0, 2, 8 and 10, so every pattern made for the base chains is one
+       shift short on those chains.
+     - medium
+     - ``make views`` writes ``cinclodes_tsdf_chains.txt`` with a generated-by
+       line into the hand-off folder and its manifest, after tracing it
+       against the hand-off netlist. The integration notes say that after an
+       ECO its own list replaces it and the test patterns are made again from
+       ``NAME.v``.
+     - ``make views``: 11 files, the list traced against the netlist, and
+       ``make view-check`` PASS. The same trace of the lane trial's netlist
+       against the hand-off list fails on chains 0, 2, 8 and 10.
+       ``tests/faults/scan_faults.sh`` now also runs an ECO's netlist with the
+       base list. On the lane trial it fails the trace and the shift (1,225
+       mismatches), PASS. No hand-off folder is made for an ECO's layout.
+   * - DR-42
+     - The rule for B works only on a leaf that holds scan cells, but the
+       stage took any net that traces to ``clk`` or ``pclk``. A spare clocked
+       from a model SRAM's leaf went between two flops of another gate's run,
+       and its links held by only 1.9 and 4.9 ps. One clocked from
+       ``u_gate_lane[0].u_icg/GCLK`` had the gate drive 82.4 um more, setup at
+       SS fell to -74.8 ps, and a link missed hold by 86.6 ps in the shift
+       mode. The stage accepted both, and the scan simulation passed both.
+     - medium
+     - The stage refuses a claimed flip-flop whose clock net holds no register
+       clock pin, which covers gate outputs, tree and trunk nets and the SRAMs'
+       leaves. The fallback is removed, so B is always on the spare's own
+       leaf.
+     - ``eco/refusal/dff_clock_sram_leaf.eco`` and
+       ``dff_clock_gate_output.eco`` are refused with "the clock net of
+       flip-flop late holds no register clock pin (line 3)" in
+       ``tests/faults/metal_eco_refusal.sh``, PASS with 7 of 7 refused. The
+       lane trial still puts each late flop in front of its lane's
+       ``word_cleared`` on its own leaf.
+   * - DR-43
+     - "A claimed flip-flop costs at most 2.0 µW at 1.35 GHz" counted the pin
+       and no wire. A spare 14.3 um from its leaf buffer adds 2.1 fF of clock
+       wire and costs about 3.4 µW.
+     - low
+     - The cost is given as 2.0 µW plus about 0.1 µW for each um of clock
+       wire at 1.35 GHz, and the total is left to the ECO's power check.
+     - The lane trial's power check against the base, once the bench expects
+       the trial (not run).
+   * - DR-44
+     - Neither trial claims a flip-flop in ``pclk``, so CI never ran the
+       stage's ``pclk`` path: the clock trace through an inferred ``pclk``
+       gate, the growth and parity of chain 16, and its shift and capture with
+       a spare in it.
+     - low
+     - A change file for CI, ``eco/scan_pclk.eco``, copies ``snap_valid``
+       into an APB spare flip-flop on its own leaf. The trials stay as they
+       are.
+     - ``tests/faults/scan_pclk.sh`` (in CI): chain 16 goes from 715 flops
+       with parity 1 to 716 with parity 0, the others stay, and the scan
+       simulation passes with all 716 flops of chain 16 captured, PASS. With
+       the APB trial's change file, which claims no flip-flop, it fails.
+       ``tests/faults/scan_faults.sh`` on that ECO fails the planted link and
+       enable faults in chain 16.
+
+DR-33 can be closed only on a layout that carries SDFHx1 spares, with the lane
+trial's flip-flops stitched into chains 0, 2, 8 and 10, its scan simulation
+passing with its own list and failing with the base list, the planted link and
+enable faults failing, the ``pclk`` flip-flop of DR-44 doing the same for chain
+16, and the trial's sign-off judging the new links in the shift mode. The build
+of these fixes passes every part but the last. It is no signed-off layout, so
+the closing waits for the next release's runs. For release 2.2 and 2.3 layouts
+the stage lists the claimed flip-flops as unscanned (DR-40).

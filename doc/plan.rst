@@ -899,8 +899,8 @@ second way the base layout's tree, chains and power are as they were, and an
 ECO that uses a flip-flop adds one sink and one scan cell. A claimed
 flip-flop costs about 2.0 µW at 1.35 GHz at its clock pin, and about 0.1 µW
 more for every um of clock wire from its leaf (0.1445 fF/um switched at
-0.7 V). The lane trial's late2 stands 14.3 um from its leaf buffer and costs
-about 3.4 µW. The ECO's own power check gives the total.
+0.7 V), so a spare 14.3 um from its leaf buffer costs about 3.4 µW. The ECO's
+own power check gives the total.
 
 The metal-only ECO stage stitches every flip-flop that a change file claims.
 The change file gives its clock net (``net:REG/CLK`` of a register behind the
