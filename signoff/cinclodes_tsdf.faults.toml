@@ -27,14 +27,14 @@ says = "slices: FAIL, out of reach 1"
 name = "slow_lane_clock_tap"
 build = "make -s GRADE=$grade fault-layout FAULT_SCRIPT=tests/faults/weak_clock_tap.tcl"
 command = "make -s GRADE=$grade -o $build/eco.done clock-check"
-needs = ["$build/final.odb"]
+needs = ["$build/final.odb", "$build/final.spef"]
 says = "ps of skew, over 60.0"
 
 [[fault]]
 name = "spare_clock_on_data"
 build = "make -s GRADE=$grade fault-layout FAULT_SCRIPT=tests/faults/spare_clock_on_data.tcl"
 command = "make -s GRADE=$grade -o $build/eco.done clock-check"
-needs = ["$build/final.odb"]
+needs = ["$build/final.odb", "$build/final.spef"]
 says = "FAIL: slow: pclk has"
 
 [[fault]]
