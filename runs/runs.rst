@@ -865,3 +865,23 @@ area without SRAMs, in um².
      - 0
      - 11,585
      - r82_scan_spares.rst
+   * - r83
+     - b06924b
+     - 1.5 GHz lane and APB trials, each signed off with ``--only`` (20 checks): 20 passed
+     - +4.6, +3.3 (sign-off)
+     - -
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r83_trials_1p5ghz.rst
+   * - r84
+     - b06924b
+     - clean clone, ``make signoff`` with ``--record``, 1.35 GHz: SIGNOFF FAIL (faults: the clock check's copy lacked the SPEF, fixed in a7f7a5e)
+     - +9.4 (sign-off)
+     - -
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r83_trials_1p5ghz.rst
