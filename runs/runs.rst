@@ -885,3 +885,53 @@ area without SRAMs, in um².
      - 0
      - 11,048
      - r83_trials_1p5ghz.rst
+   * - r85
+     - d7255e7
+     - clean clone, ``make signoff`` with ``--record``, 1.35 GHz: SIGNOFF PASS, every project script passing
+     - +9.4 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r85_release24.rst
+   * - r86
+     - d7255e7
+     - clean clone, ``make GRADE=1p5ghz signoff`` with ``--record``: SIGNOFF PASS, every project script passing (first sign-off attempt stopped by the out-of-memory killer)
+     - +4.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r85_release24.rst
+   * - r87
+     - d7255e7
+     - ``signoff run signoff/cinclodes_tsdf.toml --release`` on r85's build: SIGNOFF PASS
+     - +9.4 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,048
+     - r85_release24.rst
+   * - r88
+     - d7255e7
+     - ``signoff run signoff/cinclodes_tsdf_1p5ghz.toml --release`` on r86's build: SIGNOFF PASS
+     - +4.1 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 11,585
+     - r85_release24.rst
+   * - r89
+     - d7255e7
+     - lane and APB trials of both grades on r85's and r86's layouts, signed off with ``--only`` (20 checks each, all passed), and the ECO stage's scan and reset tests
+     - +9.4 / +4.6 (sign-off, 1.35 / 1.5 GHz lane)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - -
+     - r85_release24.rst
