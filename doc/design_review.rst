@@ -486,17 +486,24 @@ It found no fault in those cases. It reported the faults below.
        list its unscanned registers (the lane trial's four are in its record).
        SDFHx1 spares with SE and SI tied, which an ECO could stitch into a
        chain with metal alone, would cost 12.0 um² and are left to a later
-       layout. They are planned for the next release's base layout, which the
-       stage stitches (see Release 2.4 below).
+       layout. Release 2.4's base layout carries them, and the stage
+       stitches them (see Release 2.4 below).
      - The scan simulation of the lane trial's routed netlist shifted all 17
        chains and passed (run r50, by hand), so the ECO left the chains
        intact. For the SDFHx1 spares it closes with the lane trial stitched on
        the new layout, ``make scan-sim-eco`` passing with the ECO's list and
        failing with the base list, the planted link and enable faults
        failing, and the ``pclk`` flip-flop of DR-44. A build of the fixes of
-       DR-39 to DR-44 passes each of these, but it is not signed off. Its
-       sign-off on a signed-off layout is still open and waits for the next
-       release's runs.
+       DR-39 to DR-44 passed each of these. Closed on release 2.4's signed-off
+       layout (commit d7255e7, runs r85 and r89): the lane trial stitched
+       late0 to late3 into chains 0, 2, 8 and 10 (1,080 to 1,081 and 1,079
+       to 1,080 flops, parity flipped), its scan simulation passed with its
+       own list, ``tests/faults/scan_faults.sh`` failed the base list, the
+       planted link and the enable fault, ``tests/faults/scan_pclk.sh`` grew
+       chain 16 to 716 flops with all 716 captured, and the trial's sign-off
+       passed its 20 checks with the base layers frozen, its slack check
+       judging the shift mode with the new links (hold 9.8 to 41.5 ps in the
+       stage's reading).
    * - DR-34
      - The plan gave "a group for each 1.4% of its cells", which read
        literally is 71 groups a lane. The flow takes 1.4% of the unit's cells
@@ -663,8 +670,9 @@ build's results unless they name a release run.
        ``final.odb``: the lane trial is accepted, and the record reads
        "unscanned registers: late0 late1 late2 late3" with every chain as it
        was, PASS. On the new layout it fails, since the flops are stitched.
-       The lane trial on the new layout stitches all four. The next release's
-       runs give the spare report and clock check figures.
+       The lane trial on the new layout stitches all four. On release 2.4's
+       layouts the spare report (82 groups, 164 free flip-flops) and the
+       clock check (free flip-flops counted apart) passed (runs r85, r86).
    * - DR-41
      - The plan gave the ECO's chain list to the tester, but no chain list
        left the block: the hand-off manifest had neither ``scan_chains.txt``
@@ -728,11 +736,13 @@ build's results unless they name a release run.
        ``tests/faults/scan_faults.sh`` on that ECO fails the planted link and
        enable faults in chain 16.
 
-DR-33 can be closed only on a layout that carries SDFHx1 spares, with the lane
-trial's flip-flops stitched into chains 0, 2, 8 and 10, its scan simulation
-passing with its own list and failing with the base list, the planted link and
-enable faults failing, the ``pclk`` flip-flop of DR-44 doing the same for chain
-16, and the trial's sign-off judging the new links in the shift mode. The build
-of these fixes passes every part but the last. It is no signed-off layout, so
-the closing waits for the next release's runs. For release 2.2 and 2.3 layouts
-the stage lists the claimed flip-flops as unscanned (DR-40).
+DR-33 is closed on release 2.4's layout, which carries SDFHx1 spares and was
+signed off in both grades (commit d7255e7, runs r85 to r88). On the 1.35 GHz
+layout the lane trial's flip-flops went into chains 0, 2, 8 and 10, its scan
+simulation passed with its own list and failed with the base list, the planted
+link and enable faults failed, the ``pclk`` flip-flop of DR-44 did the same for
+chain 16, and the trial's sign-off passed every check that it ran, the slack
+check judging the new links in the shift mode (run r89). The 1.5 GHz grade's
+lane trial stitched the same chains and passed its sign-off too (runs r83 and
+r89). For release 2.2 and 2.3 layouts the stage lists the claimed flip-flops as
+unscanned (DR-40).

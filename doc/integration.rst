@@ -80,31 +80,31 @@ the block in both grades (330, 300, 400 and 2,000 ps), while the scan ports keep
 a fifth of the period (148.1 and 133.3 ps). The APB clock and scan shift are the
 same in both.
 
-The timing and power of the two grades come from their recorded sign-off runs
-(r48 for 1.35 GHz, r77 for 1.5 GHz) and the project's clock check on each routed
-layout (runs r47 and r72):
+The timing and power of the two grades come from release 2.4's recorded
+sign-off runs (r85 for 1.35 GHz, r86 for 1.5 GHz) and the project's clock check
+on each routed layout in the same runs:
 
 =========================================  ==================  ==================
 figure                                     1.35 GHz            1.5 GHz
 =========================================  ==================  ==================
-worst setup slack at SS (ps)               +10.9               +0.4
-worst hold slack at FF (ps)                +3.5                +2.6
-``clk`` mean arrival at SS (ps)            301.0               307.3
-``clk`` mean arrival at FF (ps)            193.8               199.4
-``clk`` skew at SS and FF (ps)             40.2, 28.8          46.9, 29.5
-power on the workload at TT (mW)           92.8                101.5
-energy a core cycle (pJ)                   68.7                67.7
-static IR drop on VDD                      1.16%               1.35%
-SLVT share of the cells                    10.7%               14.4%
+worst setup slack at SS (ps)               +9.4                +4.1
+worst hold slack at FF (ps)                +4.6                +4.6
+``clk`` mean arrival at SS (ps)            304.6               303.7
+``clk`` mean arrival at FF (ps)            197.7               197.9
+``clk`` skew at SS and FF (ps)             38.0, 26.1          38.0, 28.4
+power on the workload at TT (mW)           92.2                100.9
+energy a core cycle (pJ)                   68.3                67.2
+static IR drop on VDD                      1.24%               1.35%
+SLVT share of the cells                    9.8%                12.9%
 =========================================  ==================  ==================
 
 The parent delivers ``clk`` to the block's pin earlier than to its own
 registers by the mean arrival of the grade it places, since the budgets count
 from it. The 1.5 GHz grade draws 9% more power for an 11% faster clock, so it
-spends 1.5% less energy a cycle. Its setup slack at SS is thin (0.4 ps, at lane 3's
-``m_brick_tlast`` from ``m_brick_tready``), so a parent that closes the brick
-fabric's ready signals on the models should keep the grade's full 400 ps budget
-outside the block.
+spends 1.6% less energy a cycle. Its worst setup at SS (+4.1 ps) is at lane 3's
+``s_brick_tready`` from the input ``s_brick_tvalid[3]``, so a parent that closes
+the brick fabric's inputs on the models should keep the grade's full 400 ps
+budget outside the block.
 
 Placement and pins
 ------------------
@@ -470,11 +470,11 @@ From release 2.2 the block carries 82 groups of spare cells for fixes that
 change only metal and vias. A group stands in two rows and holds two INVx2,
 one BUFx2, one NAND2x1, one NOR2x1, two AOI21x1, two OAI21x1, one XOR2x1, two
 flip-flops and one TIELOx1, all LVT. The flip-flops are DFFHQNx1 in the
-layouts of releases 2.2 and 2.3, and the scan cell SDFHx1 from the next
-release's layout on. The tie cell holds every spare input low on
+layouts of releases 2.2 and 2.3, and the scan cell SDFHx1 from release 2.4's
+layout on. The tie cell holds every spare input low on
 the net ``spare_<unit>_<NN>_low``, and the spare outputs are open. The
 specification's section "Spare cells" gives the plan. In the routed layout of
-release 2.2 (run r47):
+release 2.4 (run r85, the same in both grades):
 
 ===========  ======  =====  ==============================================
 unit         groups  cells  where
@@ -489,13 +489,14 @@ merge        2       26     with the merge's logic in the south-west
 frame        1       13     the frame control, depth input and resets
 ===========  ======  =====  ==============================================
 
-The 1,066 spare cells, 1.3% of the placed cells, cover 133.9 um² with the
-DFFHQNx1 flip-flops of release 2.2. SDFHx1 flip-flops add 12.0 um², and the
-next release's runs give that layout's spare figures. Each is named
+The 1,066 spare cells, 1.3% of the placed cells, cover 145.9 um² with the
+SDFHx1 flip-flops of release 2.4, and covered 133.9 um² with the DFFHQNx1 of
+releases 2.2 and 2.3. Each is named
 ``spare_<unit>_<NN>_<type>_<k>`` (``spare_lane2_03_xor2_0``), and
 ``make spare-report`` lists them by unit and type, says which are free, and
-gives the largest distance from a logic cell to a spare of each type (89.6 um,
-from a scan input buffer in the north-east corner). The gates and tie cells are
+gives the largest distance from a logic cell to a spare of each type (89.6 um
+at 1.35 GHz, from a scan input buffer in the north-east corner, run r85, and
+68.9 um at 1.5 GHz, run r86). The gates and tie cells are
 dont_touch in the database. The spare flip-flops are not, but every input of
 theirs is tied low, so they belong to no clock tree and no scan chain.
 
@@ -532,11 +533,18 @@ that every cell, fill included, and every shape of the power grid is as it
 was. Its record gives each connection, the distance from each spare to its
 drivers and loads, the rerouted nets, the scan chains and the slack at both
 corners before and after. It reads the parasitics of the sign-off's extractor and
-times as the sign-off does: on layouts of release 2.3's netlist the flow read
-every class of end within 1.7 ps of the sign-off, and the ECO stage's last
-line gave the worst setup and hold within 0.5 ps (specification, "Flow timing
-against the sign-off", run r81). Output ports are the exception, which the
-flow reads 5 to 43 ps worse than the sign-off. The record names every changed
+times as the sign-off does (specification, "Flow timing against the
+sign-off"). On release 2.4's layouts, over the worst 1,000 ends of each class at
+the sign-off, the stage's final table, a fresh session of both corners and the
+fast-corner session read every class within 0.5 ps of the sign-off at 1.35 GHz
+(run r85) and within 0.9 ps at 1.5 GHz (run r86): registers, SRAM inputs, ends
+that input ports start, clock-gate enables and scan ends, setup at SS and hold
+at FF. The stage's last line gave the worst setup and hold within 0.5 ps of the
+sign-off (run r82). That is what the flow's timer can be trusted to within.
+Output ports are the exception: the flow reads them 5.6 to 41.4 ps worse than
+the sign-off, a difference of the router's timer that
+``flow/timing_residuals.tsv`` lists, so an output's own reading errs on the
+safe side. The record names every changed
 pin under the flow's 5 ps hold margin, and the sign-off run judges it.
 Where a new short path needs delay, a spare buffer or a pair of spare inverters
 gives it.
@@ -569,10 +577,19 @@ spares. The stage puts each of the four flip-flops into the chain in front of
 that lane's ``word_cleared``, the nearest scan cell on the same leaf. The APB
 trial XORs ``snap_valid`` into bit 0 of ``apb_prdata`` with a spare inverter and
 XOR2. Each trial runs the spare report, the clock check and the scan simulation
-on its changed layout. On the layout of release 2.2 the stage took 16 s and
-14 s and rerouted 24 and 5 nets, and both trials' sign-off runs passed every
-check that was run, with cells_added, cells_removed, cells_resized and
-cells_moved at 0 (runs r50 and r51). Their equivalence reference is the base
+on its changed layout, and each grade has its own trial sign-off
+configurations (``signoff/cinclodes_tsdf_eco_lane.toml``,
+``signoff/cinclodes_tsdf_1p5ghz_eco_lane.toml`` and the two for the APB
+trial). On release 2.4's 1.35 GHz layout the stage took 48 s and 47 s and
+rerouted 32 and 6 nets, the lane trial's flip-flops went into chains 0, 2, 8
+and 10 with their new links holding by 9.8 to 41.5 ps in the shift mode, and
+both trials' sign-off runs passed every check that was run, with no cell
+added, removed, resized or moved and setup and hold as in the base layout
+(run r89). On the 1.5 GHz layout the same trials rerouted 32 and 5 nets, the
+lane trial stitched the same chains, and both sign-off runs passed every
+check that was run, the APB trial with setup 0.8 ps under the base layout's
++4.1 ps (runs r83 and r89). On the layout of release 2.2 the stage took 16 s and 14 s and
+rerouted 24 and 5 nets (runs r50 and r51). Their equivalence reference is the base
 synthesis with the change file applied (``scripts/patch_netlist.py``), because
 against the changed RTL's own synthesis, which maps the whole block again, two
 multiplier registers stayed undecided (run r49). The rtl check holds each

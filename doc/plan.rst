@@ -640,7 +640,7 @@ kind of handshake, as a snapshot.
 Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
 There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends
 on a synchronizer's first stage. The test enable of every clock gate, the
-inferred ones included, is ``test_mode``. From the next release's layout the
+inferred ones included, is ``test_mode``. From release 2.4's layout the
 spare flip-flops are SDFH cells too, outside every chain until a metal-only ECO
 uses one, which then joins a chain of its own clock (see Spare flip-flops and
 scan).
@@ -824,9 +824,11 @@ core's height. The layouts of releases 2.2 and 2.3 carry DFFHQNx1 flip-flops,
 and there the spares cover 133.9 um², 1.0% of the cell area (run r47). The
 SDFHx1 is 1.350 um wide against 1.080 um, so the 164 flip-flops add 12.0 um²
 and a group is 3.348 um wide instead of 3.078 um. Because every group grows,
-the cells around it move, so SDFHx1 spares start with the next release's base
-layout, which gets a full sign-off. The spares' area, distances and clock
-figures for that layout are given from its release runs.
+the cells around it move, so SDFHx1 spares start with release 2.4's base
+layout, which was signed off in both grades (runs r85 and r86). There the 1,066
+spares cover 145.9 um², 1.06% of the cell area at 1.35 GHz and 1.01% at
+1.5 GHz, and the 164 free flip-flops, their clock tied low, are no sinks of
+either tree (17,284 ``clk`` and 715 ``pclk`` sinks in both grades).
 
 The groups go in after global placement and scan stitching, at the status
 FIRM, so that legalization moves the other cells around them. Gates, tie cells
@@ -843,9 +845,10 @@ unit, whether each is free, and for each type the largest distance from any
 logic cell to the nearest spare of that type. It fails if a group lacks a cell
 of the mix, a lane's spare is not lane 0's moved by the pitch, a spare stands in
 a slice column or the dispatcher channel, or a spare is in use (unless
-``--allow-used`` is given for an ECO's layout). In release 2.3's layout the
-largest distance is 89.6 um (run r47), from a scan input buffer in the
-north-east corner of the die, which no unit's logic surrounds.
+``--allow-used`` is given for an ECO's layout). In release 2.4's layout of the
+1.35 GHz grade the largest distance is 89.6 um (run r85), from a scan input
+buffer in the north-east corner of the die, which no unit's logic surrounds;
+in the 1.5 GHz grade's it is 68.9 um (run r86).
 
 Spare flip-flops and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1015,7 +1018,7 @@ of the starting utilization.
 .. figure:: layout_1p5ghz.png
    :width: 100%
 
-   The routed 1.5 GHz grade (run r72). Cells are coloured by unit as the legend
+   The routed 1.5 GHz grade of release 2.4 (run r86). Cells are coloured by unit as the legend
    beside the die gives, with clock tree, repair, hold and port buffers in grey
    and the spare cells in black. The SRAMs are drawn as named outlines and the
    register slice columns as framed strips beside each lane's SRAM column.

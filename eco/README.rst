@@ -88,7 +88,7 @@ held low.
 Spare flip-flops
 ----------------
 
-A spare flip-flop is an SDFHx1 scan cell from the next release's layout on. The
+A spare flip-flop is an SDFHx1 scan cell from release 2.4's layout on. The
 change file connects its CLK, D and QN, and the stage stitches its SE and SI
 into a scan chain of its clock, so that the register is scanned like every
 other. The clock is given as the net of a register behind the clock gate that
