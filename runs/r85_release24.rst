@@ -207,3 +207,6 @@ CI runs on its own build, passed too:
   behind ``clockgate$_194`` and ``eco/reset_closed_gate.eco`` answers no behind
   ``clockgate$_182``. PASS.
 
+A CI trial of e247594 (``.ci/run`` in a clean clone with an empty ``HOME``)
+passed all 32 steps in 1,404 s of steps, at low priority beside the 1.5 GHz
+APB trial and r88's last checks.
