@@ -209,4 +209,4 @@ CI runs on its own build, passed too:
 
 A CI trial of e247594 (``.ci/run`` in a clean clone with an empty ``HOME``)
 passed all 32 steps in 1,404 s of steps, at low priority beside the 1.5 GHz
-APB trial and r88's last checks.
+APB trial and its sign-off.
