@@ -241,8 +241,9 @@ the receiver on ``m_model``: a model window cut by the reset ends without TLAST,
 and the receiver must drop it, because the next window starts again at beat 0.
 
 During a core reset the block raises ``m_breq_flush`` and holds it until every
-``s_brick_tvalid`` has been low in one cycle. The brick streams stay not ready
-until it falls. The reset behaviour is described in the *Cinclodes-TSDF
+``s_brick_tvalid`` has been low in one cycle. The brick streams and ``s_depth``
+stay not ready until it falls, so no window or entry is taken while the fabric
+cancels. The reset behaviour is described in the *Cinclodes-TSDF
 specification*, section "Clocks, resets and modes".
 
 Memory fabric

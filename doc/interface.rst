@@ -26,7 +26,7 @@ m_model_tdata        out   64     four model pixels, same layout as the depth wi
 m_model_tlast        out   1      beat 255 of the window
 s_vis_tvalid         in    1      visible-brick entry valid
 s_vis_tready         out   1      entry accepted
-s_vis_tdata          in    64     bx 8:0, by 17:9, bz 26:18 (signed), brick 32
+s_vis_tdata          in    64     bx 8:0, by 17:9, bz 26:18 (signed), brick 32; other bits ignored
 s_vis_tlast          in    1      last entry of the pass
 apb_psel ..          -     -      APB slave (AMBA APB), see Registers
 apb_irq              out   1      level interrupt, see IRQ_STATUS
@@ -78,7 +78,13 @@ Commit during a pass                        Taken after the pass, its merge and
 A window on ``s_depth`` during a pass       Not accepted until the pass ends,
                                             then loads during the merge.
 A window while a commit is pending          Its first beat waits until the
-                                            commit has been applied.
+                                            commit has been applied. A first
+                                            beat can still be taken up to the
+                                            fifth ``clk`` edge after the
+                                            ``pclk`` edge that completes the
+                                            COMMIT write, and its window is
+                                            then fused with the earlier
+                                            configuration.
 APB access while the core is in reset       Served; a commit waits for the core.
 Configuration write while a commit is       Refused with ``apb_pslverr``; the
 pending                                     word keeps its value.
@@ -89,8 +95,9 @@ Lanes' write-backs                          Each lane in its own order; the
 ==========================================  ==================================
 
 No stream accepts a beat while the logic behind it is in reset. The APB port
-holds ``apb_pready`` low while ``presetn`` is asserted, as seen through its
-synchronizer, and for three ``pclk`` cycles after it is released.
+drives ``apb_pready`` low from the third ``pclk`` edge after ``presetn`` falls
+to the third edge after it rises, so a transfer completes at the fourth edge
+after the release at the earliest.
 
 Registers
 ---------
@@ -98,7 +105,8 @@ Registers
 Registers are 32 bits at word addresses on ``apb_paddr``. Access takes no wait
 state. An access to an address that is not listed, a write to a read-only
 register, or a configuration write while a commit is pending completes with
-``apb_pslverr`` high and changes nothing. Reads of write-only bits return 0.
+``apb_pslverr`` high and changes nothing. Bits that the table does not name
+read 0.
 
 ======  ============  ====  ===========================================
 addr    name          acc   fields
@@ -106,13 +114,15 @@ addr    name          acc   fields
 0x000   ID            RO    0x54534446
 0x004   CTRL          RW    bit 0 COMMIT: write 1 to request a commit; reads 1
                             while the commit is pending, until the handshake
-                            is back to idle
+                            is back to idle; a write that completes while it
+                            is pending has no effect and no ``apb_pslverr``
 0x008   STATUS        RO    bit 0 commit pending (request or acknowledge high);
                             bit 1 configured (the core holds an applied
                             configuration); bit 2 hash clear done;
                             bit 3 pass running
 0x00C   IRQ_STATUS    W1C   bit 0 commit applied; bit 1 pass done (the
-                            model window has been sent); bit 2 entry dropped
+                            model window has been sent); bit 2 entry dropped;
+                            an event in the cycle of a clear sets its bit
 0x010   IRQ_ENABLE    RW    bits 2:0, enable of the IRQ_STATUS bits
 0x014   DROP_COUNT    RO    entries dropped since the core reset, saturating
                             at 65535, in bits 15:0
@@ -142,6 +152,11 @@ addr    name          acc   fields
 
 The configuration words R00 to ZNEAR have no reset value: they keep their
 contents through an APB reset and are unknown after power-up until written.
-``apb_irq`` is high while any enabled IRQ_STATUS bit is set. The counters and
-STATUS bits 1 to 3 come from the core as a snapshot, a few ``pclk`` cycles old,
-and reset to 0 with either domain.
+``apb_irq`` is a register and follows the enabled IRQ_STATUS bits one ``pclk``
+cycle later, high while any of them is set. The counters and STATUS bits 1 to 3
+come from the core as a snapshot, a few ``pclk`` cycles old, and reset to 0
+with either domain. A core reset can lose the pass-done interrupt of a model
+window whose last beat was accepted less than 34.4 ns (6 ``pclk`` and 6 ``clk``
+periods) before ``rst_n`` falls, and the drop interrupt of an entry dropped in
+that time. The core samples its counts for the APB side once a handshake round,
+and the reset clears a count that no sample has taken.

@@ -345,10 +345,14 @@ decision, and every decision that finds more holds the issue for two cycles.
 A run of requests in which consecutive ones share a word on different pixels is
 served at one request a cycle, the rate at which they arrive, so it does not
 stall. This covers a wall normal to any axis when a voxel covers at most two
-pixels of a row and i runs along the image rows, including the bench's walls
-(one voxel a pixel), which keep 512 cycles a brick. With the camera turned a
-quarter, i runs down the image columns, and consecutive near voxels of a plane
-normal to k fall in different words even at one voxel a pixel. Consecutive requests in different words, or on the same
+pixels of a row, i runs along the image rows and the two voxels of each issue
+pair fall in one model word, as in the bench's walls (one voxel a pixel), which
+keep 512 cycles a brick. Other walls take 518 cycles a brick. For example, at
+one voxel a pixel, a wall whose voxel i = 1 falls on the first pixel of a word
+has the pairs (0, 1) and (4, 5) of each row in two words, which the z-test pops
+one at a time. With
+the camera turned a quarter, i runs down the image columns, and consecutive near
+voxels of a plane normal to k fall in different words even at one voxel a pixel. Consecutive requests in different words, or on the same
 pixel, are served at one every two cycles, so the queue grows by one every two
 cycles. A run of them longer than about twenty holds the issue until the queue
 drains, and the voxels behind them are issued at one pair every four cycles.
@@ -411,9 +415,10 @@ a bucket in one cycle, way 0 before way 1. The first way that holds the
 coordinates gives a hit. Otherwise the block is allocated in the first empty way
 in probe order with the index ``next_free``, which then counts up. Entries are
 never removed, so a probe may stop at the first empty way with the same result.
-When the four buckets are full, or ``next_free`` has reached 4,095, the entry is
-dropped: it is counted in DROP_COUNT, raises the drop interrupt and causes no
-read or fuse. Index 4,095 is never handed out and no index is handed out twice.
+When a block that misses finds the four buckets full, or ``next_free`` at 4,095,
+the entry is dropped: it is counted in DROP_COUNT, raises the drop interrupt and
+causes no read or fuse. A hit is served whatever ``next_free`` is. Index 4,095
+is never handed out and no index is handed out twice.
 
 The dispatcher handles one entry at a time, so an entry always sees the
 allocations of the entries before it, including its own block listed twice in a
@@ -614,7 +619,9 @@ are not read, so stale bricks in the pool never reach the volume. The core
 raises ``m_breq_flush`` during the reset and holds it until every
 ``s_brick_tvalid`` has been low in one cycle. While it is high the fabric must
 cancel this block's outstanding reads and drop any write-back packet that it
-has not seen end. The brick streams stay not ready until ``m_breq_flush`` falls.
+has not seen end. The brick streams stay not ready, and ``s_depth_tready`` low,
+until ``m_breq_flush`` falls, so no window or entry is taken while the fabric
+cancels.
 The senders on ``s_depth`` and ``s_vis`` share the core's reset domain, so they
 start a new window and a new list after it. A model window that is streaming out
 on ``m_model`` when the reset comes is abandoned without TLAST, and the next
