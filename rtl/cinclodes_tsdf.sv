@@ -102,6 +102,7 @@ module cinclodes_tsdf #(
   logic                    clear_done;
   logic [15:0]             drop_count;
   logic [11:0]             alloc_count;
+  logic [LANES-1:0]        wb_start;
   logic [LANES-1:0]        wb_done;
   logic [LANES-1:0]        lane_idle;
   logic [LANES-1:0]        lane_active;
@@ -286,6 +287,7 @@ module cinclodes_tsdf #(
     .org_index    (org_index),
     .org_new      (org_new),
     .org_block    (org_block),
+    .wb_start     (wb_start),
     .wb_done      (wb_done),
     .m_breq_valid (m_breq_valid),
     .m_breq_ready (m_breq_ready),
@@ -341,6 +343,7 @@ module cinclodes_tsdf #(
       .mrg_addr       (mrg_addr),
       .mrg_valid      (mrg_valid[l]),
       .mrg_data       (mrg_data[l]),
+      .wb_start       (wb_start[l]),
       .wb_done        (wb_done[l]),
       .flush          (m_breq_flush),
       .s_brick_tvalid (s_brick_tvalid[l]),

@@ -1,8 +1,10 @@
 // The dispatcher finds or allocates the brick index of every visible-brick entry
 // in a two-way hash table (one SRAM a way) and hands the brick to a lane with
-// room, with a read request when the brick already existed. We handle one entry
-// at a time, so every lookup sees the allocations before it. A brick whose index
-// a lane still holds waits here until that lane's write-back of it has ended.
+// room. A brick that already existed gets a read request, sent once the lane's
+// write-back that frees the brick's buffer has begun (tsdf_dispatch_track). We
+// handle one entry at a time, so every lookup sees the allocations before it. A
+// brick whose index a lane still holds waits here until that lane's write-back
+// of it has ended.
 module tsdf_dispatch
   import tsdf_pkg::*;
 #(
@@ -35,7 +37,8 @@ module tsdf_dispatch
   output logic                  org_new,
   output logic [26:0]           org_block,
 
-  // write-back ends
+  // write-back starts and ends
+  input  logic [LANES-1:0]      wb_start,
   input  logic [LANES-1:0]      wb_done,
 
   // brick read requests
@@ -108,10 +111,16 @@ module tsdf_dispatch
   logic                    room_any;
   logic                    issue;
 
-  // hand-off
+  // hand-off and read requests
   logic                    breq_ready;
   logic                    org_pending;
-  logic                    breq_pending;
+  logic [LANES-1:0]        req_valid;
+  logic [LANES-1:0][INDEX_BITS-1:0] req_index;
+  logic [LANES-1:0]        req_take;
+  logic [LANES-1:0]        req_pending;
+  logic                    breq_valid;
+  logic [1:0]              breq_lane;
+  logic [INDEX_BITS-1:0]   breq_index;
 
   // entry slice at the port
   // The port stays closed once a TLAST entry is in, so that no entry of the next
@@ -195,13 +204,19 @@ module tsdf_dispatch
     assign lane_push[l] = issue & (lane == l);
 
     tsdf_dispatch_track u_track (
-      .clk   (clk),
-      .rst   (rst),
-      .push  (lane_push[l]),
-      .pop   (wb_done[l]),
-      .index (index),
-      .match (lane_match[l]),
-      .full  (lane_full[l])
+      .clk         (clk),
+      .rst         (rst),
+      .push        (lane_push[l]),
+      .push_read   (~is_new),
+      .wb_start    (wb_start[l]),
+      .pop         (wb_done[l]),
+      .index       (index),
+      .match       (lane_match[l]),
+      .full        (lane_full[l]),
+      .req_valid   (req_valid[l]),
+      .req_index   (req_index[l]),
+      .req_take    (req_take[l]),
+      .req_pending (req_pending[l])
     );
   end
 
@@ -234,7 +249,6 @@ module tsdf_dispatch
       drop_event <= 1'b0;
       list_done <= 1'b0;
       org_pending <= 1'b0;
-      breq_pending <= 1'b0;
       last_lane <= '0;
     end else begin
       drop_event <= 1'b0;
@@ -309,7 +323,6 @@ module tsdf_dispatch
         ISSUE: begin
           if (issue) begin
             org_pending <= 1'b1;
-            breq_pending <= ~is_new;
             last_lane <= lane;
             state <= HANDOFF;
           end else begin
@@ -320,17 +333,13 @@ module tsdf_dispatch
         HANDOFF: begin
           if (org_ready) begin
             org_pending <= 1'b0;
-          end
-          if (breq_ready) begin
-            breq_pending <= 1'b0;
-          end
-          if ((~org_pending | org_ready) && (~breq_pending | breq_ready)) begin
             state <= DONE;
           end
         end
 
         DONE: begin
-          if (~last || ~m_breq_valid) begin
+          // The list ends once its last read request has left.
+          if (~last || (~m_breq_valid & ~|req_pending)) begin
             if (last) begin
               list_done <= 1'b1;
             end
@@ -378,12 +387,29 @@ module tsdf_dispatch
     end
   end
 
-  // origin unit and read requests
+  // origin unit
   assign org_valid = org_pending;
   assign org_lane = lane;
   assign org_index = index;
   assign org_new = is_new;
   assign org_block = block;
+
+  // The lowest lane with a read that may leave goes first. A lane's reads
+  // become due at most one a brick time, so no lane waits long.
+  always_comb begin
+    breq_valid = |req_valid;
+    breq_lane = '0;
+    breq_index = req_index[0];
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (req_valid[l]) begin
+        breq_lane = 2'(l);
+        breq_index = req_index[l];
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      req_take[l] = breq_ready & (breq_lane == 2'(l)) & req_valid[l];
+    end
+  end
 
   tsdf_axis_slice #(
     .WIDTH (2 + INDEX_BITS)
@@ -391,9 +417,9 @@ module tsdf_dispatch
     .clk     (clk),
     .rst     (rst),
     .s_allow (1'b1),
-    .s_valid (breq_pending),
+    .s_valid (breq_valid),
     .s_ready (breq_ready),
-    .s_data  ({lane, index}),
+    .s_data  ({breq_lane, breq_index}),
     .m_valid (m_breq_valid),
     .m_ready (m_breq_ready),
     .m_data  ({m_breq_lane, m_breq_index})

@@ -59,6 +59,15 @@ names = [
 ]
 reason = "the depth and brick streams count their beats and do not check TLAST, and the spare bits of a visible-brick entry are ignored, as the interface specifies"
 
+# The locked bench's runs with the two in-order fabrics. The design's bench takes twelve runs at most and has no
+# room for them, so they count here for coverage and mutants, and make bench and bench-xsim run them as well.
+[[extra_bench]]
+top = "cinclodes_tsdf_tb"
+files = ["tb/tsdf_tb_stream_check.sv", "tb/tsdf_tb_fabric.sv", "tb/cinclodes_tsdf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=repeat +ordered_fabric", "+test=stale +ordered_fabric", "+test=repeat +read_priority_fabric",
+  "+test=stale +read_priority_fabric"]
+
 # crossings between clk and pclk
 [[crossing]]
 scheme = "reset"

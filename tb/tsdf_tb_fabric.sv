@@ -49,6 +49,7 @@ module tsdf_tb_fabric #(
   // read queues, one a lane, in request order
   logic [11:0]  queue_index [LANES][QUEUE_DEPTH];
   longint       queue_due [LANES][QUEUE_DEPTH];
+  longint       queue_taken [LANES][QUEUE_DEPTH];
   int           queue_head [LANES];
   int           queue_count [LANES];
 
@@ -58,6 +59,16 @@ module tsdf_tb_fabric #(
   logic [11:0]  send_index [LANES];
   int           send_beat [LANES];
   logic         send_fired [LANES];
+
+  // With +ordered_fabric each lane's reads and write-backs are served in the
+  // order they were requested: a write-back's first beat is taken only once
+  // every read of that lane accepted before the beat was first offered has
+  // been returned whole. With +read_priority_fabric a write-back's first beat
+  // waits while any read of its lane is outstanding. The integration rules
+  // allow both.
+  logic         ordered;
+  logic         read_priority;
+  longint       offer_cycle [LANES];
 
   // write-back being captured on each lane
   int           capture_beat [LANES];
@@ -103,11 +114,15 @@ module tsdf_tb_fabric #(
       capture_beat[l] = 0;
       capture_index[l] = '0;
       lane_bricks[l] = 0;
+      offer_cycle[l] = -1;
       for (int q = 0; q < QUEUE_DEPTH; q++) begin
         queue_index[l][q] = '0;
         queue_due[l][q] = 0;
+        queue_taken[l][q] = 0;
       end
     end
+    ordered = $test$plusargs("ordered_fabric");
+    read_priority = $test$plusargs("read_priority_fabric");
     m_breq_ready = 1'b0;
     s_brick_tvalid = '0;
     s_brick_tdata = '0;
@@ -231,6 +246,7 @@ module tsdf_tb_fabric #(
       sending[l] = 1'b0;
       send_fired[l] = 1'b0;
       capture_beat[l] = 0;
+      offer_cycle[l] = -1;
     end
     release_all();
   endfunction
@@ -263,6 +279,7 @@ module tsdf_tb_fabric #(
     tail = (queue_head[lane] + queue_count[lane]) % QUEUE_DEPTH;
     queue_index[lane][tail] = index;
     queue_due[lane][tail] = cycle + longint'(latency);
+    queue_taken[lane][tail] = cycle;
     queue_count[lane]++;
     holder[index] = 3'(lane + 1);
     lane_bricks[lane]++;
@@ -329,7 +346,13 @@ module tsdf_tb_fabric #(
         end
         for (int l = 0; l < LANES; l++) begin
           send_fired[l] = sending[l] && s_brick_tvalid[l] && (s_brick_tready[l] === 1'b1);
+          if (m_brick_tvalid[l] === 1'b1 && capture_beat[l] == 0 && offer_cycle[l] < 0) begin
+            offer_cycle[l] = cycle;
+          end
           if (m_brick_tvalid[l] === 1'b1 && m_brick_tready[l]) begin
+            if (capture_beat[l] == 0) begin
+              offer_cycle[l] = -1;
+            end
             take_beat(l, m_brick_tuser[12*l +: 12], m_brick_tlast[l], m_brick_tdata[128*l +: 128]);
           end
         end
@@ -383,7 +406,10 @@ module tsdf_tb_fabric #(
     // Now and then a write-back stream stalls for tens of cycles, long enough
     // to fill the design's output registers.
     for (int l = 0; l < LANES; l++) begin
-      if (!stalls) begin
+      if (capture_beat[l] == 0 && queue_count[l] != 0
+          && (read_priority || (ordered && (offer_cycle[l] < 0 || queue_taken[l][queue_head[l]] < offer_cycle[l])))) begin
+        m_brick_tready[l] <= 1'b0;
+      end else if (!stalls) begin
         m_brick_tready[l] <= 1'b1;
       end else if (write_hold[l] > 0) begin
         write_hold[l]--;
