@@ -11,6 +11,7 @@ include model/model.mk
 include tests/unit/unit.mk
 include tests/unit/transform.mk
 include tools/sim.mk
+include tests/status/status.mk
 include tools/flow.mk
 include flow/flow.mk
 include tests/scan/scan.mk
@@ -37,8 +38,8 @@ signoff: gds views lane-size $(if $(PINS_FROM),record-views)
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim clock-check targets hash-channel supply-check view-check hold-buffers spare-report \
-  timing-correlation $(if $(PINS_FROM),footprint-check)
+signoff-scripts: scan-sim bench-xsim status-check status-check-xsim clock-check targets hash-channel supply-check view-check hold-buffers \
+  spare-report timing-correlation $(if $(PINS_FROM),footprint-check)
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def
 	bash tests/faults/correlation_offset.sh $(FLOW_OUT)/correlation $(BUILD)/signoff/$(GRADE_NAME)/timing

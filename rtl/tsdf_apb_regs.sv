@@ -1,8 +1,10 @@
 // APB register file in the pclk domain. We decode each transfer in its setup
 // phase and register the response, so the access phase completes without a
 // wait state and every port output is a flop. The commit request and the status
-// snapshot cross to the core by four-phase handshakes whose idle state is the
-// reset value of both sides.
+// snapshot cross to the core by four-phase handshakes. The commit handshake's
+// idle state is the reset value of both sides. The status acknowledge is held
+// high in the APB reset, which ends any status request of the core, and falls
+// once the synchronized request is low.
 module tsdf_apb_regs
   import tsdf_pkg::*;
 (
@@ -172,7 +174,7 @@ module tsdf_apb_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      status_ack <= 1'b0;
+      status_ack <= 1'b1;
       snap_valid <= 1'b0;
       snap <= '0;
     end else begin

@@ -183,12 +183,17 @@ module tsdf_frame_ctrl
   end
 
   // status snapshot
+  // The snapshot is held from the rise of the request until the acknowledge
+  // has been seen, and the APB side captures it while its synchronized request
+  // is high. A core reset therefore keeps an outstanding request and its
+  // snapshot until the acknowledge comes, and resets only the idle state, in
+  // which it raises no request. The request has no reset of its own: the APB
+  // reset holds the acknowledge high, which ends any request, so the handshake
+  // starts from a known state at power-up, when both resets are asserted.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (status_ack) begin
       status_req <= 1'b0;
-    end else if (status_req & status_ack) begin
-      status_req <= 1'b0;
-    end else if (~status_req & ~status_ack) begin
+    end else if (~status_req & ~rst) begin
       status_req <= 1'b1;
     end
   end

@@ -36,6 +36,8 @@ step bench make -s bench
 step bench-assertions bash tests/faults/bench_assertions.sh
 step mid-brick-cases bash tests/faults/mid_brick_cases.sh
 step bench-kplane make -s bench-kplane
+step status-check make -s status-check
+step status-release24 bash tests/faults/status_release24.sh
 step signoff-function make -s signoff-ci
 
 # layout at full size through detailed routing
