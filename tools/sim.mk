@@ -9,7 +9,7 @@ BENCH_TOP := cinclodes_tsdf_tb
 # A run is its +test name, with further plusargs after commas (core_reset,stalls,seed=1 runs with
 # +test=core_reset +stalls +seed=1).
 BENCH_RUNS := workload hash repeat stale walls geometry stalls core_reset core_reset,stalls,seed=1 apb_reset commit \
-	idle_reset
+	idle_reset repeat,ordered_fabric stale,ordered_fabric repeat,read_priority_fabric stale,read_priority_fabric
 BENCH_PERIOD_NS := 0.7407
 BENCH_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 BENCH_RTL := rtl/tsdf_pkg.sv $(filter-out rtl/tsdf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -114,3 +114,14 @@ bench-xsim: $(BENCH_RAMS) $(BENCH_CASES)
 # Scan shift of the placed netlist (tests/scan/scan.mk): the kit's cell models with their specify blocks
 # off, every flop starting from X
 SCAN_SIMULATOR = poppy sim -nospecify --top scan_tb --timescale 1ns/1ps --threads $(THREADS)
+
+# The status check of tests/status/status.mk, again in the four-state simulator
+status-check-xsim: $(BENCH_RAMS) tests/status/status_tb.sv
+	@mkdir -p $(STATUS_DIR)/xsim
+	@printf '%s\n' $(STATUS_FILES) > $(STATUS_DIR)/xsim/files.f
+	@start=$$(date +%s%N); \
+	timeout $(STATUS_TIMEOUT) poppy sim -f $(STATUS_DIR)/xsim/files.f --top $(STATUS_TOP) --timescale 1ns/1ps \
+	  --threads $(THREADS) +period_ns=$(BENCH_PERIOD_NS) > $(STATUS_DIR)/xsim/status.log 2>&1; \
+	code=$$?; \
+	took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	$(call status_verdict,status-check-xsim,$(STATUS_DIR)/xsim/status.log,$$code,$$took)
