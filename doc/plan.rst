@@ -430,9 +430,24 @@ Lanes and the in-flight rule
 The dispatcher gives each brick to one lane and tracks its index from then until
 the last beat of its write-back has been accepted on ``m_brick``. A lane holds
 at most four bricks at a time (one streaming out, one fusing, one streaming in
-and one whose read is already requested), so the dispatcher keeps four indices a
-lane and gives no brick to a lane that has four. It picks lanes round robin among
-those with room; which lane gets a brick is not part of the interface.
+and one waiting for its buffer), so the dispatcher keeps four indices a lane and
+gives no brick to a lane that has four. It picks lanes round robin among those
+with room; which lane gets a brick is not part of the interface.
+
+The read of a brick that already existed is requested only once the brick two
+before it in the same lane, which holds the buffer that it will use, has had the
+first beat of its write-back accepted on ``m_brick``. A brick with at most one
+brick ahead of it in the lane is requested at once. The lane can then take every beat of
+the read while that write-back goes on, whatever the fabric does with the
+lane's later write-backs, so a fabric that serves a lane's reads and write-backs
+in request order, or serves reads first, cannot stop the block. A lane's reads
+leave in its brick order, and the lowest lane goes first when several are due.
+With a fabric that takes write-backs at once, the read of brick n + 2 comes while
+brick n streams out, and its stream-in follows that read-out word by word. A
+lane therefore keeps 512 cycles a brick only when a read's first beat comes at
+most 3 cycles after the request is accepted. A longer latency costs throughput
+on bricks that are read: the workload takes 513 cycles a brick at a latency of 4
+to 8 cycles and 522 at 64 (``scripts/read_latency.sh``, run r90).
 
 A brick whose index matches one that a lane still holds waits in the dispatcher
 until that copy's write-back ends, and is then read again. The fabric must return
@@ -642,7 +657,15 @@ other.
 Configuration writes are refused (``apb_pslverr``) while a commit is pending,
 that is while the request or the acknowledge is high, so the words cannot change
 while the core copies them. Status and counters cross to ``pclk`` by the same
-kind of handshake, as a snapshot.
+kind of handshake, as a snapshot. The core loads the snapshot only when its
+request and the acknowledge that it sees are both low, so the snapshot holds
+from the rise of the request until the acknowledge has been seen, and the APB
+side captures it while its synchronized request is high. A core reset keeps an
+outstanding status request and its snapshot until the acknowledge comes, and
+raises no new request while it is asserted, so the status request has no reset
+of its own, like the handshake synchronizers. The APB reset holds the
+status acknowledge high, which ends any request, so the handshake starts from a
+known state at power-up, when both resets are asserted.
 
 Scan uses the kit's SDFH flip-flops, whose only output is QN, so chains invert.
 There are 16 chains in ``clk`` and one in ``pclk``; no chain mixes clocks or ends

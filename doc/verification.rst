@@ -130,6 +130,20 @@ commit        a commit request that reaches the core in the         DR-05
 idle_reset    reset with every lane idle, then traffic              DR-07
 ============  ====================================================  ============
 
+The fabric serves a lane's reads and write-backs independently in these runs.
+Four more runs repeat ``repeat`` and ``stale`` with each fabric that keeps a
+lane's order: ``+ordered_fabric`` takes a write-back's first beat only once the
+lane's reads accepted before that beat was offered have been returned whole, and
+``+read_priority_fabric`` holds the first beat while any read of the lane is
+outstanding. On release 2.4, which requested a read when the brick was
+assigned, both fabrics stopped every stream of these cases, and of ``workload``,
+``hash`` and ``stalls`` too, with ``no stream moved for 20000 cycles`` (run r90).
+The sign-off's bench takes twelve runs at most, so these four stand in
+``[[extra_bench]]`` of the sign-off configuration, where they count for coverage
+and mutants but not at a release. ``make bench`` and ``make bench-xsim`` run all
+sixteen. ``workload`` stays on the default fabric, because ``lane_brick_cycles``
+is defined for a fabric that never stalls.
+
 Testbench
 ---------
 
@@ -293,12 +307,69 @@ After an APB reset the snapshot reads 0 and an event may be lost, so the bench
 accepts 0 and expects no interrupt until 51.7 ns and three ``pclk`` cycles after
 ``presetn`` rises. A commit that an APB reset withdrew is not checked.
 
-An assertion of the four-phase order on ``status_req`` and ``status_ack`` would
-have to be written in the RTL, because the bench may not reach inside the
-design. Such an assertion cannot catch a mutant there, because the mutants check
-applies each mutant to the RTL as Yosys reads it, without assertions. The port
-checks above are therefore the only form of this rule that the mutants check
-can see.
+Because the bench may not reach inside the design, an assertion of the
+four-phase order on ``status_req`` and ``status_ack`` that runs with the bench
+would have to be written in the RTL. Such an assertion cannot catch a mutant
+there, because the mutants check applies each mutant to the RTL as Yosys reads
+it, without assertions. The status check below is a separate testbench that
+does reach in, and the mutants check does not run it. The port checks above are
+therefore the only form of this rule that the mutants check can see.
+
+The status check (``make status-check``) checks that ``status_data`` does not
+change from the rise of the core's ``status_req`` until the core has seen the
+acknowledge, and in particular not while the APB side's synchronized request is
+high and its acknowledge low, when it may capture. This must hold through a core
+reset too. Its testbench ``status_tb`` (``tests/status/``) instantiates the
+whole block with every stream idle, drives only APB and the resets, and reads
+the handshake inside ``u_frame`` and ``u_apb``. Before each reset a commit has
+been applied and the hash clear has finished, so the snapshot differs from its
+reset value. We then
+assert ``rst_n`` alone, for 4 to 7 edges, on one of the first 64 falling edges
+of ``clk`` after a rise of ``status_req``, a later one at each reset. That covers
+more than one round of the handshake (at most 34.4 ns, or 47 cycles). The sweep
+is made eight times, with ``pclk`` shifted by 1.3 ns between sweeps. It is
+followed by 32 APB resets (``presetn`` alone, for 4 to 6 edges) on every second
+of those edges and by 16 resets of both domains on every fourth. The rules are
+sampled just before every edge of either clock.
+
+================  ===========================================================
+rule              check
+================  ===========================================================
+capture window    ``status_data`` stays unchanged while ``u_apb`` sees its
+                  synchronized request high and its acknowledge low
+held request      ``status_data`` stays unchanged from each rise of
+                  ``u_frame.status_req`` until ``u_frame`` sees the
+                  acknowledge high, through a core reset too
+restart           once both synchronized resets are low, ``status_req`` rises
+                  and ``u_apb`` captures within 98.9 ns
+readback          STATUS, PASS_COUNT, DROP_COUNT and ALLOC_COUNT, read after
+                  the restart, each show the snapshot held before the reset
+                  or the reset values
+interrupt         IRQ_STATUS bits 1 and 2 never set, since no pass runs and
+                  nothing is dropped
+sweep             core resets fell in each of the four phases of the handshake
+                  and in the capture window
+================  ===========================================================
+
+A reset can end anywhere in a round, so the next rise comes within one round
+and its capture within three ``pclk`` periods more (49.4 ns). The restart bound
+is twice that. The phase of a reset is taken from the core's request and the
+APB side's acknowledge at the first edge at which the reset reaches the logic
+of its own side. The four phases are request (request high, acknowledge low),
+acknowledge (both high), release (request low, acknowledge high) and idle (both
+low). The restart, readback, interrupt and sweep rules were each seen to fail
+once on a scratch copy of the RTL or the testbench: a core request that never
+rises again after a reset of a configured core, a snapshot with PASS_COUNT
+bit 0 inverted, a drop event at every capture, and a sweep of 8 cycles.
+
+``tests/faults/status_release24.sh`` copies the RTL to
+``build/status_release24/``, applies the release 2.4 versions of
+``tsdf_frame_ctrl.sv`` and ``tsdf_apb_regs.sv`` from a patch, and runs the same
+testbench on the copy. It passes only when the run fails on the capture window
+rule, so a build error or a time-out fails it. Both run in the landing checks,
+and ``make status-check-xsim`` runs the testbench again in the four-state
+simulator. On the release 2.4 RTL the check fails on the capture window rule,
+in both simulators (run r91).
 
 Figures
 ~~~~~~~
@@ -725,7 +796,8 @@ For each, every output was compared with the clean RTL in every ``clk`` cycle of
 the eleven runs, data outputs only where their valid is high and ``apb_prdata``
 only while a read's access phase is on the bus.
 
-``status_ack`` held at 0 in the set term of the core's status request makes the
+In release 2.4's RTL, ``status_ack`` held at 0 in the set term of the core's
+status request made the
 request rise again one cycle after it fell. The APB side mostly misses the short
 low, keeps its acknowledge high and leaves the snapshot stale, in the
 instrumented copy for up to 724 ns.
