@@ -27,11 +27,10 @@ module tsdf_dispatch_track
   logic [SLOTS_PER_LANE-1:0][INDEX_BITS-1:0] slot_index;
   logic [1:0]                                head;
   logic [1:0]                                tail;
-  logic [2:0]                                begun;
   logic [SLOTS_PER_LANE-1:0]                 slot_match;
-  logic [1:0]                                due_slot;
-  logic                                      due_ready;
-  logic                                      offer_load;
+  logic [1:0]                                decide;
+  logic [1:0]                                credit;
+  logic                                      decide_step;
 
   // lookup
   always_comb begin
@@ -43,42 +42,17 @@ module tsdf_dispatch_track
   assign match = |slot_match;
   assign full = &held;
 
-  // Oldest brick whose read is still due. The bricks before it in the lane are
-  // the first ones from the head, and of those the first `begun` have begun
-  // their write-backs, so the brick at position p from the head may be
-  // requested when p <= begun + 1. Reads leave in the lane's brick order.
-  always_comb begin
-    due_slot = head;
-    due_ready = 1'b0;
-    for (int position = SLOTS_PER_LANE - 1; position >= 0; position--) begin
-      if (read_due[2'(head + 2'(position))]) begin
-        due_slot = 2'(head + 2'(position));
-        due_ready = 3'(position) <= begun + 3'd1;
-      end
-    end
-  end
-
-  // The request waits in a register of its own, which keeps the scan above off
-  // the path into the request port.
-  assign offer_load = due_ready & ~req_valid;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_valid <= 1'b0;
-    end else if (req_take) begin
-      req_valid <= 1'b0;
-    end else if (offer_load) begin
-      req_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (offer_load) begin
-      req_index <= slot_index[due_slot];
-    end
-  end
-
-  assign req_pending = (|read_due) | req_valid;
+  // read requests
+  // The bricks of the lane are decided in order at `decide`: a brick with a
+  // read due waits there until its request is taken, a new brick passes. Brick
+  // n may be decided once brick n - 2 has begun its write-back, so `credit`
+  // starts at two and counts write-backs begun less bricks decided. A brick
+  // begins its write-back only after it was decided, so credit stays within
+  // 0 to 2.
+  assign req_valid = held[decide] & read_due[decide] & (credit != 2'd0);
+  assign req_index = slot_index[decide];
+  assign decide_step = held[decide] & (credit != 2'd0) & (~read_due[decide] | req_take);
+  assign req_pending = |read_due;
 
   // checks
   // The check waits for a known reset, so that an unknown state at power-up is
@@ -88,9 +62,7 @@ module tsdf_dispatch_track
       assert (!(push && full));
       assert (!(pop && !held[head]));
       assert (!(pop && read_due[head]));
-      assert (!(req_take && !req_valid));
-      assert (!(wb_start && begun == 3'(SLOTS_PER_LANE)));
-      assert (!(pop && begun == 3'd0 && !wb_start));
+      assert (!(wb_start && credit == 2'd2));
     end
   end
 
@@ -101,21 +73,25 @@ module tsdf_dispatch_track
       read_due <= '0;
       head <= '0;
       tail <= '0;
-      begun <= '0;
+      decide <= '0;
+      credit <= 2'd2;
     end else begin
       if (pop) begin
         held[head] <= 1'b0;
         head <= head + 2'd1;
       end
-      if (offer_load) begin
-        read_due[due_slot] <= 1'b0;
+      if (req_take) begin
+        read_due[decide] <= 1'b0;
       end
       if (push) begin
         held[tail] <= 1'b1;
         read_due[tail] <= push_read;
         tail <= tail + 2'd1;
       end
-      begun <= begun + 3'(wb_start) - 3'(pop);
+      if (decide_step) begin
+        decide <= decide + 2'd1;
+      end
+      credit <= credit + 2'(wb_start) - 2'(decide_step);
     end
   end
 
