@@ -266,9 +266,9 @@ hold ``m_brick_tready`` low for a long time. The block requests a lane's read
 only once the write-back that frees the read's buffer has had its first beat
 accepted, so it never waits for a write-back beat that the fabric holds behind
 that read. The lanes keep 512 cycles a brick when the fabric takes write-backs
-at once and returns a read's first beat at most 3 cycles after accepting its
+at once and returns a read's first beat at most 4 cycles after accepting its
 request. A longer read latency costs throughput on bricks that are read (the
-workload takes 522 cycles a brick at 64 cycles, run r90).
+workload takes 521 cycles a brick at 64 cycles, run r90).
 
 The lanes' write-backs are ordered within each lane, and the order between
 lanes is free. The TLAST of ``s_depth`` and ``s_brick`` is not read, since the

@@ -442,12 +442,14 @@ the read while that write-back goes on, whatever the fabric does with the
 lane's later write-backs, so a fabric that serves a lane's reads and write-backs
 in request order, or serves reads first, cannot stop the block. A lane's reads
 leave in its brick order, and the lowest lane goes first when several are due.
-With a fabric that takes write-backs at once, the read of brick n + 2 comes while
+The dispatcher decides a lane's bricks in order with a credit that starts at
+two, rises with each write-back begun and falls with each brick decided. With a
+fabric that takes write-backs at once, the read of brick n + 2 comes while
 brick n streams out, and its stream-in follows that read-out word by word. A
 lane therefore keeps 512 cycles a brick only when a read's first beat comes at
-most 3 cycles after the request is accepted. A longer latency costs throughput
-on bricks that are read: the workload takes 513 cycles a brick at a latency of 4
-to 8 cycles and 522 at 64 (``scripts/read_latency.sh``, run r90).
+most 4 cycles after the request is accepted. A longer latency costs throughput
+on bricks that are read: the workload takes 513 cycles a brick at a latency of 5
+to 8 cycles and 521 at 64 (``scripts/read_latency.sh``, run r90).
 
 A brick whose index matches one that a lane still holds waits in the dispatcher
 until that copy's write-back ends, and is then read again. The fabric must return

@@ -935,3 +935,33 @@ area without SRAMs, in um².
      - 0
      - -
      - r85_release24.rst
+   * - r90
+     - bbd30b2
+     - bench with the ordered and read-priority fabrics on release 2.4 (every run that reads bricks stops) and after the repair (all pass), and the workload at fixed read latencies
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r90_fabric_status.rst
+   * - r91
+     - 40c0172
+     - status check through 512 core resets: passes, and fails on release 2.4's status handshake (capture window)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r90_fabric_status.rst
+   * - r92
+     - 1b336b2
+     - ``signoff run`` on the 1.35 GHz layout of the first repaired RTL: SIGNOFF FAIL, cell area 14,029 um² over the goal of 13,969.3 (and the record of release 2.4's figures)
+     - +9.6 (sign-off)
+     - 0
+     - +4.3 (sign-off)
+     - 0
+     - 0
+     - -
+     - r92_area.rst
