@@ -16,7 +16,7 @@ cases=(
   eco/refusal/use_design_cell.eco 'u_dispatch.u_probe.hit$_DFFE_PP_ is not a free spare (line 2)'
   eco/refusal/dff_clock_tied.eco "flip-flop late keeps its clock tied low (line 2)"
   eco/refusal/dff_scan_input.eco "late/SI is stitched into a scan chain by the stage, not by the change file (line 4)"
-  eco/refusal/dff_clock_on_data.eco "the clock of flip-flop late, net _000810_, comes from no clock port (line 3)"
+  eco/refusal/dff_clock_on_data.eco "the clock of flip-flop late, net _N_, comes from no clock port (line 3)"
   eco/refusal/dff_clock_sram_leaf.eco "the clock net of flip-flop late holds no register clock pin (line 3)"
   eco/refusal/dff_clock_gate_output.eco "the clock net of flip-flop late holds no register clock pin (line 3)"
 )
@@ -54,7 +54,8 @@ refusal() {
   status=$?
   after=$(sha256sum < "$input")
 
-  first=$(grep -m 1 '^metal eco: REFUSED' "$log" 2>/dev/null)
+  # A data net is named by synthesis, and its number changes with the netlist, so it is compared as _N_.
+  first=$(grep -m 1 '^metal eco: REFUSED' "$log" 2>/dev/null | sed -E 's/, net _[0-9]+_,/, net _N_,/')
   if [ "$status" -eq 0 ]; then
     echo "FAIL  $file was accepted, see $log"
     failed=$((failed + 1))
