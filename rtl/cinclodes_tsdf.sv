@@ -102,6 +102,7 @@ module cinclodes_tsdf #(
   logic                    clear_done;
   logic [15:0]             drop_count;
   logic [11:0]             alloc_count;
+  logic [LANES-1:0]        wb_first;
   logic [LANES-1:0]        wb_start;
   logic [LANES-1:0]        wb_done;
   logic [LANES-1:0]        lane_idle;
@@ -343,7 +344,6 @@ module cinclodes_tsdf #(
       .mrg_addr       (mrg_addr),
       .mrg_valid      (mrg_valid[l]),
       .mrg_data       (mrg_data[l]),
-      .wb_start       (wb_start[l]),
       .wb_done        (wb_done[l]),
       .flush          (m_breq_flush),
       .s_brick_tvalid (s_brick_tvalid[l]),
@@ -356,6 +356,23 @@ module cinclodes_tsdf #(
       .m_brick_tlast  (m_brick_tlast[l]),
       .m_brick_tuser  (m_brick_tuser[12*l +: 12])
     );
+  end
+
+  // write-back starts
+  // wb_start follows the first beat of each lane's write-back taken at the
+  // port. It is kept out of the lane, whose logic stays as it was.
+  always_ff @(posedge clk) begin
+    if (rst_core) begin
+      wb_first <= '1;
+      wb_start <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        if (m_brick_tvalid[l] & m_brick_tready[l]) begin
+          wb_first[l] <= m_brick_tlast[l];
+        end
+      end
+      wb_start <= m_brick_tvalid & m_brick_tready & wb_first;
+    end
   end
 
   // model window merge

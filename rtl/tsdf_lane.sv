@@ -22,7 +22,6 @@ module tsdf_lane
   // assignments and write-back
   input  logic          asg_valid,
   input  brick_t        asg_brick,
-  output logic          wb_start,
   output logic          wb_done,
   output logic          lane_idle,
   output logic          lane_active,
@@ -109,7 +108,6 @@ module tsdf_lane
   logic         fill_zero;
   logic [63:0]  fill_data;
   logic         out_room;
-  logic         wb_first;
   logic         port_empty;
   logic         drain_read;
   logic         drain_buf;
@@ -608,18 +606,10 @@ module tsdf_lane
 
   assign m_brick_tdata = ~port_data;
 
-  // wb_start follows the first beat of a write-back taken at the port, wb_done
-  // its last.
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_first <= 1'b1;
-      wb_start <= 1'b0;
       wb_done <= 1'b0;
     end else begin
-      if (m_brick_tvalid & m_brick_tready) begin
-        wb_first <= m_brick_tlast;
-      end
-      wb_start <= m_brick_tvalid & m_brick_tready & wb_first;
       wb_done <= m_brick_tvalid & m_brick_tready & m_brick_tlast;
     end
   end
