@@ -48,8 +48,8 @@ $(FLOW_OUT)/synth.done: $(FLOW_OUT)/synth.key
 
 # floorplan
 # A grade that takes its pins from the grade of record has that floorplan made first.
-export PINS_FROM
-$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/synth.v $(PINS_FROM),$(FLOW_OUT)/floorplan.odb))
+export PIN_PLAN
+$(eval $(call stage_key,floorplan,synth,$(PNR_VERSION) threads=$(FLOW_THREADS),flow/floorplan.tcl $(LAYOUT_SETTINGS) $(FLOW_OUT)/synth.v $(PIN_PLAN),$(FLOW_OUT)/floorplan.odb))
 ifneq ($(PINS_FROM),)
 .PHONY: pins-from
 $(FLOW_OUT)/floorplan.key: pins-from

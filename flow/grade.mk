@@ -12,6 +12,8 @@ DESIGN_FILE := design.json
 SDC_FUNC := constraints/func.sdc
 GRADE_SETTINGS :=
 PINS_FROM :=
+# The pins stay where release 2.4 has them (flow/pins.def, written by scripts/pin_plan.py from its floorplan).
+PIN_PLAN := flow/pins.def
 else ifeq ($(GRADE),1p5ghz)
 GRADE_NAME := $(DESIGN)_1p5ghz
 DESIGN_FILE := design_1p5ghz.json
@@ -19,6 +21,7 @@ SDC_FUNC := constraints/func_1p5ghz.sdc
 GRADE_SETTINGS := flow/grade_1p5ghz.tcl
 # The pins stand where the grade of record's floorplan has them.
 PINS_FROM := $(BUILD)/$(DESIGN)/floorplan.def
+PIN_PLAN := $(PINS_FROM)
 else
 $(error GRADE '$(GRADE)' is none of $(GRADES))
 endif

@@ -71,8 +71,8 @@ set tap_distance 25
 set pin_hor_layer M4
 set pin_ver_layer M5
 set pin_corner_avoidance 4.32
-# DEF of another floorplan whose pins this one takes (PINS_FROM, from flow/grade.mk), else none
-set pins_from [expr {[info exists ::env(PINS_FROM)] ? $::env(PINS_FROM) : ""}]
+# DEF whose pins this floorplan takes (PIN_PLAN, from flow/grade.mk), else the placer places them
+set pins_from [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : ""}]
 # Brick pins start this far into their stripe and stand this many M5 tracks apart.
 set brick_pin_inset 2.16
 set brick_pin_step 2
