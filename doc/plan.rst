@@ -1025,7 +1025,9 @@ two M5 tracks apart from 2.16 um into the stripe, in one order (the valid,
 ready and last pins, then TUSER, then the data bits of ``s_brick`` and
 ``m_brick`` in turn). Lane 0's run from 4.332 to 30.540 um, over the lane's
 logic west of its SRAM column, and every other lane's are lane 0's moved by the
-lane pitch, which the target check holds. The pin placer then places the rest.
+lane pitch, which the target check holds. The other pins stand where the pin
+placer put them for release 2.4's netlist. ``flow/pins.def`` holds that plan
+(written by ``scripts/pin_plan.py``), so a change of the netlist moves no pin.
 At three
 lanes the edge would hold 839 pins and at two lanes 565.
 

@@ -200,8 +200,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set x [expr {$x + $brick_pin_step * $track_pitch}]
   }
 }
-# The other pins go where the placer puts them by the netlist, or where the grade of record has them, so that
-# both grades share one footprint.
+# The other pins go where the placer puts them by the netlist, or where a pin plan has them: release 2.4's for
+# the grade of record, so that a new netlist moves no pin, and the grade of record's for the 1.5 GHz grade, so
+# that both grades share one footprint.
 if {$pins_from eq ""} {
   set_io_pin_constraint -region top:[expr {$x0 + $lanes * $lane_pitch}]-$x1 \
     -pin_names [concat m_breq_valid m_breq_ready [bits m_breq_lane 2] [bits m_breq_index 12] m_breq_flush]
