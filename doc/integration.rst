@@ -260,6 +260,11 @@ on them and cannot check them.
   reads, drops any write-back packet whose last beat it has not seen, and keeps
   every ``s_brick_tvalid`` low once it has done so.
 
+The rules below hold for the RTL from commit bbd30b2 on, which is laid out but
+not yet released (runs r93 and r94). Release 2.4 requests a read when the brick
+is assigned, and a fabric that serves a lane's reads and write-backs in request
+order, or serves reads first, can stop it.
+
 Nothing else is asked of the fabric. It may serve each lane's reads and
 write-backs in the order they were requested, or serve reads first, and it may
 hold ``m_brick_tready`` low for a long time. The block requests a lane's read

@@ -28,19 +28,32 @@ muxes (38 um²) were the tracker's request registers with their 12-bit index
 and its scan. The layout then added 41.6 um² of buffers. A first layout without
 the request register had 13,929.3 um² but only 1.1 ps of setup at 1.5 GHz.
 
+Two more changes followed, each tried in the flow before the clean-clone runs.
 Commit 6a751b4 keeps the rule and drops the scan and the register: a lane's
 bricks are decided in order at one pointer with a credit of two, eight
-flip-flops a lane. Its flow layouts, built in the work tree:
+flip-flops a lane. Its layouts also moved 312 of the 1,468 pins against release
+2.4, because the floorplan let the pin placer place every pin but the brick
+pins and ``clk`` by the netlist (APB, ``pclk``, ``presetn``, ``rst_n``,
+``m_model``, ``m_breq``, most of ``s_depth``, half of ``s_vis``, ``scan_out``
+and ``test_mode``). Commit 15d04fe places every pin from ``flow/pins.def``,
+release 2.4's pins written from its floorplan rebuilt at d7255e7, and 38d0ce9
+moves the write-back start out of the lane into the top level, so that the lane
+is the RTL of release 2.4 and synthesizes to 5,026.0 um² against 5,025.4.
 
-===========================  ===============  ===============  ===============
-figure (flow)                release 2.4      1b336b2          6a751b4
-===========================  ===============  ===============  ===============
-1.35 GHz cells (um²)         13,822.6         14,029.1         13,964.9
-1.35 GHz setup, hold (ps)    +9.4, +4.6       +9.7, +4.2       +6.9, +4.3
-1.5 GHz cells (um²)          14,398.6         14,502.0         14,467.0
-1.5 GHz setup, hold (ps)     +4.1, +4.6       +5.9, +2.9       +5.3, +3.5
-synthesized area with SRAMs  28,763.5         28,901.0         28,849.3
-===========================  ===============  ===============  ===============
+======================================  ===========  ===========  ===========  ===========
+figure (flow)                           release 2.4  1b336b2      6a751b4      15d04fe
+======================================  ===========  ===========  ===========  ===========
+1.35 GHz cells (um²)                    13,822.6     14,029.1     13,964.9     13,920.6
+1.35 GHz setup, hold (ps)               +9.4, +4.6   +9.7, +4.2   +6.9, +4.3   +9.5, +4.4
+1.5 GHz cells (um²)                     14,398.6     14,502.0     14,467.0     14,357.7
+1.5 GHz setup, hold (ps)                +4.1, +4.6   +5.9, +2.9   +5.3, +3.5   +5.9, +3.9
+synthesized area with SRAMs (um²)       28,763.5     28,901.0     28,849.3     28,804.9
+one lane in synthesis (um²)             5,025.4      5,041.7      5,037.2      5,026.0
+pins where release 2.4 has them         1,468        1,156        1,156        1,468
+======================================  ===========  ===========  ===========  ===========
 
-Release 2.4's column is its sign-off (runs r85 and r86). The goals are 13,969.3
-and 14,530 um², so the 1.35 GHz grade keeps only 4.4 um² of room.
+Release 2.4's column is its sign-off (runs r85 and r86) but for the synthesis
+rows, which are its rebuilt synthesis. The goals are 13,969.3 and 14,530 um².
+The pin plan alone, with the lane's own write-back start, gave 13,972.6 um² at
+1.35 GHz, 3.3 um² over the goal. The release is the next commit, 0acdc4e, which
+changes a comment of the floorplan script (runs r93 and r94).

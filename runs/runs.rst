@@ -965,3 +965,33 @@ area without SRAMs, in um².
      - 0
      - -
      - r92_area.rst
+   * - r93
+     - 0acdc4e
+     - clean clone, ``make signoff`` with ``--record``, 1.35 GHz, repaired RTL and release 2.4's pins: SIGNOFF PASS, every project script passing
+     - +9.6 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - -
+     - r93_repaired_layouts.rst
+   * - r94
+     - 0acdc4e
+     - clean clone, ``make GRADE=1p5ghz signoff`` with ``--record``: SIGNOFF PASS; the timing correlation fails (input budgets, 3.3 ps)
+     - +2.7 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - 0
+     - -
+     - r93_repaired_layouts.rst
+   * - r95
+     - 0acdc4e
+     - CI trial, ``.ci/run`` with an empty ``HOME``: 34 of 34 steps passed in 1,945 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r93_repaired_layouts.rst
