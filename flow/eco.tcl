@@ -117,6 +117,39 @@ proc hold_ends {margin output_margin} {
   return $ends
 }
 
+# A cell in front of the end's pin delays every path to the end, the longest ones too. The input pins of the
+# end's shortest path (at the corner where its hold is worst) are tried from the end backwards, and the cell stays in
+# front of the first pin through which setup keeps the floor, at that pin and at the end, and where the end's hold
+# improves. Returns the cell, or "" where no pin serves.
+proc branch_hold_buffer {pin cell floor} {
+  set hold_before [get_property $pin slack_min]
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if {$path_end eq ""} { return "" }
+  # The first point is the start: an input port or the launching register's clock pin.
+  set loads {}
+  foreach point [lrange [get_property $path_end points] 1 end] {
+    set load [get_property $point pin]
+    if {[sta::Pin_is_top_level_port $load] || [get_property $load direction] ne "input"} continue
+    if {[get_full_name $load] eq [get_full_name $pin]} continue
+    set loads [linsert $loads 0 $load]
+  }
+  foreach load $loads {
+    if {[get_property $load slack_max] < $floor} continue
+    set load_name [get_full_name $load]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $load -buffer_name hold -net_name hold_net]
+    if {$buffer eq ""} { error "no hold buffer was inserted at $load_name" }
+    set load [get_pins $load_name]
+    if {[get_property $load slack_max] >= $floor && [get_property $pin slack_max] >= $floor \
+        && [get_property $pin slack_min] > $hold_before} {
+      puts [format "eco hold branch: %s before %s, hold at %s %.1f to %.1f ps, setup through the pin %.1f ps" $cell \
+        $load_name [get_full_name $pin] $hold_before [get_property $pin slack_min] [get_property $load slack_max]]
+      return $buffer
+    }
+    remove_buffers $buffer
+  }
+  return ""
+}
+
 # threshold swaps of {instance slack twin original}, taken back where the slack falls under the margin
 proc try_swaps {candidates margin} {
   foreach candidate $candidates {
@@ -176,7 +209,9 @@ if {$setup_worst < $setup_margin} {
 # only where setup stays above its margin, or the floor that a grade sets. The cell is the smallest whose delay at FF with a light load (about 12,
 # 19, 26 and 33 ps for HB1 to HB4) covers the end's shortfall, else HB4. repair_timing -hold also pads the ends
 # that just meet the margin, which took over 1,500 cells and 8,000 rerouted nets here. Where the cell would take
-# setup under that, the cells that a grade lists as fallbacks are tried in turn.
+# setup under that, the cells that a grade lists as fallbacks are tried in turn. Where all of them would, the cell
+# goes in front of an input pin of the end's shortest path instead (branch_hold_buffer), where it delays only the
+# paths through that pin.
 set hold_delays {12.0 19.0 26.0}
 set hold_floor [expr {$hold_setup_floor eq "" ? $setup_margin : $hold_setup_floor}]
 set refused [dict create]
@@ -205,6 +240,9 @@ for {set round 0} {$round < 4} {incr round} {
         if {[get_property $pin slack_max] >= $hold_floor} { break }
         remove_buffers $buffer
         set buffer ""
+      }
+      if {$buffer eq ""} {
+        set buffer [branch_hold_buffer $pin $cell $hold_floor]
       }
       if {$buffer eq ""} {
         dict set refused $name 1
