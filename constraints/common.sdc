@@ -31,85 +31,55 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # port budgets
-# Budgets count from the mean clock arrival at the registers once the tree is built. The reference register of
-# each budget is the one nearest the mean at the corner where its check binds: the slow corner's for the -max
-# budgets (setup) and the fast corner's for the -min budgets (hold), the two set apart by -add_delay. A session of
-# one corner, as each of the sign-off's is, gets that register of its corner for both from at_mean_arrival. In a
-# session of both corners, as the flow's stages load them, at_mean_arrival gives one register near both means,
-# which can sit a few ps from the slow corner's mean and so from the sign-off's reference, so the register of each
-# corner is picked here from the latencies that the same helper measures at each corner.
+# Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
-proc budget_references {clock} {
-  if {[info commands ::clock_arrival::sinks] ne ""} {
-    set found [::clock_arrival::sinks $clock]
-    if {[dict size $found] > 1} {
-      set references {}
-      foreach corner {slow fast} {
-        if {![dict exists $found $corner]} { error "budget_references: $clock has no corner $corner among [dict keys $found]" }
-        set pins [dict get $found $corner]
-        set mean [::clock_arrival::mean $pins]
-        set ranked [lmap {pin time} $pins { list [expr {abs($time - $mean)}] [get_full_name $pin] $pin }]
-        lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off name pin
-        puts [format "budget reference: %s %s %s, %.2f ps from the mean" $clock $corner $name $off]
-        dict set references $corner [list -clock $clock -reference_pin $pin]
-      }
-      return $references
-    }
-  }
-  set outside [at_mean_arrival $clock]
-  dict create slow $outside fast $outside
-}
-set clk_references [budget_references clk]
-set pclk_references [budget_references pclk]
-set clk_late [dict get $clk_references slow]
-set clk_early [dict get $clk_references fast]
-set pclk_late [dict get $pclk_references slow]
-set pclk_early [dict get $pclk_references fast]
+set clk_outside [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
 
 # depth window in, model window out
 set depth_inputs [get_ports {s_depth_tvalid s_depth_tdata[*] s_depth_tlast s_depth_tuser[*] m_model_tready}]
 set depth_outputs [get_ports {s_depth_tready m_model_tvalid m_model_tdata[*] m_model_tlast}]
-set_input_delay {*}$clk_late -max 330.0 $depth_inputs
-set_input_delay {*}$clk_early -min -add_delay 0.0 $depth_inputs
-set_output_delay {*}$clk_late -max 330.0 $depth_outputs
-set_output_delay {*}$clk_early -min -add_delay 0.0 $depth_outputs
+set_input_delay {*}$clk_outside -max 330.0 $depth_inputs
+set_input_delay {*}$clk_outside -min 0.0 $depth_inputs
+set_output_delay {*}$clk_outside -max 330.0 $depth_outputs
+set_output_delay {*}$clk_outside -min 0.0 $depth_outputs
 
 # visible bricks
 set vis_inputs [get_ports {s_vis_tvalid s_vis_tdata[*] s_vis_tlast}]
 set vis_outputs [get_ports {s_vis_tready}]
-set_input_delay {*}$clk_late -max 300.0 $vis_inputs
-set_input_delay {*}$clk_early -min -add_delay 0.0 $vis_inputs
-set_output_delay {*}$clk_late -max 300.0 $vis_outputs
-set_output_delay {*}$clk_early -min -add_delay 0.0 $vis_outputs
+set_input_delay {*}$clk_outside -max 300.0 $vis_inputs
+set_input_delay {*}$clk_outside -min 0.0 $vis_inputs
+set_output_delay {*}$clk_outside -max 300.0 $vis_outputs
+set_output_delay {*}$clk_outside -min 0.0 $vis_outputs
 
 # brick requests and brick streams
 set brick_inputs [get_ports {m_breq_ready s_brick_tvalid[*] s_brick_tdata[*] s_brick_tlast[*] m_brick_tready[*]}]
 set brick_outputs [get_ports {m_breq_valid m_breq_lane[*] m_breq_index[*] m_breq_flush s_brick_tready[*] m_brick_tvalid[*] m_brick_tdata[*] m_brick_tlast[*] m_brick_tuser[*]}]
-set_input_delay {*}$clk_late -max 400.0 $brick_inputs
-set_input_delay {*}$clk_early -min -add_delay 0.0 $brick_inputs
-set_output_delay {*}$clk_late -max 400.0 $brick_outputs
-set_output_delay {*}$clk_early -min -add_delay 0.0 $brick_outputs
+set_input_delay {*}$clk_outside -max 400.0 $brick_inputs
+set_input_delay {*}$clk_outside -min 0.0 $brick_inputs
+set_output_delay {*}$clk_outside -max 400.0 $brick_outputs
+set_output_delay {*}$clk_outside -min 0.0 $brick_outputs
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq}]
-set_input_delay {*}$pclk_late -max 2000.0 $apb_inputs
-set_input_delay {*}$pclk_early -min -add_delay 0.0 $apb_inputs
-set_output_delay {*}$pclk_late -max 2000.0 $apb_outputs
-set_output_delay {*}$pclk_early -min -add_delay 0.0 $apb_outputs
+set_input_delay {*}$pclk_outside -max 2000.0 $apb_inputs
+set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
+set_output_delay {*}$pclk_outside -max 2000.0 $apb_outputs
+set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
 
 # scan chains
 # Chains 0 to 15 shift in clk and chain 16 in pclk, with a fifth of the period left outside.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$clk_late -max [expr {0.2 * $clk_period}] $clk_scan_inputs
-set_input_delay {*}$clk_early -min -add_delay 0.0 $clk_scan_inputs
-set_output_delay {*}$clk_late -max [expr {0.2 * $clk_period}] $clk_scan_outputs
-set_output_delay {*}$clk_early -min -add_delay 0.0 $clk_scan_outputs
-set_input_delay {*}$pclk_late -max [expr {0.2 * $pclk_period}] [get_ports {scan_in[16]}]
-set_input_delay {*}$pclk_early -min -add_delay 0.0 [get_ports {scan_in[16]}]
-set_output_delay {*}$pclk_late -max [expr {0.2 * $pclk_period}] [get_ports {scan_out[16]}]
-set_output_delay {*}$pclk_early -min -add_delay 0.0 [get_ports {scan_out[16]}]
+set_input_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max [expr {0.2 * $clk_period}] $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
+set_input_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports {scan_in[16]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[16]}]
+set_output_delay {*}$pclk_outside -max [expr {0.2 * $pclk_period}] [get_ports {scan_out[16]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[16]}]
 
 # asynchronous resets
 # Each reset counts from an edge of its own clock, and the bounds below take the place of its timing checks.

@@ -104,17 +104,8 @@ proc read_corner {corner} {
 }
 
 # constraints before and after the tree
-# The port budgets count from the mean clock arrival once the tree is built, so the SDC is read again then. Its
-# hold budgets are set with -add_delay beside the setup budgets, because they count from another register, so the
-# port delays of the earlier reading, which count from no register, would stay beside them (a hold of -224 ps at
-# FF in the tree stage). They are taken out before the second reading.
+# The port budgets count from the mean clock arrival once the tree is built, so the SDC is read again then.
 proc read_constraints {sdc tree_built {test_inputs free}} {
-  if {$tree_built && [llength [all_clocks]]} {
-    foreach clock [all_clocks] {
-      unset_input_delay -clock [get_name $clock] [all_inputs]
-      unset_output_delay -clock [get_name $clock] [all_outputs]
-    }
-  }
   set ::clock_tree_built $tree_built
   read_sdc $sdc
   # The test inputs stay free in the flow's stages, as in placement. A reading keeps the mode's values.
