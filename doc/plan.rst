@@ -1519,7 +1519,15 @@ incremental route moves after the repair, 1.2 to 2.3 ps in run r81, and it is
 5 ps in both grades. The threshold swaps spend setup down to the setup margin,
 and the route after them took up to 1.7 ps. A hold buffer stays where setup
 keeps the setup margin (10 ps at 1.35 GHz, 6 ps at 1.5 GHz) or, in the 1.5 GHz
-grade, 2 ps, since a delay cell there costs about 14 ps of setup at SS.
+grade, 2 ps, since a delay cell there costs about 14 ps of setup at SS. Where
+no cell in front of the end keeps that, the cell goes in front of an input pin
+of the end's shortest path instead, the nearest to the end through which setup
+keeps it, so that only the paths through that pin are delayed. On a 1.5 GHz
+layout of run r97, ``g_lane[3].u_lane.out_valid`` had 17.8 ps of setup and
+needed 13.5 ps more hold. Its shortest path enters the last gate at A1, with
+53 to 90 ps of setup, and its longest at A2, and an HB2xp67 in front of A1 took
+its hold from -8.5 to +10.3 ps (run r98). The layouts of runs r93 and r94 need
+no such cell.
 
 Four lanes: broadcasts, feed and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -995,3 +995,83 @@ area without SRAMs, in um².
      - -
      - -
      - r93_repaired_layouts.rst
+   * - r96
+     - scratch
+     - constraints of e2a941f read on r94's layout: correlation sessions within -2.4 to +0.3 ps, ``signoff run --only timing`` passes
+     - +2.7 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - -
+     - -
+     - -
+     - r96_reference_registers.rst
+   * - r97
+     - e2a941f
+     - clean clones, layout stages of both grades: tree stage reads hold -224.5 ps; one 1.5 GHz end refused by the ECO stage
+     - +5.4 (flow, 1.5 GHz)
+     - -
+     - -8.4 (flow, 1.5 GHz)
+     - 0
+     - 0
+     - -
+     - r96_reference_registers.rst
+   * - r98
+     - scratch
+     - r97's 1.5 GHz ECO stage with b5eb4a4's branch hold cell
+     - +4.7 (flow)
+     - -
+     - +4.7 (flow)
+     - 0
+     - 0
+     - -
+     - r96_reference_registers.rst
+   * - r99
+     - da8d4f1
+     - clean clone, ``make signoff`` with ``--record``, 1.35 GHz: SIGNOFF PASS; the timing correlation fails (input budgets, -5.7 ps)
+     - +9.8 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - -
+     - r96_reference_registers.rst
+   * - r100
+     - da8d4f1
+     - clean clone, ``make GRADE=1p5ghz signoff``: stopped by hand after 24 passed checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r96_reference_registers.rst
+   * - r101
+     - da8d4f1
+     - CI trial, ``.ci/run`` with an empty ``HOME``: 34 of 34 steps passed in 1,701 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r96_reference_registers.rst
+   * - r102
+     - scratch
+     - the sign-off's timer picks the reference registers on r99's layout, one session a corner and mode: the sign-off's registers
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r96_reference_registers.rst
+   * - r103
+     - 821a7e8
+     - CI trial, ``.ci/run`` with an empty ``HOME``: 34 of 34 steps passed in 1,727 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r96_reference_registers.rst
