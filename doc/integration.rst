@@ -249,7 +249,7 @@ specification*, section "Clocks, resets and modes".
 Memory fabric
 -------------
 
-The fabric on the north edge must keep three rules, because the block depends
+The fabric on the north edge must keep four rules, because the block depends
 on them and cannot check them.
 
 - A lane's reads return on that lane's ``s_brick`` stream in request order, one
@@ -259,6 +259,10 @@ on them and cannot check them.
 - While ``m_breq_flush`` is high, the fabric cancels the block's outstanding
   reads, drops any write-back packet whose last beat it has not seen, and keeps
   every ``s_brick_tvalid`` low once it has done so.
+- Once the fabric has accepted the first beat of a lane's write-back, it takes
+  the rest without waiting for a read that the lane requested after that beat,
+  because the lane writes that read into the buffer that the write-back is
+  leaving.
 
 The rules below hold for the RTL from commit bbd30b2 on, which is laid out but
 not yet released (runs r93 and r94). Release 2.4 requests a read when the brick
@@ -266,14 +270,21 @@ is assigned, and a fabric that serves a lane's reads and write-backs in request
 order, or serves reads first, can stop it.
 
 Nothing else is asked of the fabric. It may serve each lane's reads and
-write-backs in the order they were requested, or serve reads first, and it may
-hold ``m_brick_tready`` low for a long time. The block requests a lane's read
-only once the write-back that frees the read's buffer has had its first beat
-accepted, so it never waits for a write-back beat that the fabric holds behind
-that read. The lanes keep 512 cycles a brick when the fabric takes write-backs
-at once and returns a read's first beat at most 4 cycles after accepting its
-request. A longer read latency costs throughput on bricks that are read (the
-workload takes 521 cycles a brick at 64 cycles, run r90).
+write-backs in the order they were requested, or serve reads before
+write-backs that it has not begun, and it may hold ``m_brick_tready`` low for a
+long time. The block requests a lane's read only once the write-back that frees
+the read's buffer has had its first beat accepted, so with the fourth rule it
+never waits for a write-back beat that the fabric holds behind that read. A
+fabric that takes no beat of a lane's write-back while a read of that lane is
+outstanding breaks the fourth rule and stops the block early in the first pass
+that reads bricks back.
+
+Read latency here counts the cycles from the clock edge that accepts a read
+request on ``m_breq`` to the edge that accepts the read's first beat on
+``s_brick``. The lanes keep 512 cycles a brick when the fabric takes
+write-backs at once and its read latency is at most 3 cycles. A longer read
+latency costs throughput on bricks that are read: the workload takes 513 cycles
+a brick at 4 to 8 cycles and 521 at 63 cycles (run r104).
 
 The lanes' write-backs are ordered within each lane, and the order between
 lanes is free. The TLAST of ``s_depth`` and ``s_brick`` is not read, since the

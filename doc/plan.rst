@@ -438,18 +438,24 @@ The read of a brick that already existed is requested only once the brick two
 before it in the same lane, which holds the buffer that it will use, has had the
 first beat of its write-back accepted on ``m_brick``. A brick with at most one
 brick ahead of it in the lane is requested at once. The lane can then take every beat of
-the read while that write-back goes on, whatever the fabric does with the
-lane's later write-backs, so a fabric that serves a lane's reads and write-backs
-in request order, or serves reads first, cannot stop the block. A lane's reads
+the read while that write-back goes on, provided that the fabric, once it has
+accepted the first beat of a write-back, takes the rest without waiting for a
+read that the lane requested after that beat (integration notes, "Memory
+fabric"). A fabric that serves a lane's reads and write-backs in request order,
+or serves reads before write-backs that it has not begun, keeps that rule and
+cannot stop the block. One that takes no write-back beat of a lane while a read
+of that lane is outstanding breaks it, and the lane stops: the buffer of the
+read is the one that the held write-back is leaving. A lane's reads
 leave in its brick order, and the lowest lane goes first when several are due.
 The dispatcher decides a lane's bricks in order with a credit that starts at
 two, rises with each write-back begun and falls with each brick decided. With a
 fabric that takes write-backs at once, the read of brick n + 2 comes while
 brick n streams out, and its stream-in follows that read-out word by word. A
-lane therefore keeps 512 cycles a brick only when a read's first beat comes at
-most 4 cycles after the request is accepted. A longer latency costs throughput
-on bricks that are read: the workload takes 513 cycles a brick at a latency of 5
-to 8 cycles and 521 at 64 (``scripts/read_latency.sh``, run r90).
+lane therefore keeps 512 cycles a brick only when the read latency, the cycles
+from the clock edge that accepts a read request to the edge that accepts the
+read's first beat, is at most 3 cycles. A longer latency costs throughput on
+bricks that are read: the workload takes 513 cycles a brick at a latency of 4 to
+8 cycles and 521 at 63 (``scripts/read_latency.sh``, run r104).
 
 A brick whose index matches one that a lane still holds waits in the dispatcher
 until that copy's write-back ends, and is then read again. The fabric must return

@@ -1075,3 +1075,13 @@ area without SRAMs, in um².
      - -
      - -
      - r96_reference_registers.rst
+   * - r104
+     - bc6938d
+     - read latency bench (``scripts/read_latency.sh``) with the fabric's request and first-beat edges printed: 512 cycles a brick up to 3 cycles, 513 at 4 to 8, 521 at 63
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r104_read_latency.rst

@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Workload bench at fixed fabric read latencies (cycles from an accepted read request to its first beat). The
-# bench's fabric returns a read one cycle after the request; this builds a copy of the testbench in which
-# +read_latency=N sets that delay, so that the latency the lanes hide can be read off. Outside CI.
+# Workload bench at fixed fabric read latencies. Each argument N is the setting of the fabric copy's read latency:
+# the read's first beat is accepted max(1, N - 1) cycles after the clock edge that accepts its request, so N = 4 is
+# a read latency of 3 cycles in the specification's count, and N = 1 and N = 2 are both the bench's own fabric (1
+# cycle). This builds a copy of the testbench in which +read_latency=N sets it, so that the latency the lanes hide
+# can be read off. Outside CI.
 #   scripts/read_latency.sh 1 64 256 ...
 set -uo pipefail
 cd "$(dirname "$0")/.."
