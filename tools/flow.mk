@@ -13,7 +13,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null | head -n 1)
 synth_command = TOP=$(DESIGN) gatesyn tools/synth.tcl $(1) $(2) $(3) > $(4) 2>&1
 
 # $(call pnr_command,SCRIPT,LOG,ENVIRONMENT)
-pnr_command = env $(3) FLOW_OUT=$(FLOW_OUT) DESIGN=$(DESIGN) laypnr -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
+pnr_command = env $(3) FLOW_OUT=$(FLOW_OUT) DESIGN=$(DESIGN) LAYOUT_THREADS=$(FLOW_THREADS) laypnr -threads $(FLOW_THREADS) -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call klayout_command,SCRIPT,VARIABLES,LOG): a KLayout script in batch mode, VARIABLES as NAME=VALUE words
 klayout_command = QT_QPA_PLATFORM=offscreen klayout -zz -r $(1) $(foreach pair,$(2),-rd $(pair)) > $(3) 2>&1

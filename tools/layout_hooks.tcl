@@ -46,3 +46,11 @@ proc repair_area_for_period {ratio} {
 proc time_inputs_apart {} {
   set_joint_inputs 0
 }
+
+# a layout script in a session of its own, with NAME=VALUE words for its environment, at the stage's thread count
+proc layout_session {script log environment} {
+  if {![info exists ::env(LAYOUT_THREADS)]} { error "layout_session: LAYOUT_THREADS is not set" }
+  if {[catch {exec env {*}$environment laypnr -threads $::env(LAYOUT_THREADS) -no_splash -exit $script > $log 2>@1}]} {
+    error "the session of $script failed, see $log"
+  }
+}
