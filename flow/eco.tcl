@@ -417,13 +417,24 @@ if {$violations || $antennas || $faults} {
 }
 
 # timing on extracted wires
+# The slacks come from a session of its own on the output (flow/final_reading.tcl), since the extracted wires can
+# move the port budgets' reference registers. Leakage, area and the electrical checks don't depend on them.
 extract_layout $out/$output.def $out/$output.spef
 read_parasitics $out/$output.spef
-set slacks_after [corner_slacks]
 set leakage_after [leakage $out/eco${pass}_power_after.json]
 report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+layout_session [file join [file dirname [info script]] final_reading.tcl] $out/${output}_reading.log \
+  [list DATABASE=$out/$output.odb SPEF=$out/$output.spef SDC_FUNC=$::env(SDC_FUNC) REPORT=$out/${output}_slacks.tsv \
+    SUMMARY=$out/${output}_reading.txt "TITLE=the ECO stage's final reading (pass $pass)"]
+set channel [open $out/${output}_reading.txt]
+set figures [lindex [split [string trim [read $channel]] \n] end]
+close $channel
+if {[llength $figures] != 5} { error "the final reading of $output gave '$figures', see $out/${output}_reading.log" }
+lassign $figures slow_setup slow_hold fast_setup fast_hold cells
+set slacks_after [list "slow setup" [format %.1f $slow_setup] "slow hold" [format %.1f $slow_hold] \
+  "fast setup" [format %.1f $fast_setup] "fast hold" [format %.1f $fast_hold]]
 puts "eco slack after: [format_slacks $slacks_after] (ps)"
 puts [format "eco leakage: %.3f mW before, %.3f mW after (slow corner)" $leakage_before $leakage_after]
-flow_summary eco [format "routed with %d router violations, %d antenna violations, extracted" $violations $antennas]
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
-write_end_slacks $out/${output}_slacks.tsv "the ECO stage's final reading (pass $pass)"
+puts [format "eco: routed with %d router violations, %d antenna violations, extracted, setup %.1f ps (slow), hold %.1f ps (fast), %d cells" \
+  $violations $antennas $slow_setup $fast_hold $cells]

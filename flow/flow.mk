@@ -131,7 +131,7 @@ $(FLOW_OUT)/netlist.done: $(FLOW_OUT)/netlist.key
 
 # clock tree, routing, ECO, GDS and hand-off views
 .PHONY: cts route eco gds views picture clock-check
-ROUTE_SETTINGS := $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/timing_residuals.tsv tools/layout_hooks.tcl
+ROUTE_SETTINGS := $(LAYOUT_SETTINGS) flow/route_settings.tcl flow/references.tcl flow/final_reading.tcl flow/timing_residuals.tsv tools/layout_hooks.tcl
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 # OpenROAD's extractor, which the layout stages call for the parasitics that they time
 OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)

@@ -21,7 +21,7 @@ out=$copy/build/$name
 
 config=signoff/${name}_eco_$trial.toml
 for file in "$case_dir/trial.patch" "$case_dir/change.eco" "$config" \
-  "$base/eco.done" "$base/final.odb" "$base/final.def" "$base/final.spef" "$base/slices.map"; do
+  "$base/eco.done" "$base/final.odb" "$base/final.def" "$base/final.spef" "$base/final.spef.references" "$base/slices.map"; do
   test -f "$file" || { echo "trial $trial: $file is missing"; exit 1; }
 done
 
@@ -34,7 +34,7 @@ echo "trial $trial: $(grep -c '^+++ ' "$case_dir/trial.patch") RTL files patched
 
 # the base layout, which the copy's make takes as built, and the base synthesis beside the trial's own
 mkdir -p "$out"
-for file in final.odb final.def final.spef slices.map eco.done synth.v; do
+for file in final.odb final.def final.spef final.spef.references slices.map eco.done synth.v; do
   cp "$base/$file" "$out/$file"
 done
 mv "$out/synth.v" "$out/synth_base.v"

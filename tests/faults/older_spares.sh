@@ -4,7 +4,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-usage="usage: tests/faults/older_spares.sh LAYOUT_FOLDER (with final.odb, final.spef and final.def)"
+usage="usage: tests/faults/older_spares.sh LAYOUT_FOLDER (with final.odb, final.spef, final.spef.references and final.def)"
 layout=${1:?$usage}
 build=${BUILD:-build}
 flow_out=$build/cinclodes_tsdf
@@ -12,14 +12,14 @@ copy=$build/older_spares
 name=older_spares_lane
 record=$flow_out/metal_eco/$name.txt
 
-for file in "$layout/final.odb" "$layout/final.spef" "$layout/final.def" "$flow_out/eco.done"; do
+for file in "$layout/final.odb" "$layout/final.spef" "$layout/final.spef.references" "$layout/final.def" "$flow_out/eco.done"; do
   test -f "$file" || { echo "FAIL  $file is missing"; exit 1; }
 done
 
 # The stage reads a copy, so that the layout folder is never written.
 rm -rf "$copy"
 mkdir -p "$copy"
-cp "$layout/final.odb" "$layout/final.spef" "$layout/final.def" "$copy/"
+cp "$layout/final.odb" "$layout/final.spef" "$layout/final.spef.references" "$layout/final.def" "$copy/"
 if ! timeout 1800 make -s BUILD="$build" -o "$flow_out/eco.done" metal-eco ECO_FILE=tests/cases/eco_trial_lane/change.eco \
   ECO_NAME=$name METAL_ECO_INPUT="$copy/final.odb" > "$copy/$name.log" 2>&1; then
   echo "FAIL  the stage did not accept the lane trial on $layout, see $copy/$name.log"
