@@ -38,7 +38,7 @@ signoff: gds views lane-size $(if $(PINS_FROM),record-views)
 	exit $$status
 
 # the checks that the sign-off command does not make
-signoff-scripts: scan-sim bench-xsim status-check status-check-xsim clock-check targets hash-channel supply-check view-check hold-buffers \
+signoff-scripts: scan-sim bench-xsim status-check status-check-xsim powerup-check clock-check targets hash-channel supply-check view-check hold-buffers \
   spare-report timing-correlation $(if $(PINS_FROM),footprint-check)
 	$(MAKE) -s slices-check SLICES_DEF=$(FLOW_OUT)/final.def
 	python3 scripts/count_slvt.py $(FLOW_OUT)/final.def

@@ -115,9 +115,10 @@ set_input_delay -clock pclk 0.0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # The synchronizer resolves any arrival of rst_n, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
-# presetn only feeds the APB reset synchronizer, so its path is bounded by one pclk period instead of timed.
+# presetn only feeds the APB reset synchronizer and the core's synchronizer of it, which holds off commit requests
+# while presetn is low, so its paths are bounded by one pclk period instead of timed.
 set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
-# The synchronizer resolves any arrival of presetn, so it has no hold requirement.
+# The synchronizers resolve any arrival of presetn, so it has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
 
 # clock crossings

@@ -70,6 +70,8 @@ module cinclodes_tsdf #(
   logic [18:0][31:0]       cfg_words;
   logic                    commit_req;
   logic                    commit_req_sync;
+  logic                    apb_reset_seen;
+  logic                    commit_req_taken;
   logic                    commit_ack;
   logic                    commit_ack_sync;
   logic                    commit_take;
@@ -156,6 +158,19 @@ module cinclodes_tsdf #(
     .q   (commit_req_sync)
   );
 
+  // The APB side's flops hold their power-up values until its reset has
+  // passed its synchronizer, and the core can leave its own reset before
+  // that. The core therefore takes no commit request while presetn is low,
+  // which it sees through a synchronizer of its own.
+  tsdf_sync u_apb_reset_seen (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (~presetn),
+    .q   (apb_reset_seen)
+  );
+
+  assign commit_req_taken = commit_req_sync & ~apb_reset_seen;
+
   tsdf_sync u_commit_ack_sync (
     .clk (pclk),
     .rst (1'b0),
@@ -204,7 +219,7 @@ module cinclodes_tsdf #(
   ) u_frame (
     .clk               (clk),
     .rst               (rst_core),
-    .commit_req        (commit_req_sync),
+    .commit_req        (commit_req_taken),
     .commit_ack        (commit_ack),
     .commit_take       (commit_take),
     .cfg_done          (cfg_done),

@@ -38,6 +38,8 @@ step mid-brick-cases bash tests/faults/mid_brick_cases.sh
 step bench-kplane make -s bench-kplane
 step status-check make -s status-check
 step status-release24 bash tests/faults/status_release24.sh
+step powerup-check make -s powerup-check
+step powerup-release24 bash tests/faults/powerup_release24.sh
 step signoff-function make -s signoff-ci
 
 # layout at full size through detailed routing

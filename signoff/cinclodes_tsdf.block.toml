@@ -85,6 +85,13 @@ reason = "the asynchronous APB reset enters its two-flop synchronizer and acts s
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["presetn"]
+to = ["u_apb_reset_seen.stage1"]
+modes = ["func"]
+reason = "the APB reset level enters a two-flop synchronizer in the clk domain, whose output holds off commit requests while presetn is low"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_apb.commit_req", "u_frame.commit_ack", "u_frame.status_req", "u_apb.status_ack"]
 reason = "request and acknowledge levels of the two four-phase handshakes, each through a two-flop synchronizer"
 

@@ -37,3 +37,31 @@ status-check: $(STATUS_BINARY)
 	code=$$?; \
 	took=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	$(call status_verdict,status-check,$(STATUS_DIR)/status.log,$$code,$$took)
+
+# Power-up: the core takes no commit request that the APB side's flop holds before its reset arrives
+POWERUP_DIR := $(STATUS_DIR)/powerup
+POWERUP_FILES = $(patsubst rtl/%,$(STATUS_RTL_DIR)/%,$(BENCH_RTL)) $(BENCH_RAMS) $(BENCH_CELLS) tests/status/powerup_tb.sv
+POWERUP_BINARY = $(POWERUP_DIR)/obj/powerup_tb
+
+.PHONY: powerup-build powerup-check
+
+powerup-build: $(POWERUP_BINARY)
+
+$(POWERUP_BINARY): $(POWERUP_FILES)
+	@mkdir -p $(POWERUP_DIR)
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(THREADS) --Mdir $(POWERUP_DIR)/obj \
+		--top-module powerup_tb -o powerup_tb $(POWERUP_FILES) > $(POWERUP_DIR)/verilate.log 2>&1 \
+		|| { tail -n 20 $(POWERUP_DIR)/verilate.log; exit 1; }
+
+# A run passes when it exits 0, nothing failed and its last line, Verilator's own closing lines aside, is POWERUP PASS.
+powerup-check: $(POWERUP_BINARY)
+	@timeout 120 $(POWERUP_BINARY) +period_ns=$(BENCH_PERIOD_NS) > $(POWERUP_DIR)/powerup.log 2>&1; \
+	code=$$?; \
+	if [ $$code -eq 0 ] && ! grep -q -e 'POWERUP FAIL' -e '%Error' $(POWERUP_DIR)/powerup.log && \
+	    grep -v '^- ' $(POWERUP_DIR)/powerup.log | tail -n 1 | grep -q '^POWERUP PASS'; then \
+	  grep '^POWERUP' $(POWERUP_DIR)/powerup.log; \
+	else \
+	  grep -m 12 -e 'POWERUP' -e '%Error' $(POWERUP_DIR)/powerup.log; \
+	  echo "powerup-check: FAIL, exit $$code, see $(POWERUP_DIR)/powerup.log"; \
+	  exit 1; \
+	fi
