@@ -5,11 +5,11 @@ Integration notes
 (``clk`` at 740.7 ps, or 666.6 ps in the 1.5 GHz grade, and ``pclk`` at 5 ns,
 asynchronous to each other) and registered stream, fabric and APB ports. This page gives the parent level what
 it needs to place, connect, clock and time the block without its RTL. The
-figures are those of the 1.35 GHz grade of release 2.3, whose layout is release
-2.2's (run r47), and come from its sign-off runs unless they name another run.
-`Speed grades`_ gives the 1.5 GHz grade. The floorplan, the pins and the
-grid are release 2.1's, so the tables that name run r41 hold for release 2.2
-unchanged (the view check of run r47 read the same die, pins and obstructions). Each one stands in one table
+figures are those of the 1.35 GHz grade of release 2.5 (run r110), and come
+from its sign-off run unless they name another run. `Speed grades`_ gives the
+1.5 GHz grade. The floorplan, the pins and the grid are release 2.1's, so the
+tables that name run r41 hold for release 2.5 unchanged (the view check of run
+r110 read the same die, pins and obstructions). Each one stands in one table
 below, so that a later layout changes only the tables.
 
 Hand-off views
@@ -80,31 +80,33 @@ the block in both grades (330, 300, 400 and 2,000 ps), while the scan ports keep
 a fifth of the period (148.1 and 133.3 ps). The APB clock and scan shift are the
 same in both.
 
-The timing and power of the two grades come from release 2.4's recorded
-sign-off runs (r85 for 1.35 GHz, r86 for 1.5 GHz) and the project's clock check
+The timing and power of the two grades come from release 2.5's recorded
+sign-off runs (r110 for 1.35 GHz, r111 for 1.5 GHz) and the project's clock check
 on each routed layout in the same runs:
 
 =========================================  ==================  ==================
 figure                                     1.35 GHz            1.5 GHz
 =========================================  ==================  ==================
-worst setup slack at SS (ps)               +9.4                +4.1
-worst hold slack at FF (ps)                +4.6                +4.6
-``clk`` mean arrival at SS (ps)            304.6               303.7
-``clk`` mean arrival at FF (ps)            197.7               197.9
-``clk`` skew at SS and FF (ps)             38.0, 26.1          38.0, 28.4
-power on the workload at TT (mW)           92.2                100.9
-energy a core cycle (pJ)                   68.3                67.2
-static IR drop on VDD                      1.24%               1.35%
-SLVT share of the cells                    9.8%                12.9%
+worst setup slack at SS (ps)               +9.6                +5.2
+worst hold slack at FF (ps)                +4.7                +4.0
+``clk`` mean arrival at SS (ps)            292.6               301.1
+``clk`` mean arrival at FF (ps)            190.1               194.5
+``clk`` skew at SS and FF (ps)             40.1, 32.2          33.0, 25.9
+power on the workload at TT (mW)           92.5                100.8
+energy a core cycle (pJ)                   68.5                67.2
+static IR drop on VDD                      1.22%               1.41%
+SLVT share of the cells                    10.1%               13.7%
+spare groups and cells                     81, 1,053           82, 1,066
 =========================================  ==================  ==================
 
 The parent delivers ``clk`` to the block's pin earlier than to its own
 registers by the mean arrival of the grade it places, since the budgets count
 from it. The 1.5 GHz grade draws 9% more power for an 11% faster clock, so it
-spends 1.6% less energy a cycle. Its worst setup at SS (+4.1 ps) is at lane 3's
-``s_brick_tready`` from the input ``s_brick_tvalid[3]``, so a parent that closes
-the brick fabric's inputs on the models should keep the grade's full 400 ps
-budget outside the block.
+spends 1.9% less energy a cycle. Its worst setup at SS (+5.2 ps) is inside
+lane 3's schedule, and the worst from an input port (+5.7 ps) is at lane 2's
+``beats_expected`` from ``s_brick_tvalid[2]``, so a parent that closes the
+brick fabric's inputs on the models should keep the grade's full 400 ps budget
+outside the block.
 
 Placement and pins
 ------------------
@@ -201,8 +203,8 @@ fed only through these straps. The LEF leaves every strap open and blocks the
 gap inside each VSS and VDD pair, so signals of the parent can cross the block
 on M9 only between the pairs. The block's own static IR drop, counted from its M9
 pins, must stay within 3% of the supply on each rail, and the parent's drop to
-those pins adds to it. The sign-off run r23 measured 1.19% (8.3 mV) on VDD and
-1.31% (9.2 mV) on VSS at 69.6 mW, fed at the M9 pin shapes alone. That is an
+those pins adds to it. The sign-off run r110 measured 1.22% (8.5 mV) on VDD and
+1.06% on VSS at 92.5 mW, fed at the M9 pin shapes alone. That is an
 estimate, because the SRAMs' power is only what their typical views state.
 
 Clocks and resets
@@ -218,24 +220,26 @@ the same figure. The skew inside the block is part of the block's own timing
 and needs nothing from the parent.
 
 The figures below are from the project's clock check (``make clock-check``) on
-the routed layout of run r47, with extracted wires and the SDC's driver on the
+the routed layout of run r110, with extracted wires and the SDC's driver on the
 clock pin. Latency is the arrival at every register and SRAM clock pin, midway
 between its early and late values, and skew is the spread of those latencies.
 
 ======  =====  ===============  ============  =========
 corner  clock  latency (ps)     mean (ps)     skew (ps)
 ======  =====  ===============  ============  =========
-SS      clk    287.2 to 327.4   301.0         40.2
-SS      pclk   150.0 to 169.9   154.6         20.0
-FF      clk    182.0 to 210.8   193.8         28.8
-FF      pclk   90.5 to 106.3    95.5          15.7
+SS      clk    278.4 to 318.5   292.6         40.1
+SS      pclk   147.3 to 165.5   149.7         18.3
+FF      clk    174.4 to 206.6   190.1         32.2
+FF      pclk   89.2 to 103.9    92.0          14.8
 ======  =====  ===============  ============  =========
 
 Both resets are asynchronous, active low, and synchronized inside the block,
 each into its own clock. Each must be held for at least four edges of its own
 clock. ``rst_n`` clears the core (hash table, lanes, passes and the applied
 configuration) and ``presetn`` clears the APB registers except the 19
-configuration words. The senders on ``s_depth`` and ``s_vis`` must share the
+configuration words. The resets may be released in either order: the core
+takes no commit request while ``presetn`` is low, so the APB side's power-up
+state never reaches the core as a commit. The senders on ``s_depth`` and ``s_vis`` must share the
 core's reset, because they start a new window and a new list after it. So must
 the receiver on ``m_model``: a model window cut by the reset ends without TLAST,
 and the receiver must drop it, because the next window starts again at beat 0.
@@ -264,8 +268,7 @@ on them and cannot check them.
   because the lane writes that read into the buffer that the write-back is
   leaving.
 
-The rules below hold for the RTL from commit bbd30b2 on, which is laid out but
-not yet released (runs r93 and r94). Release 2.4 requests a read when the brick
+The rules below hold from release 2.5 on. Release 2.4 requests a read when the brick
 is assigned, and a fabric that serves a lane's reads and write-backs in request
 order, or serves reads first, can stop it.
 
@@ -299,21 +302,23 @@ by a BUFx4 in the constraints and outputs carry 5 fF. The scan ports leave a
 fifth of their clock's period outside, and each reset is bounded by one period
 of its own clock.
 
-====================  ======  ===========  ===============  ==============
-interface             clock   budget (ps)  setup (SS, r47)  hold (FF, r47)
-====================  ======  ===========  ===============  ==============
-``s_depth``           clk     330          100.6            5.4
-``m_model``           clk     330          101.3            7.4
-``s_vis``             clk     300          148.3            5.8
-``m_breq``            clk     400          54.8             7.7
-``s_brick``           clk     400          17.3             5.2
-``m_brick``           clk     400          47.6             8.9
-APB                   pclk    2,000        1,841.1          8.7
-====================  ======  ===========  ===============  ==============
+====================  ======  ===========  ================  ===============
+interface             clock   budget (ps)  setup (SS, r110)  hold (FF, r110)
+====================  ======  ===========  ================  ===============
+``s_depth``           clk     330          101.4             4.9
+``m_model``           clk     330          76.4              5.4
+``s_vis``             clk     300          172.3             4.8
+``m_breq``            clk     400          50.5              7.1
+``s_brick``           clk     400          28.5              5.1
+``m_brick``           clk     400          20.7              7.8
+APB                   pclk    2,000        1,925.0           5.1
+====================  ======  ===========  ================  ===============
 
 The slack columns are the worst over each interface's ports in the flat block
-(routed netlist and SPEF), as the view check reports them. They come from the
-flow's timer, not from the sign-off.
+(routed netlist and SPEF), as the view check reports them, each interface with
+its ready or its other direction. They come from the flow's timer, with the
+budgets counted from the register that ``at_mean_arrival`` picks there, not
+from the sign-off.
 
 Timing with the models
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -329,13 +334,13 @@ parent therefore sees up to that credit less slack than the flat block, and a
 parent that closes hold on the models keeps that margin.
 
 ======================================================  ==========  ==========
-figure (run r47, view check)                            SS          FF
+figure (run r110, view check)                           SS          FF
 ======================================================  ==========  ==========
-worst hold at the outputs of ``m_brick``, flat (ps)     33.7        8.9
-worst hold at the outputs of ``m_brick``, models (ps)   22.8        5.6
-worst hold at the outputs of ``m_model``, models (ps)   32.2        7.5
+worst hold at ``m_brick``, flat (ps)                    27.9        7.8
+worst hold at ``m_brick``, models (ps)                  16.6        3.1
+worst hold at ``m_model``, models (ps)                  31.6        5.4
 largest difference after the credit, ``clk`` (ps)       0.4         0.3
-largest difference after the credit, APB (ps)           2.7         2.4
+largest difference after the credit, APB (ps)           2.6         2.4
 ======================================================  ==========  ==========
 
 The SRAMs have a typical view only, which serves both corners. Their delays
@@ -501,29 +506,32 @@ layouts of releases 2.2 and 2.3, and the scan cell SDFHx1 from release 2.4's
 layout on. The tie cell holds every spare input low on
 the net ``spare_<unit>_<NN>_low``, and the spare outputs are open. The
 specification's section "Spare cells" gives the plan. In the routed layout of
-release 2.4 (run r85, the same in both grades):
+the 1.35 GHz grade of release 2.5 (run r110):
 
 ===========  ======  =====  ==============================================
 unit         groups  cells  where
 ===========  ======  =====  ==============================================
 each lane    17      221    at the centres of the lane's logic, lane 0's
                             places moved by the lane pitch
-transform    5       65     between the lanes, with the transform's logic
-APB          3       39     beside the ``pclk`` registers
-dispatcher   3       39     with its logic west of the hash SRAMs, and one
-                            south of the dispatcher channel, none in it
+transform    6       78     between the lanes, with the transform's logic
+APB          2       26     beside the ``pclk`` registers
+dispatcher   2       26     with its logic west of the hash SRAMs, none in
+                            the dispatcher channel
 merge        2       26     with the merge's logic in the south-west
 frame        1       13     the frame control, depth input and resets
 ===========  ======  =====  ==============================================
 
-The 1,066 spare cells, 1.3% of the placed cells, cover 145.9 um² with the
-SDFHx1 flip-flops of release 2.4, and covered 133.9 um² with the DFFHQNx1 of
-releases 2.2 and 2.3. Each is named
+The 1,053 spare cells, 1.3% of the placed cells, cover 144.1 um² with the
+SDFHx1 flip-flops. The share rule gives each unit its groups from its share of
+the netlist, so release 2.4's netlist had 82 groups (the transform 5, the APB
+registers and the dispatcher 3 each); the 1.5 GHz grade keeps those 82 groups
+and 1,066 cells (see `Speed grades`_). The DFFHQNx1 flip-flops of releases 2.2
+and 2.3 covered 133.9 um² in 82 groups. Each is named
 ``spare_<unit>_<NN>_<type>_<k>`` (``spare_lane2_03_xor2_0``), and
 ``make spare-report`` lists them by unit and type, says which are free, and
-gives the largest distance from a logic cell to a spare of each type (89.6 um
-at 1.35 GHz, from a scan input buffer in the north-east corner, run r85, and
-68.9 um at 1.5 GHz, run r86). The gates and tie cells are
+gives the largest distance from a logic cell to a spare of each type (89.9 um
+at 1.35 GHz, from a scan input buffer in the north-east corner, run r110, and
+90.4 um at 1.5 GHz, run r111). The gates and tie cells are
 dont_touch in the database. The spare flip-flops are not, but every input of
 theirs is tied low, so they belong to no clock tree and no scan chain.
 
@@ -560,16 +568,17 @@ that every cell, fill included, and every shape of the power grid is as it
 was. Its record gives each connection, the distance from each spare to its
 drivers and loads, the rerouted nets, the scan chains and the slack at both
 corners before and after. It reads the parasitics of the sign-off's extractor and
-times as the sign-off does (specification, "Flow timing against the
-sign-off"). On release 2.4's layouts, over the worst 1,000 ends of each class at
-the sign-off, the stage's final table, a fresh session of both corners and the
-fast-corner session read every class within 0.5 ps of the sign-off at 1.35 GHz
-(run r85) and within 0.9 ps at 1.5 GHz (run r86): registers, SRAM inputs, ends
-that input ports start, clock-gate enables and scan ends, setup at SS and hold
-at FF. The stage's last line gave the worst setup and hold within 0.5 ps of the
-sign-off (run r82). That is what the flow's timer can be trusted to within.
-Output ports are the exception: the flow reads them 5.6 to 41.4 ps worse than
-the sign-off, a difference of the router's timer that
+times as the sign-off does, with the port budgets counted from the sign-off's
+own reference registers of its input wires (specification, "Flow timing
+against the sign-off"). On release 2.5's layouts, over the worst 1,000 ends of
+each class at the sign-off, the ECO stage's last reading, a fresh session of
+both corners and the fast-corner session read every class within -2.4 to
++0.2 ps of the sign-off at 1.35 GHz (run r110) and within -1.0 to +0.2 ps at 1.5 GHz
+(run r111): registers, SRAM inputs, ends that input ports start, clock-gate
+enables and scan ends, setup at SS and hold at FF. The stage's last line gave
+the worst setup and hold within 0.1 ps of the sign-off. That is what the
+flow's timer can be trusted to within. Output ports are the exception: the
+flow reads them 5.6 to 41.8 ps worse than the sign-off, a difference of the router's timer that
 ``flow/timing_residuals.tsv`` lists, so an output's own reading errs on the
 safe side. The record names every changed
 pin under the flow's 5 ps hold margin, and the sign-off run judges it.
@@ -607,7 +616,12 @@ XOR2. Each trial runs the spare report, the clock check and the scan simulation
 on its changed layout, and each grade has its own trial sign-off
 configurations (``signoff/cinclodes_tsdf_eco_lane.toml``,
 ``signoff/cinclodes_tsdf_1p5ghz_eco_lane.toml`` and the two for the APB
-trial). On release 2.4's 1.35 GHz layout the stage took 48 s and 47 s and
+trial). On release 2.5's 1.35 GHz layout, as CI builds it, the stage took
+155 s and 204 s beside other runs and rerouted 32 and 5 nets, and the lane
+trial's flip-flops went into chains 0, 2, 8 and 10 with their new links holding
+by 12.5 to 25.4 ps in the shift mode, with no cell added, removed, resized or
+moved and the slack as in the base layout (run r112); the trials' sign-off was
+not run on release 2.5's layouts. On release 2.4's 1.35 GHz layout the stage took 48 s and 47 s and
 rerouted 32 and 6 nets, the lane trial's flip-flops went into chains 0, 2, 8
 and 10 with their new links holding by 9.8 to 41.5 ps in the shift mode, and
 both trials' sign-off runs passed every check that was run, with no cell

@@ -660,7 +660,13 @@ before the reset reached it is still applied, from the words software wrote,
 because those words have no reset. Commit
 request and acknowledge form a four-phase handshake whose idle state is both
 sides' reset value, so a reset of either side never looks like a commit to the
-other.
+other. The APB side's flops hold their power-up values until ``presetn`` has
+passed the APB reset synchronizer, and the core may leave its own reset before
+that. The core therefore takes no commit request while ``presetn`` is low,
+which it sees through a two-flop synchronizer of its own
+(``u_apb_reset_seen``), so that a power-up value of 1 in the APB side's
+request flop is never taken as a commit of words that nobody wrote
+(``make powerup-check``).
 
 Configuration writes are refused (``apb_pslverr``) while a commit is pending,
 that is while the request or the acknowledge is high, so the words cannot change
@@ -844,8 +850,9 @@ NOR and OR, the AND-OR and OR-AND cells, and the XOR, XNOR, majority and adder
 cells.
 
 Every unit gets 1.4% of its cells as spares, in groups of 13 and at least one
-group: 17 groups in each lane, 5 in the transform, 3 in the APB block, 2 in the dispatcher, 2 in the merge
-and 1 for the frame control, the depth input and the resets. A gate that keeps
+group: in release 2.5's 1.35 GHz netlist 17 groups in each lane, 6 in the
+transform, 2 in the APB block, 2 in the dispatcher, 2 in the merge and 1 for
+the frame control, the depth input and the resets (run r110). A gate that keeps
 no unit's name after synthesis joins the unit of the named cell nearest to it,
 counted in nets. The groups of a unit stand at the centres of its cells (twenty
 rounds of k-means from bands of equal count), each at the nearest place where
@@ -856,17 +863,19 @@ other lanes get those copies, so that every lane's spares are lane 0's moved by
 the pitch. Shared logic at the edges of the die can lie far from every centre,
 so a 20 um square with at least 40 shared cells whose centroid is more than
 45 um from every group gets one more group of its largest unit. That added one
-group in the dispatcher (run r46). The total is 82 groups and 1,066 cells,
-1.3% of the placed cells. Each lane has a group for about every 11 um of the
+group in the dispatcher in release 2.2's layout (run r46) and none in release
+2.5's (run r110). The total is 81 groups and 1,053 cells at 1.35 GHz, 1.3% of
+the placed cells; release 2.4 had 82 groups and 1,066 cells, which the 1.5 GHz
+grade keeps (see "Speed grades"). Each lane has a group for about every 11 um of the
 core's height. The layouts of releases 2.2 and 2.3 carry DFFHQNx1 flip-flops,
 and there the spares cover 133.9 um², 1.0% of the cell area (run r47). The
 SDFHx1 is 1.350 um wide against 1.080 um, so the 164 flip-flops add 12.0 um²
 and a group is 3.348 um wide instead of 3.078 um. Because every group grows,
 the cells around it move, so SDFHx1 spares start with release 2.4's base
-layout, which was signed off in both grades (runs r85 and r86). There the 1,066
-spares cover 145.9 um², 1.06% of the cell area at 1.35 GHz and 1.01% at
-1.5 GHz, and the 164 free flip-flops, their clock tied low, are no sinks of
-either tree (17,284 ``clk`` and 715 ``pclk`` sinks in both grades).
+layout. In release 2.5 the 1,053 spares of the 1.35 GHz grade cover 144.1 um²,
+1.04% of the cell area, and its 162 free flip-flops, their clock tied low, are
+no sinks of either tree (17,325 ``clk`` and 715 ``pclk`` sinks, run r110); the
+1.5 GHz grade's 1,066 cover 145.9 um² (run r111).
 
 The groups go in after global placement and scan stitching, at the status
 FIRM, so that legalization moves the other cells around them. Gates, tie cells
@@ -883,10 +892,10 @@ unit, whether each is free, and for each type the largest distance from any
 logic cell to the nearest spare of that type. It fails if a group lacks a cell
 of the mix, a lane's spare is not lane 0's moved by the pitch, a spare stands in
 a slice column or the dispatcher channel, or a spare is in use (unless
-``--allow-used`` is given for an ECO's layout). In release 2.4's layout of the
-1.35 GHz grade the largest distance is 89.6 um (run r85), from a scan input
+``--allow-used`` is given for an ECO's layout). In release 2.5's layout of the
+1.35 GHz grade the largest distance is 89.9 um (run r110), from a scan input
 buffer in the north-east corner of the die, which no unit's logic surrounds;
-in the 1.5 GHz grade's it is 68.9 um (run r86).
+in the 1.5 GHz grade's it is 90.4 um (run r111).
 
 Spare flip-flops and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1058,7 +1067,7 @@ of the starting utilization.
 .. figure:: layout_1p5ghz.png
    :width: 100%
 
-   The routed 1.5 GHz grade of release 2.4 (run r86). Cells are coloured by unit as the legend
+   The routed 1.5 GHz grade of release 2.5 (run r111). Cells are coloured by unit as the legend
    beside the die gives, with clock tree, repair, hold and port buffers in grey
    and the spare cells in black. The SRAMs are drawn as named outlines and the
    register slice columns as framed strips beside each lane's SRAM column.
@@ -1499,23 +1508,42 @@ the router's own extraction          about 18% more capacitance; setup up to    
 inputs of one net timed together     some ends up to 15 ps apart                 each input arc timed alone
 ===================================  ==========================================  =========================================
 
-A session of both corners takes a reference register near both means and reads
-within 0.8 ps of sessions of one corner each, so the ECO stage keeps its one
-session. On release 2.3's netlist laid out again (run r81) every class reads
-within 1.7 ps of the sign-off in both grades, most within 0.3 ps, and the
-stage's last line gives the sign-off's worst setup and hold to within 0.5 ps:
+The port budgets count from the register nearest the mean clock arrival, which
+the sign-off's SDC helper picks at each corner (``at_mean_arrival``). Several
+of the layout's registers lie within hundredths of a picosecond of the mean
+while their late arrivals spread over picoseconds, and the helper measures the
+mean in the router's timer from its arrival reports and in the sign-off's timer
+from path arrivals, so the two timers picked registers up to 5.7 ps apart in
+late arrival, and the flow read input-port, clock-gate-enable and scan-shift
+setup up to that much apart from the sign-off (runs r94 and r99). Every
+extraction of the flow therefore also runs ``flow/references.tcl`` in the
+sign-off's timer, one session a corner, on the routed DEF, the SPEF and the
+functional constraints, and writes the registers that the helper picks there
+beside the SPEF. The flow's readings on extracted wires count the ``-max``
+budgets from the slow corner's register and the ``-min`` budgets from the fast
+corner's; a reading of the fast corner alone counts both from the fast
+corner's. The sign-off's runs of the shift mode take the functional mode's
+registers, and so does the flow (run r105). Readings before extraction take
+``at_mean_arrival``'s register. The final wires of an ECO pass can move the
+picks, and the timer keeps a budget's reference register once it has one, so
+the ECO stage makes its last reading in a session of its own on its output
+(``flow/final_reading.tcl``). On both grades' layouts of release 2.5 every
+class but the outputs reads within -2.4 to +0.2 ps of the sign-off at 1.35 GHz
+(run r110) and -1.0 to +0.2 ps at 1.5 GHz (run r111) in the stage's last reading, a
+fresh session of both corners and the fast-corner session, and the stage's last
+line gives the sign-off's worst setup and hold:
 
 ==========================  =================  =================
-figure (ps)                 1.35 GHz           1.5 GHz
+figure (ps)                 1.35 GHz, r110     1.5 GHz, r111
 ==========================  =================  =================
-ECO stage, setup and hold   8.2, 3.8           5.8, 0.8
-sign-off, setup and hold    8.231, 3.872       5.844, 0.371
+ECO stage, setup and hold   9.6, 4.7           5.1, 4.0
+sign-off, setup and hold    9.597, 4.716       5.153, 3.982
 ==========================  =================  =================
 
 The output ports stay apart. The router's timer reads the reference register of
 an output's budget with the derate against the check, and the sign-off does
-not. Outputs therefore read 11 to 43 ps worse in setup and 5 to 24 ps worse in
-hold. The residual file gives the least pessimism of each output class in
+not. Outputs therefore read 19.6 to 41.8 ps worse in setup and 5.6 to 23.3 ps worse in
+hold (runs r110 and r111). The residual file gives the least pessimism of each output class in
 either grade, and the output hold margin is derived from it: the 5 ps hold
 margin less 5.5 ps. No output then gets a hold buffer that the sign-off does
 not need.
@@ -1532,8 +1560,8 @@ keeps it, so that only the paths through that pin are delayed. On a 1.5 GHz
 layout of run r97, ``g_lane[3].u_lane.out_valid`` had 17.8 ps of setup and
 needed 13.5 ps more hold. Its shortest path enters the last gate at A1, with
 53 to 90 ps of setup, and its longest at A2, and an HB2xp67 in front of A1 took
-its hold from -8.5 to +10.3 ps (run r98). The layouts of runs r93 and r94 need
-no such cell.
+its hold from -8.5 to +10.3 ps (run r98). The layouts of release 2.5 (runs
+r110 and r111) need no such cell.
 
 Four lanes: broadcasts, feed and merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

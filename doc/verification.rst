@@ -371,6 +371,18 @@ and ``make status-check-xsim`` runs the testbench again in the four-state
 simulator. On the release 2.4 RTL the check fails on the capture window rule,
 in both simulators (run r91).
 
+The power-up check (``make powerup-check``, ``tests/status/powerup_tb.sv``)
+holds both resets, gives the APB side's commit request flop the value 1 that it
+may hold at power-up, releases ``rst_n`` after 4 to 18 ``clk`` cycles and
+``presetn`` 6 ``pclk`` cycles later, as the bench's start-up does, in 8 rounds,
+and fails if the core takes a commit (``commit_take``) that software never asked
+for; a last commit through CTRL must be taken once.
+``tests/faults/powerup_release24.sh`` runs it on the top level without the
+core's synchronizer of ``presetn`` and passes only when the check fails on a
+commit without a request. Both run in the landing checks and in ``make
+signoff``. On release 2.4's RTL and on that top level the core takes 7 commits
+without a request (run r109).
+
 Figures
 ~~~~~~~
 

@@ -1085,3 +1085,83 @@ area without SRAMs, in um².
      - -
      - -
      - r104_read_latency.rst
+   * - r105
+     - bc6938d
+     - both grades laid out, ``signoff run --only timing`` on each, and the correlation with the sign-off's reference registers (6284412): every class but the outputs within 0.4 ps
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r105_release25.rst
+   * - r106
+     - 39b1294
+     - clean clone, ``make signoff`` with ``--record``, 1.35 GHz: SIGNOFF PASS, every project script passing
+     - +10.0 (sign-off)
+     - 0
+     - +5.0 (sign-off)
+     - 0
+     - 0
+     - -
+     - r105_release25.rst
+   * - r107
+     - 39b1294
+     - clean clone, ``make GRADE=1p5ghz signoff`` with ``--record``: SIGNOFF FAIL on gatesim (a power-up commit request taken by the core); every project script passing
+     - +4.7 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - 0
+     - 0
+     - -
+     - r105_release25.rst
+   * - r108
+     - 39b1294
+     - CI trial, ``.ci/run`` with an empty ``HOME``: 34 of 34 steps passed in 2,216 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r105_release25.rst
+   * - r109
+     - b77114f
+     - power-up check (``make powerup-check``) and its fault on release 2.4's RTL: passes; release 2.4 takes 7 commits without a request
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r105_release25.rst
+   * - r110
+     - b77114f
+     - release 2.5, clean clone, ``make signoff`` with ``--record``, 1.35 GHz: SIGNOFF PASS, every project script passing
+     - +9.6 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - -
+     - r105_release25.rst
+   * - r111
+     - b77114f
+     - release 2.5, clean clone, ``make GRADE=1p5ghz signoff`` with ``--record``: SIGNOFF PASS, every project script passing
+     - +5.2 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0
+     - -
+     - r105_release25.rst
+   * - r112
+     - b77114f
+     - CI trial, ``.ci/run`` with an empty ``HOME``: 36 of 36 steps passed in 2,389 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r105_release25.rst
