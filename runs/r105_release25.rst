@@ -1,4 +1,4 @@
-r105 to r112: release 2.5
+r105 to r113: release 2.5
 =========================
 
 Release 2.5 lays both grades out with the two repairs of release 2.4's faults
@@ -23,6 +23,7 @@ r109  b77114f    ``make powerup-check`` and ``tests/faults/powerup_release24.sh`
 r110  b77114f    ``make signoff SIGNOFF_FLAGS=--record`` (1.35 GHz), clean clone          SIGNOFF PASS, every project script passing
 r111  b77114f    ``make signoff GRADE=1p5ghz SIGNOFF_FLAGS=--record``, clean clone       SIGNOFF PASS, every project script passing
 r112  b77114f    ``.ci/run`` with an empty ``HOME``                                      36 of 36 steps passed in 2,389 s
+r113  b77114f    ``signoff run signoff/cinclodes_tsdf.toml --release`` on r110's build   SIGNOFF PASS
 ====  =========  ======================================================================  ===========================================
 
 r105: the sign-off's reference registers
@@ -160,5 +161,8 @@ changes through the metal-only ECO stage among them. On its 1.35 GHz layout the
 stage took 155 s and 204 s, rerouted 32 and 5 nets, put the lane trial's
 flip-flops into chains 0, 2, 8 and 10 with their new links holding by 12.5 to
 25.4 ps in the shift mode, and left the slack as it was. The trials' sign-off
-(``make trials``) and ``signoff run --release`` were not run on release 2.5's
-layouts.
+(``make trials``) was not run on release 2.5's layouts. r113 ran the sign-off
+with the release bars on r110's build, beside r111's project scripts: SIGNOFF
+PASS, 30 checks passed (not applicable: frozen, antenna, rebuilt, levels), the
+record check comparing 20 figures with ``runs/signoff.csv``. The release bars
+were not run for the 1.5 GHz grade.

@@ -1165,3 +1165,13 @@ area without SRAMs, in um².
      - -
      - -
      - r105_release25.rst
+   * - r113
+     - b77114f
+     - release 2.5, ``signoff run signoff/cinclodes_tsdf.toml --release`` on r110's build: SIGNOFF PASS
+     - +9.6 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 0
+     - 0
+     - -
+     - r105_release25.rst
